@@ -1,0 +1,454 @@
+Shendi-CSU design plan
+======================
+
+Shendi-CSU keeps the six lasers of the lidar on one common chirp. Each laser
+has a channel, which measures the laser's phase error against the ideal chirp
+over one sweep and rewrites the laser's current waveform for the next sweep
+during the retrace. The channel is one partition, ``csu_channel``, hardened
+once and placed six times in a row. The top, ``shendi_csu``, holds the sweep
+timer, the register port and the cross-channel solver in a strip along the
+south edge. The kit is ASAP7, and everything runs on the core clock ``clk`` at
+1.41 GHz (709 ps) except the register port, which has its own 100 MHz clock
+``reg_clk``.
+
+This document is the specification. Ports, registers, resets and the order of
+conflicting requests are in the interface specification (doc/interface.rst).
+Every number that a test needs is given here once.
+
+Sweep timing
+------------
+
+A sweep has 2,048 point slots of 8 cycles (16,384 cycles, 11.62 us). A retrace
+of 1,128 cycles (0.80 us) follows, so the sweep period is 17,512 cycles. The
+sweep timer starts every channel in the same cycle with ``sweep_start``.
+
+Inside a channel we count the cycles of a sweep from 0, where cycle 0 is the
+cycle in which ``sweep_start`` is high at the partition port. The count goes on
+through the retrace until the next ``sweep_start``. The sample pair at the
+``adc_data`` port in cycle k belongs to slot floor(k/8). Slots 0 to 2,047 are
+the sweep, and the retrace slots go on from 2,048.
+
+Point n of the record is the phase of the samples of slot n. The front end
+reaches across slots (the compensation filter looks seven slots ahead), so the
+first and the last E points take in retrace samples. They are recorded, but
+the fit leaves them out and the smoother uses the slope of the nearest point
+whose taps are all valid.
+
+Edge guard E
+~~~~~~~~~~~~
+
+Point n needs the CIC output of slot n+7, which is complete at the end of slot
+n+7, in cycle 8(n+8). The front end is allowed 39 more cycles from there to
+the fit's input (input register, mixer, integrators, combs, the time-shared
+filter, the CORDIC and the unwrap). So point n enters the fit by cycle
+8(n+8) + 39. The last valid point 2047 − E must enter before the sweep ends,
+at cycle 16,383::
+
+    8 (2047 - E + 8) + 39 <= 16383   gives   E >= 11.6,   so E = 12
+
+The valid points are n = 12 to 2,035 (2,024 points).
+
+Retrace budget
+~~~~~~~~~~~~~~
+
+The retrace holds the cross-channel exchange and the whole update. With L
+lanes the update takes ceil(2048/L) issue cycles, and its pipeline and the
+buffers take at most 24 more.
+
+======  =========  ==========  ========  =======  =============
+LANES   exchange   lane issue  pipeline  total    of 1,128
+======  =========  ==========  ========  =======  =============
+2       20         1,024       24        1,068    60 cycles left
+6       20         342         24        386      742 cycles left
+8       20         256         24        300      828 cycles left
+======  =========  ==========  ========  =======  =============
+
+The bench figure ``update_cycles`` counts from the end of the last slot (cycle
+16,384) to the cycle after the last word of the new waveform is written, and
+must be at most 1,128 in every run (``bench_max_update_cycles``). The channel
+measures it in hardware (register UPDATE_CYCLES), since the write is not
+visible at a port.
+
+Cross-channel budget
+~~~~~~~~~~~~~~~~~~~~
+
+The cross-channel latency counts from the cycle in which the last valid point
+(2,035) enters the fit to the cycle in which the deltas are registered in all
+six channels. It must be at most 20 cycles.
+
+======================================  ======
+step                                    cycles
+======================================  ======
+fit closes and scales its sums          7
+channel to the solver (two registers)   2
+solver                                  7
+solver to the channels (two registers)  2
+delta input register in the channel     1
+total                                   19
+======================================  ======
+
+The far channel's fit crosses about 2.5 partition widths to the solver in the
+middle of the strip, so each hop has two registers, one at the partition's
+boundary and one beside the solver. Each channel measures the latency that it
+sees (register DELTA_LATENCY), and the top bench takes the worst of the six as
+``xchan_latency_cycles``.
+
+Channel data path
+-----------------
+
+Numbers are two's complement unless they are called unsigned. ``>>>`` is an
+arithmetic shift right (the result rounds toward minus infinity),
+``sat16(x)`` limits x to -32,768 .. 32,767, ``sat24`` to -2^23 .. 2^23 - 1 and
+``clamp16u`` to 0 .. 65,535. All sums are exact unless a width is given, in
+which case they wrap at that width.
+
+The front end runs in every cycle. At ``sweep_start`` the NCO phase, the CIC,
+the compensation filter's delay line and the unwrap start again from zero, so
+that each sweep's record depends only on that sweep's samples and the retrace
+samples that follow it. The configuration registers that the front end uses
+(NCO_FREQ, START_FREQ, CHIRP_RATE and ERR_SHIFT) are copied at ``sweep_start``
+and hold for the whole sweep.
+
+Input register and mixer
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``adc_data`` carries two 12-bit samples a cycle, x0 = ``adc_data[11:0]``
+first in time and x1 = ``adc_data[23:12]``.
+
+The NCO phase is a 32-bit unsigned accumulator. The sample pair of sweep
+cycle k is mixed with the phases::
+
+    theta0 = 2 F k        (mod 2^32)
+    theta1 = 2 F k + F    (mod 2^32)
+
+where F is the copied NCO_FREQ. The sine table is indexed by the top ten bits
+p = theta[31:22]. A quarter-wave table of 256 entries holds::
+
+    QT[i] = round(32767 sin(2 pi (i + 0.5) / 1024)),   i = 0 .. 255
+
+With the quadrant c = p[9:8] and the index i = p[7:0], the sine is QT[i] for
+c = 0, QT[255 - i] for c = 1, -QT[i] for c = 2 and -QT[255 - i] for c = 3.
+The cosine is the sine at p + 256 (mod 1024). For each sample x (12 bits) with
+its cosine C and sine S::
+
+    I = (x * C) >>> 13
+    Q = (x * (-S)) >>> 13
+
+Both fit 14 bits. With the NCO on the beat frequency, the baseband phase
+atan2(Q, I) is the beat phase less the NCO phase.
+
+CIC decimator
+~~~~~~~~~~~~~
+
+I and Q each pass a CIC filter of order 4 with decimation 16, in 30-bit
+arithmetic that wraps. The integrators take two samples a cycle. Each of the
+four stages turns its input pair (a0, a1) into::
+
+    b0 = s + a0
+    b1 = s + a0 + a1
+    s  <- b1
+
+The first stage takes the mixer's output sign-extended to 30 bits. At the
+first sample pair of a sweep every state s starts from zero, as if all earlier
+samples were zero. The output of slot n, v[n], is b1 of the fourth stage for
+the last pair of the slot (cycle 8n + 7). Four combs with a differential
+delay of one run at the slot rate, each with c[n] = a[n] - a[n-1] and
+a[-1] = 0 at the start of a sweep. The CIC output is the top 16 bits of the
+fourth comb::
+
+    w[n] = comb4[n] >>> 14
+
+The gain is 16^4 = 2^16, so a full-scale 14-bit input gives at most 2^29 in
+the combs and 32,764 at the output.
+
+Compensation filter
+~~~~~~~~~~~~~~~~~~~
+
+A symmetric 15-tap FIR corrects the CIC's droop, separately for I and Q. Its
+coefficients are fixed. They are a weighted least-squares fit of
+1/|H_cic(f)| up to 0.2 of the slot rate, scaled by 2^15 (the DC gain is
+32,762/32,768):
+
+====  =======  ====  =======
+k     h[k]     k     h[k]
+====  =======  ====  =======
+0     341      8     10386
+1     -979     9     -5028
+2     194      10    -2562
+3     2576     11    2576
+4     -2562    12    194
+5     -5028    13    -979
+6     10386    14    341
+7     22906
+====  =======  ====  =======
+
+The output for point n is centred on w[n]::
+
+    y[n] = sat16( (sum over k = 0..14 of h[k] w[n + 7 - k]) >>> 15 )
+
+with w[m] = 0 for m < 0. The sum of |h| is 2.05 times 2^15, so the output
+saturates on inputs near full scale. The filter is time-shared over the eight
+cycles of a slot: it adds the symmetric pairs first and makes one multiply a
+cycle for I and one for Q.
+
+CORDIC phase
+~~~~~~~~~~~~
+
+A vectoring CORDIC turns (I, Q) = (yI[n], yQ[n]) into a phase z, a 16-bit
+unsigned fraction of a turn (65,536 is one turn). X and Y are 18 bits.
+
+1. If I < 0, then X = -I, Y = -Q, z = 32,768. Otherwise X = I, Y = Q, z = 0.
+2. For i = 0 to 15: if Y >= 0, then X <- X + (Y >>> i), Y <- Y - (X >>> i),
+   z <- z + A[i]; otherwise X <- X - (Y >>> i), Y <- Y + (X >>> i),
+   z <- z - A[i]. Both updates use the old X and Y, and z wraps at 16 bits.
+
+The table is A[i] = round(65536 atan(2^-i) / (2 pi)):
+
+==  ====  ==  ===  ==  ==  ==  ==
+i   A     i   A    i   A   i   A
+==  ====  ==  ===  ==  ==  ==  ==
+0   8192  4   651  8   41  12  3
+1   4836  5   326  9   20  13  1
+2   2555  6   163  10  10  14  1
+3   1297  7   81   11  5   15  0
+==  ====  ==  ===  ==  ==  ==  ==
+
+The phase is phi[n] = z. Two iterations run in each cycle of a slot.
+
+Unwrap and ideal phase
+~~~~~~~~~~~~~~~~~~~~~~
+
+The unwrap extends the phase to 32 bits (LSB 2^-16 turn) and wraps at 32
+bits::
+
+    u[0] = phi[0]
+    u[n] = u[n-1] + sext16(phi[n] - phi[n-1])
+
+The ideal chirp phase Phi is a 48-bit accumulator with LSB 2^-32 turn, driven
+by a frequency f with LSB 2^-32 turn per point::
+
+    Phi[0] = 0,   f[0] = START_FREQ (unsigned, zero-extended)
+    Phi[n+1] = Phi[n] + f[n]
+    f[n+1]   = f[n] + sext(CHIRP_RATE)          (both wrap at 48 bits)
+
+The raw error is r[n] = u[n] - Phi[n][47:16], wrapping at 32 bits. The
+interferometer's phase is arbitrary, and the first points can hold whole
+turns from the start-up, so the error is taken relative to a reference point
+before it is scaled. Points 0 to E-1 are relative to point 0, and every later
+point is relative to the first valid point E::
+
+    e[n] = sat16( (r[n] - r[0]) >>> ERR_SHIFT )    for n < 12
+    e[n] = sat16( (r[n] - r[12]) >>> ERR_SHIFT )   for n >= 12
+
+The differences are 32-bit. ERR_SHIFT (0 to 15) is the record scale: the LSB
+of e is 2^(ERR_SHIFT-16) turn. Software chooses it to cover the largest error
+that the starting waveform leaves; with ERR_SHIFT = 4 the record spans
++-8 turns.
+
+Record
+~~~~~~
+
+Four SRAMs (u_record_ram0 to 3) hold the phase-error record. An address is
+{half, word}: the half is address bit 7 and the word (0 to 127) bits 6:0.
+Point n lies in RAM (n >> 2) & 3, at word n >> 4, in bits
+16 (n & 3) + 15 .. 16 (n & 3). So one 256-bit read across the four RAMs gives
+16 consecutive points, and each RAM is written once per four points.
+
+Each sweep writes one half, the write half, which is always the other one
+than the last complete half. When the sweep's last point (2,047) is written,
+the write half becomes the last complete half and the record sequence number
+counts up, unless the hold bit (CONTROL.record_hold) is set. While it is set
+the last complete half stays, and every sweep writes the other half. The
+register port reads the last complete half. The lanes read the half that this
+sweep wrote, whatever the hold bit says.
+
+Least-squares fit
+~~~~~~~~~~~~~~~~~
+
+Over the valid points n = 12 .. 2,035 the fit accumulates::
+
+    S1 = sum of m[n] e[n],   m[n] = 2n - 2047                 (-2,023 .. 2,023)
+    S2 = sum of q[n] e[n],   q[n] = m[n]^2 - 1,365,525        (-1,365,524 .. 2,727,004)
+
+1,365,525 is the mean of m^2 over the valid points, so m and q are orthogonal
+to each other and to a constant there. For e = a0 + a1 m + a2 q, a1 =
+S1 / sum(m^2) and a2 = S2 / sum(q^2), with sum(m^2) = 2,763,822,600 and
+sum(q^2) = 3,019,252,873,633,920. The frequency error at mid-sweep is
+de/dn = 2 a1 and the frequency slope error is d2e/dn2 = 8 a2. The outputs are
+scaled so that fit_offset has an LSB of 2^-16 record LSB per point and
+fit_rate an LSB of 2^-24 record LSB per point squared::
+
+    fit_offset = sat24( (S1 * 3258964 + 2^35) >>> 36 )
+    fit_rate   = sat24( (S2 * 3128169 + 2^45) >>> 46 )
+
+3,258,964 = round(2^53 / sum(m^2)) and 3,128,169 = round(2^73 / sum(q^2)).
+S1 needs 40 bits and S2 51. The fit closes within 7 cycles of the last valid
+point and pulses ``fit_valid`` for one cycle with both values. It then holds
+them until the next sweep's fit.
+
+Cross-channel solver
+~~~~~~~~~~~~~~~~~~~~
+
+The solver in the top takes the six fits when ``fit_valid`` is high from all
+six channels (they close in the same cycle). With the mask LASER_ENABLE, c is
+the number of enabled channels and R[c] = round(65536/c), which is 65,536,
+32,768, 21,845, 16,384, 13,107 and 10,923 for c = 1 to 6. For each of the
+offset and the rate::
+
+    mean     = (sum over enabled k of fit_k * R[c] + 2^15) >>> 16
+    delta_k  = sat16( (GAIN * (mean - fit_k)) >>> 24 )   for an enabled channel k
+    delta_k  = 0                                          for a disabled channel, or c = 0
+
+GAIN is SOLVER_GAIN_OFFSET for the offset and SOLVER_GAIN_RATE for the rate,
+16-bit signed. The solver then sends ``delta_valid`` with both deltas to all
+six channels. delta_offset is in DAC codes, and delta_rate in DAC codes at the
+ends of the sweep (see the lanes).
+
+Update lanes
+~~~~~~~~~~~~
+
+The update rewrites the inactive waveform buffer from the active one. With L
+= LANES lanes, cycle j of the update handles the points n = jL .. jL + L - 1
+(points past 2,047 are dropped). For each point::
+
+    c     = clamp(n, 15, 2032)
+    s[n]  = A1 (e[c+1] - e[c-1]) + A2 (e[c+2] - e[c-2]) + A3 (e[c+3] - e[c-3])
+    d[n]  = sat16( s[n] >>> 8 )
+    corr  = (LOOP_GAIN * d[n]) >>> 12
+    ramp  = (delta_rate * m[n]) >>> 11
+    new[n] = clamp16u( old[n] - corr + ramp + delta_offset )
+
+A1, A2, A3 (SMOOTH_A1 to 3) and LOOP_GAIN are 16-bit signed, and old[n] is the
+unsigned code of the active buffer. The 7-tap antisymmetric filter smooths the
+phase error and takes its slope in one step. With A = 146, 293, 439 (k/28 times
+2^12) it is the least-squares slope over seven points, and d[n] is that slope
+in units of 1/16 record LSB per point. The centre c is clamped, so that a
+point whose seven taps are not all valid (n < 15 or n > 2,032) uses the slope
+of the nearest point whose taps are; its e values come from valid points only.
+That keeps the ends of the waveform in the loop, since a held phase would give
+them no slope at all.
+
+An update starts when ``delta_valid`` arrives, only if LOOP_ENABLE is set, the
+active buffer is complete, the inactive buffer is not pending and no init is
+running. Otherwise that retrace has no update, so a waveform that init or a
+commit made pending is never overwritten before it plays. LOOP_GAIN, the
+smoothing coefficients and the deltas are copied at the start of an update.
+An update that is still running at the next ``sweep_start`` is abandoned and
+leaves its target incomplete, because the player then needs the active
+buffer. This happens only when ``delta_valid`` comes late.
+
+The init command makes the lanes write a ramp into the inactive buffer, L
+codes a cycle::
+
+    new[n] = clamp16u( RAMP_START + ((RAMP_STEP * n) >>> 8) )
+
+with RAMP_START unsigned and RAMP_STEP signed, both 16 bits.
+
+Waveform buffers and player
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four SRAMs (u_wave_ram0 to 3) hold two buffers of 2,048 codes: buffer A in
+RAMs 0 and 1, buffer B in RAMs 2 and 3. Code n of a buffer lies at address
+n >> 3, in the buffer's first RAM for (n >> 2) & 1 = 0 and its second for 1, in
+bits 16 (n & 3) + 15 .. 16 (n & 3). So a 128-bit word holds 8 codes.
+
+Each buffer has a complete flag and a pending flag, and reset clears all four.
+An update or an init clears the target's complete flag with its first word and
+sets complete and pending with its last. A COMMIT command sets both for the
+inactive buffer. At ``sweep_start`` the buffers swap if the inactive one is
+complete and pending, and its pending flag then clears.
+
+The player reads the active buffer ahead and presents code n of slot n on
+``dac_code`` with ``dac_load`` high for one cycle, in sweep cycle 8n + 4. The
+code holds until the next load. Until a complete buffer is active,
+``dac_code`` is IDLE_CODE and ``dac_load`` stays low. In the retrace no code is
+loaded.
+
+SRAM access
+~~~~~~~~~~~
+
+The SRAM model of the kit ORs a write into the old word, and its output is
+unknown after any cycle without chip enable. The project's own model of
+``fakeram_256x64`` (tb/models/fakeram_256x64.v) replaces the word on a write
+and gives an unknown output after an idle cycle, and both levels name it. The
+RTL writes only whole words and registers every read exactly in the cycle
+after it was issued. Each SRAM's clock is gated to its access cycles.
+
+Each SRAM has one port, so one access a cycle. The player comes first, then
+the lanes, then the record writer, then the register port. The record writer
+buffers one word and always finds a free cycle, since it writes one word every
+32 cycles and the lanes read the record at most every other cycle. The lanes
+never need the tail points that are written after the sweep ends: the last
+point they read is 2,035, which lies in RAM 0 of word 127.
+
+Sizing
+~~~~~~
+
+The lanes are the only part that scales with LANES (2 to 8). A hardened block
+takes no parameter override, so LANES is set by its default.
+
+..
+   The sizes are written here from the first synthesis.
+
+Top
+---
+
+The top's strip holds the sweep timer, the register port and its core-clock
+fabric, the solver in the middle, a capture register for each channel's ADC
+input under its partition, and the reset synchronizers at the southwest
+corner.
+
+The register port is a four-phase request and acknowledge on ``reg_clk``. The
+request crosses to ``clk`` through a two-flop synchronizer, while the address,
+data and direction are held stable, and the completion crosses back the same
+way. ``reg_addr[15:13]`` selects the block (0 the top, 1 to 6 channel 0 to 5, 7
+unmapped) and bits 12:0 go to the channel as ``cfg_addr``. The core-clock
+fabric has one access in flight.
+
+The sweep timer starts sweeps back to back while SWEEP_CONTROL.enable is set.
+``sweep_start`` leaves it through registers of equal depth to every channel,
+and ``sweep_sync`` and ``sweep_active`` go to the east edge. The ADC capture
+register and the ``sweep_start`` register have the same depth, so the sample
+pair at ``adcK_data`` one cycle before ``sweep_sync`` rises is the first of
+slot 0.
+
+Clocks, resets and test
+-----------------------
+
+``clk`` enters at the southwest corner. The top's trunk runs on M6 and M7 along
+the strip to a root at the middle and branches there to the six partition
+clock pins and the strip's own sub-trees. Inside a partition the trunk runs
+on M5 and M6 from the pin. Only leaf nets go lower.
+
+Resets are given in the interface specification. In short, ``rst_n`` is
+synchronized into ``clk`` by plain flops and asserts the core reset 64 cycles
+after it falls, so that the register port's block on new acknowledges, which
+synchronizes ``rst_n`` through two ``reg_clk`` flops, is in force first. The
+core reset goes as a synchronous reset with equal register depth to every
+channel, so all six leave reset in the same cycle. It forces every clock gate
+open, so gated flops see it. No flop has an asynchronous reset except in the
+``reg_rst_n`` synchronizer, which ``test_mode`` bypasses.
+
+Full scan uses mux-D flops (SDFH, which has only QN, so chains invert), swapped
+in after the floorplan and stitched by location after the first global
+placement. A partition has four chains, and at the top each clock domain has
+its own. Clock gates are ICG cells behind the wrapper ``clock_gate``, with
+``scan_en`` on their test enable.
+
+Floorplan and power
+-------------------
+
+..
+   The outlines are written here from the first synthesis.
+
+A partition is W by 2W. The record RAMs stand in a column along the west edge,
+mirrored so that their pins face east, and the waveform RAMs in a column along
+the east edge with their pins facing west. The lanes sit between the columns,
+the front end and the fit along the south edge where the samples enter, and
+the player at the north end beside the DAC pins.
+
+Power: a partition has M1 and M2 rails, M5 and M6 straps, and its pins on the
+M6 straps. The top puts vertical M7 straps over the partitions onto their M6
+pins and carries power on M8 and M9. The static drop of 3% is shared out as
+0.5% inside a partition, which is fed over all its M6 pins, and 2.5% at the
+top, which is fed from the bump points on M9. Each SRAM is taken at 3 mW.

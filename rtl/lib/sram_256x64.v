@@ -1,0 +1,30 @@
+// 256x64 single-port SRAM with its clock gated to the access cycles
+module sram_256x64 (
+    input  wire        clk,
+    input  wire        scan_en,
+    input  wire        ce,
+    input  wire        we,
+    input  wire [7:0]  addr,
+    input  wire [63:0] wdata,
+    output wire [63:0] rdata
+);
+
+    wire ram_clk;
+
+    clock_gate u_clock_gate (
+        .clk(clk),
+        .enable(ce),
+        .test_enable(scan_en),
+        .gated_clk(ram_clk)
+    );
+
+    fakeram_256x64 u_macro (
+        .clk(ram_clk),
+        .ce_in(ce),
+        .we_in(we),
+        .addr_in(addr),
+        .wd_in(wdata),
+        .rd_out(rdata)
+    );
+
+endmodule
