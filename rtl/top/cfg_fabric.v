@@ -1,9 +1,11 @@
-// Register port, core-clock side, and the configuration bus to the channels
+// Register port, core-clock side, and the configuration bus
 // The request level from reg_clk is synchronized, the held address, data and direction
-// are captured, and one access runs at a time: to the top's registers, to one channel
-// over the cfg bus, or to nothing for block 7, which reads 0. The completion is a level
-// that stays high, with the read data held, until the request is seen low. An access
-// whose request drops before it finishes still completes but raises no completion.
+// are captured, and one access runs at a time: to the top's registers or to one channel
+// over the cfg bus, or to nothing for block 7, which reads 0. The strip carries the bus
+// and brings back one acknowledge and one read word, ORed from all the targets. The
+// completion is a level that stays high, with the read data held, until the request is
+// seen low. An access whose request drops before it finishes still completes but raises
+// no completion.
 module cfg_fabric (
     input  wire         clk,
     input  wire         rst_n,
@@ -16,21 +18,16 @@ module cfg_fabric (
     output wire         xfer_done,
     output wire [31:0]  xfer_rdata,
 
-    // top registers
+    // bus to the top's registers (csr_req) and the channels (cfg_req)
     output wire         csr_req,
-    output wire         csr_write,
-    output wire [12:0]  csr_addr,
-    output wire [31:0]  csr_wdata,
-    input  wire         csr_ack,
-    input  wire [31:0]  csr_rdata,
-
-    // channel bus, channel k read data in bits 32k+31..32k
     output wire [5:0]   cfg_req,
     output wire         cfg_write,
     output wire [12:0]  cfg_addr,
     output wire [31:0]  cfg_wdata,
-    input  wire [5:0]   cfg_ack,
-    input  wire [191:0] cfg_rdata
+
+    // responses of all targets, ORed
+    input  wire         cfg_ack,
+    input  wire [31:0]  cfg_rdata
 );
 
     localparam [1:0] IDLE  = 2'd0;
@@ -53,7 +50,6 @@ module cfg_fabric (
     reg  [31:0] cfg_wdata_q;
     reg         response_ack;
     reg  [31:0] response_rdata;
-    wire [31:0] channel_rdata;
     wire [2:0]  block;
     wire [5:0]  channel_select;
     wire        unmapped;
@@ -77,29 +73,22 @@ module cfg_fabric (
                              block == 3'd2,
                              block == 3'd1};
 
-    // Channel responses
-    // Only the addressed channel answers, and every bus is zero outside its
-    // acknowledge, so the six can be ORed.
-    assign channel_rdata = cfg_rdata[31:0]
-                         | cfg_rdata[63:32]
-                         | cfg_rdata[95:64]
-                         | cfg_rdata[127:96]
-                         | cfg_rdata[159:128]
-                         | cfg_rdata[191:160];
-
+    // Responses
+    // Only the addressed target answers, and its read data is zero outside its
+    // acknowledge, so the strip ORs all of them.
     always @(posedge clk) begin
         if (!rst_n) begin
             response_ack <= 1'b0;
         end else begin
-            response_ack <= |cfg_ack;
+            response_ack <= cfg_ack;
         end
     end
 
     always @(posedge clk) begin
-        response_rdata <= channel_rdata;
+        response_rdata <= cfg_rdata;
     end
 
-    assign answered = csr_ack | response_ack;
+    assign answered = response_ack;
     assign finished = ((state == ISSUE) & unmapped) | ((state == WAIT) & answered);
     assign wanted   = req_seen & ~dropped;
 
@@ -152,7 +141,7 @@ module cfg_fabric (
     // Read data for the port
     always @(posedge clk) begin
         if (finished && !access_write) begin
-            read_data <= unmapped ? 32'd0 : (csr_rdata | response_rdata);
+            read_data <= unmapped ? 32'd0 : response_rdata;
         end
     end
 
@@ -167,7 +156,7 @@ module cfg_fabric (
         end
     end
 
-    // Channel bus, held until the next access
+    // Bus, held until the next access
     always @(posedge clk) begin
         if (state == ISSUE) begin
             cfg_write_q <= access_write;
@@ -179,9 +168,6 @@ module cfg_fabric (
     assign xfer_done  = done;
     assign xfer_rdata = read_data;
     assign csr_req    = csr_req_q;
-    assign csr_write  = access_write;
-    assign csr_addr   = access_addr[12:0];
-    assign csr_wdata  = access_wdata;
     assign cfg_req    = cfg_req_q;
     assign cfg_write  = cfg_write_q;
     assign cfg_addr   = cfg_addr_q;

@@ -1,14 +1,14 @@
 // Core reset generation and distribution
 // rst_n is brought into clk by two plain flops and then delayed on assertion only, so
 // the core reset asserts 64 cycles after rst_n falls and releases two cycles after it
-// rises. The register port blocks new acknowledges within three reg_clk cycles, well
-// inside that delay. Seven copies of equal depth go to the top's logic and the six
-// channels, so everything leaves reset in the same cycle.
+// rises. Each copy then passes three more flops of its own, so every destination sees
+// it 67 cycles after the fall and 5 after the rise, all in the same cycle.
 module core_reset (
     input  wire       clk,
     input  wire       rst_n,
     input  wire       test_mode,
-    output wire       top_rst_n,
+    output wire       west_rst_n,
+    output wire       middle_rst_n,
     output wire [5:0] channel_rst_n
 );
 
@@ -16,8 +16,9 @@ module core_reset (
     reg [61:0] assert_delay;
     wire       derived_rst_n;
     wire       core_rst_n;
-    reg [6:0]  spread_near;
-    reg [6:0]  spread_far;
+    reg [7:0]  spread_first;
+    reg [7:0]  spread_second;
+    reg [7:0]  spread_last;
 
     sync_2ff u_rst_sync (
         .clk(clk),
@@ -38,14 +39,18 @@ module core_reset (
     assign core_rst_n = test_mode ? rst_n : derived_rst_n;
 
     // Equal-depth distribution
-    // Each copy has its own pair of flops, so that the first can be placed halfway
-    // along the strip and the second beside its loads.
+    // The channel copies run up to 680 um from the corner, so each copy has three flops
+    // of its own, spaced along the strip, with the last beside its loads. Bits 0 to 5
+    // serve channels 0 to 5 and the strip's registers near them, bit 6 the west end
+    // and bit 7 the middle.
     always @(posedge clk) begin
-        spread_near <= {7{core_rst_n}};
-        spread_far  <= spread_near;
+        spread_first  <= {8{core_rst_n}};
+        spread_second <= spread_first;
+        spread_last   <= spread_second;
     end
 
-    assign top_rst_n     = spread_far[6];
-    assign channel_rst_n = spread_far[5:0];
+    assign channel_rst_n = spread_last[5:0];
+    assign west_rst_n    = spread_last[6];
+    assign middle_rst_n  = spread_last[7];
 
 endmodule

@@ -1,9 +1,10 @@
 // Sweep timer
 // While enabled, sweeps of 16,384 cycles and retraces of 1,128 follow back to back,
 // counted by one cycle counter over the 17,512-cycle period. Once the enable clears,
-// the current sweep and retrace run out and no sweep starts after them. The start
-// pulse to each channel, sweep_sync and sweep_active each leave from a register of
-// their own, one stage after the counter, so that all of them line up.
+// the current sweep and retrace run out and no sweep starts after them. The start of a
+// sweep is decided in the cycle before the counter reads 0, so that the start pulses,
+// sweep_sync and sweep_active leave from registers one cycle ahead of the counter and
+// can take two more register stages on their way across the strip.
 module sweep_timer (
     input  wire        clk,
     input  wire        rst_n,
@@ -17,6 +18,7 @@ module sweep_timer (
 );
 
     localparam [14:0] LAST_CYCLE = 15'd17511;
+    localparam [14:0] LAST_SWEEP_CYCLE = 15'd16383;
 
     reg  [14:0] cycle;
     reg         running_q;
@@ -24,7 +26,11 @@ module sweep_timer (
     reg  [5:0]  start_q;
     reg         sync_q;
     reg         active_q;
-    wire        first_cycle;
+    wire        period_end;
+    wire        launch;
+
+    assign period_end = running_q & (cycle == LAST_CYCLE);
+    assign launch     = enable & (~running_q | period_end);
 
     // Period counter
     // Cycle 16,384 is the first of the retrace, so bit 14 marks the retrace.
@@ -35,7 +41,7 @@ module sweep_timer (
         end else if (!running_q) begin
             running_q <= enable;
             cycle     <= 15'd0;
-        end else if (cycle == LAST_CYCLE) begin
+        end else if (period_end) begin
             running_q <= enable;
             cycle     <= 15'd0;
         end else begin
@@ -43,27 +49,25 @@ module sweep_timer (
         end
     end
 
-    assign first_cycle = running_q & (cycle == 15'd0);
-
     // Sweeps started
     always @(posedge clk) begin
         if (!rst_n) begin
             count_q <= 16'd0;
-        end else if (first_cycle) begin
+        end else if (launch) begin
             count_q <= count_q + 16'd1;
         end
     end
 
-    // Output registers
+    // Output registers, high in counter cycle 0 and through the sweep
     always @(posedge clk) begin
         if (!rst_n) begin
             start_q  <= 6'd0;
             sync_q   <= 1'b0;
             active_q <= 1'b0;
         end else begin
-            start_q  <= {6{first_cycle}};
-            sync_q   <= first_cycle;
-            active_q <= running_q & ~cycle[14];
+            start_q  <= {6{launch}};
+            sync_q   <= launch;
+            active_q <= launch | (active_q & (cycle != LAST_SWEEP_CYCLE));
         end
     end
 

@@ -1,9 +1,10 @@
 // Cross-channel solver
 // When all six channels present a fit in the same cycle, the fits, LASER_ENABLE and the
-// gains are captured. For offset and rate alike, delta_k = (G * (mean - fit_k)) >>> 24 is
-// formed as (G * mean - G * fit_k) >>> 24: while the mean of the enabled fits goes through
-// the reciprocal of their count, two shared multipliers make the six G * fit_k over three
-// cycles. delta_valid rises 7 cycles after the fits, and the datapath clocks run only then.
+// gains are captured, with a disabled channel's fit taken as zero. For offset and rate
+// alike, delta_k = (G * (mean - fit_k)) >>> 24 is formed as (G * mean - G * fit_k) >>> 24.
+// Every product is split into partial products of at most 27 by 6 or 16 by 7 bits, which
+// are added up in the next cycle, so no stage holds more than one small multiply or one
+// sum. delta_valid rises 7 cycles after the fits, and the datapath clocks run only then.
 module xchan_solver (
     input  wire         clk,
     input  wire         rst_n,
@@ -31,11 +32,8 @@ module xchan_solver (
     wire         pair_clk;
     wire         product_clk;
     reg  [5:0]   mask;
-    reg  [31:0]  gains;
-    reg  [287:0] fits;
     wire [2:0]   enabled_count;
     reg  [16:0]  reciprocal;
-    reg  [16:0]  reciprocal_q;
     wire [191:0] deltas;
 
     assign start = &fit_valid;
@@ -83,15 +81,12 @@ module xchan_solver (
         .gated_clk(product_clk)
     );
 
-    // Capture
-    // These hold until the next solve, so later stages read them directly.
+    // Capture of the mask
     always @(posedge capture_clk) begin
-        mask  <= laser_enable;
-        gains <= {gain_rate, gain_offset};
-        fits  <= {fit_rate, fit_offset};
+        mask <= laser_enable;
     end
 
-    // Reciprocal of the enabled count, round(65536/c)
+    // Cycle 1: reciprocal of the enabled count, round(65536/c), a copy for each quantity
     assign enabled_count = {2'd0, mask[0]}
                          + {2'd0, mask[1]}
                          + {2'd0, mask[2]}
@@ -111,94 +106,133 @@ module xchan_solver (
         endcase
     end
 
-    always @(posedge compute_clk) begin
-        reciprocal_q <= reciprocal;
-    end
-
     genvar q;
     genvar k;
     genvar j;
 
     generate
         for (q = 0; q < 2; q = q + 1) begin : g_quantity
-            wire [143:0]        fit_all;
-            wire signed [15:0]  gain;
-            wire [26:0]         masked_sum;
+            wire [143:0]        fit_in;
+            wire [143:0]        fit_masked;
+            reg  [143:0]        fits;
+            reg  signed [15:0]  gain_mean_low;
+            reg  signed [15:0]  gain_mean_high;
+            reg  [16:0]         reciprocal_q;
+            wire [26:0]         fit_sum;
             reg  signed [26:0]  sum_q;
-            reg  signed [35:0]  part_low_q;
-            reg  signed [34:0]  part_high_q;
+            reg  signed [31:0]  part0_q;
+            reg  signed [31:0]  part1_q;
+            reg  signed [31:0]  part2_q;
+            reg  signed [32:0]  part3_q;
             wire [44:0]         rounded;
             reg  [24:0]         mean_q;
-            reg  signed [28:0]  mean_low_q;
-            reg  signed [27:0]  mean_high_q;
+            reg  signed [22:0]  gain_mean0_q;
+            reg  signed [22:0]  gain_mean1_q;
+            reg  signed [22:0]  gain_mean2_q;
+            reg  signed [22:0]  gain_mean3_q;
             reg  [40:0]         gain_mean_q;
-            wire [47:0]         fit_in;
             reg  [47:0]         fit_pair;
             reg  [239:0]        products;
 
-            assign fit_all = fits[144 * q +: 144];
-            assign fit_in  = q ? fit_rate[47:0] : fit_offset[47:0];
-            assign gain    = gains[16 * q +: 16];
+            assign fit_in = q ? fit_rate : fit_offset;
+
+            // Cycle 0: capture, a disabled channel's fit as zero
+            for (k = 0; k < 6; k = k + 1) begin : g_mask
+                assign fit_masked[24 * k +: 24] = laser_enable[k] ? fit_in[24 * k +: 24] : 24'd0;
+            end
+
+            // The gain for G * mean has two copies, one for each half of the mean.
+            always @(posedge capture_clk) begin
+                fits           <= fit_masked;
+                gain_mean_low  <= q ? gain_rate : gain_offset;
+                gain_mean_high <= q ? gain_rate : gain_offset;
+            end
 
             // Cycle 1: sum of the enabled fits
-            assign masked_sum = (mask[0] ? {{3{fit_all[23]}},  fit_all[23:0]}    : 27'd0)
-                              + (mask[1] ? {{3{fit_all[47]}},  fit_all[47:24]}   : 27'd0)
-                              + (mask[2] ? {{3{fit_all[71]}},  fit_all[71:48]}   : 27'd0)
-                              + (mask[3] ? {{3{fit_all[95]}},  fit_all[95:72]}   : 27'd0)
-                              + (mask[4] ? {{3{fit_all[119]}}, fit_all[119:96]}  : 27'd0)
-                              + (mask[5] ? {{3{fit_all[143]}}, fit_all[143:120]} : 27'd0);
+            assign fit_sum = {{3{fits[23]}},  fits[23:0]}
+                           + {{3{fits[47]}},  fits[47:24]}
+                           + {{3{fits[71]}},  fits[71:48]}
+                           + {{3{fits[95]}},  fits[95:72]}
+                           + {{3{fits[119]}}, fits[119:96]}
+                           + {{3{fits[143]}}, fits[143:120]};
+
+            always @(posedge compute_clk) begin
+                sum_q        <= fit_sum;
+                reciprocal_q <= reciprocal;
+            end
 
             // Cycles 2 and 3: mean, (sum * R[c] + 2^15) >>> 16
-            // The 27x17 product is split at bit 9 of R, and the two halves are added
-            // with the rounding constant in the next cycle.
-            assign rounded = {{9{part_low_q[35]}}, part_low_q}
-                           + {part_high_q[34], part_high_q, 9'd0}
+            // R is split into bits 3:0, 7:4, 11:8 and 16:12, and the four partial
+            // products are added with the rounding constant in the next cycle.
+            assign rounded = {{13{part0_q[31]}}, part0_q}
+                           + {{9{part1_q[31]}}, part1_q, 4'd0}
+                           + {{5{part2_q[31]}}, part2_q, 8'd0}
+                           + {part3_q, 12'd0}
                            + 45'd32768;
 
             always @(posedge compute_clk) begin
-                sum_q       <= masked_sum;
-                part_low_q  <= sum_q * $signed({1'b0, reciprocal_q[8:0]});
-                part_high_q <= sum_q * $signed({1'b0, reciprocal_q[16:9]});
-                mean_q      <= rounded[40:16];
+                part0_q <= sum_q * $signed({1'b0, reciprocal_q[3:0]});
+                part1_q <= sum_q * $signed({1'b0, reciprocal_q[7:4]});
+                part2_q <= sum_q * $signed({1'b0, reciprocal_q[11:8]});
+                part3_q <= sum_q * $signed({1'b0, reciprocal_q[16:12]});
+                mean_q  <= rounded[40:16];
             end
 
-            // Cycles 4 and 5: G * mean, split at bit 13 of the mean
+            // Cycles 4 and 5: G * mean, split at bits 6, 12 and 18 of the mean
             always @(posedge compute_clk) begin
-                mean_low_q  <= gain * $signed({1'b0, mean_q[12:0]});
-                mean_high_q <= gain * $signed(mean_q[24:13]);
-                gain_mean_q <= {{12{mean_low_q[28]}}, mean_low_q} + {mean_high_q, 13'd0};
+                gain_mean0_q <= gain_mean_low * $signed({1'b0, mean_q[5:0]});
+                gain_mean1_q <= gain_mean_low * $signed({1'b0, mean_q[11:6]});
+                gain_mean2_q <= gain_mean_high * $signed({1'b0, mean_q[17:12]});
+                gain_mean3_q <= gain_mean_high * $signed(mean_q[24:18]);
+                gain_mean_q  <= {{18{gain_mean0_q[22]}}, gain_mean0_q}
+                              + {{12{gain_mean1_q[22]}}, gain_mean1_q, 6'd0}
+                              + {{6{gain_mean2_q[22]}}, gain_mean2_q, 12'd0}
+                              + {gain_mean3_q, 18'd0};
             end
 
             // Cycles 1 to 4: G * fit_k, two channels a cycle
             // Channels 0 and 1 are multiplied in cycle 1, 2 and 3 in cycle 2, 4 and 5 in
             // cycle 3, each pair from a register of its own, so that no select lies in
-            // front of the multipliers. Each product is split at bit 12 of the fit and
-            // added up in the following cycle. After cycle 4 the chain holds channels
-            // 4 and 5 at its head and channels 0 and 1 at its end.
+            // front of the multipliers. Each product is split at bits 6, 12 and 18 of
+            // the fit and added up in the following cycle. After cycle 4 the chain holds
+            // channels 4 and 5 at its head and channels 0 and 1 at its end.
             always @(posedge pair_clk) begin
-                if (start) begin
-                    fit_pair <= fit_in;
-                end else if (stage_valid[1]) begin
-                    fit_pair <= fit_all[95:48];
+                if (stage_valid[1]) begin
+                    fit_pair <= fits[95:48];
+                end else if (stage_valid[2]) begin
+                    fit_pair <= fits[143:96];
                 end else begin
-                    fit_pair <= fit_all[143:96];
+                    fit_pair <= fit_masked[47:0];
                 end
             end
 
             for (j = 0; j < 2; j = j + 1) begin : g_lane
                 wire [23:0]         fit;
-                reg  signed [28:0]  fit_low_q;
-                reg  signed [27:0]  fit_high_q;
+                reg  signed [15:0]  gain;
+                reg  signed [22:0]  fit0_q;
+                reg  signed [22:0]  fit1_q;
+                reg  signed [22:0]  fit2_q;
+                reg  signed [21:0]  fit3_q;
                 wire [39:0]         product;
 
                 assign fit = fit_pair[24 * j +: 24];
 
-                always @(posedge compute_clk) begin
-                    fit_low_q  <= gain * $signed({1'b0, fit[11:0]});
-                    fit_high_q <= gain * $signed(fit[23:12]);
+                // Each lane has its own copy of the gain, to keep the fan-out local.
+                always @(posedge capture_clk) begin
+                    gain <= q ? gain_rate : gain_offset;
                 end
 
-                assign product = {{11{fit_low_q[28]}}, fit_low_q} + {fit_high_q, 12'd0};
+                always @(posedge compute_clk) begin
+                    fit0_q <= gain * $signed({1'b0, fit[5:0]});
+                    fit1_q <= gain * $signed({1'b0, fit[11:6]});
+                    fit2_q <= gain * $signed({1'b0, fit[17:12]});
+                    fit3_q <= gain * $signed(fit[23:18]);
+                end
+
+                assign product = {{17{fit0_q[22]}}, fit0_q}
+                               + {{11{fit1_q[22]}}, fit1_q, 6'd0}
+                               + {{5{fit2_q[22]}}, fit2_q, 12'd0}
+                               + {fit3_q, 18'd0};
 
                 always @(posedge product_clk) begin
                     products[40 * j +: 40]       <= product;
