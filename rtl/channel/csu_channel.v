@@ -8,7 +8,7 @@
 // RAMs is shared by priority: player, lanes, record writer, then the register
 // port.
 module csu_channel #(
-    parameter LANES = 6
+    parameter LANES = 2
 ) (
     input  wire        clk,
     input  wire        rst_n,
