@@ -15,3 +15,42 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/csu_channel.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/csu_channel.sdc"]
+
+# partition budgets, derived from the top's in the constraints notes
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["adc_data", "sweep_start", "rst_n", "delta_valid", "delta_rate", "delta_offset", "cfg_req", "cfg_write", "cfg_addr", "cfg_wdata", "scan_in"]
+modes = ["func"]
+input_ns = [0.0, 0.300]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["fit_valid", "fit_rate", "fit_offset", "cfg_ack", "cfg_rdata", "scan_out"]
+modes = ["func"]
+output_ns = [0.0, 0.300]
+load_ff = 6
+
+[[timing.port]]
+name = ["dac_code", "dac_load"]
+modes = ["func"]
+output_ns = [0.0, 0.395]
+load_ff = 6
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 6
