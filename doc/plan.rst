@@ -387,8 +387,15 @@ Sizing
 The lanes are the only part that scales with LANES (2 to 8). A hardened block
 takes no parameter override, so LANES is set by its default.
 
-..
-   The sizes are written here from the first synthesis.
+The architecture estimated 50,000 cells a partition at six lanes and 22,000
+at the top, 322,000 placed cells in all. The first synthesis gave 56,081
+cells a partition at six lanes, because the front end alone takes about
+18,400 (four sine tables and their multipliers, two decimators and the
+filter's delay lines), and a lane costs about 4,400. Trial placements (runs 2
+and 3 in runs/) gave 57,610 placed cells a partition at two lanes and 63,707
+at three, so with the top's 39,300 the design comes to 385,000 and 421,000.
+LANES is therefore 2, the nearest count, and the design is 20% over the
+estimate. At two lanes the update takes 1,049 cycles of the retrace's 1,128.
 
 Top
 ---
@@ -438,8 +445,9 @@ its own. Clock gates are ICG cells behind the wrapper ``clock_gate``, with
 Floorplan and power
 -------------------
 
-..
-   The outlines are written here from the first synthesis.
+The partition's outline is set from its synthesized area at 63%
+utilization, on the row and track grid. At two lanes the synthesized area
+is 10,943 um2 with the SRAMs (5,617 um2), which gives 103.68 by 207.36 um.
 
 A partition is W by 2W. The record RAMs stand in a column along the west edge,
 mirrored so that their pins face east, and the waveform RAMs in a column along
