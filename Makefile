@@ -11,12 +11,16 @@ GRADE   := $(BUILD)/grade/grade.tcl
 CHANNEL := $(BUILD)/csu_channel
 TOP     := $(BUILD)/shendi_csu
 
+# The top reads the partition's views from here: placement views now, the
+# routed ones (views/routed) once the partition is routed.
+CHANNEL_VIEWS ?= $(CHANNEL)/views
+
 CHANNEL_FILES ?= rtl/channel.f
 TOP_FILES     ?= rtl/top.f
 rtl_of = $(shell grep -v -e '^\s*$$' -e '^\s*\#' -e '^\s*//' $(1))
 
 .PHONY: all grade check-grade synth-channel equiv-channel synth-top floorplan-channel place-channel \
-        check-floorplan-channel early-channel views clean-channel
+        check-floorplan-channel early-channel views-placed views clean-channel
 
 all: place-channel
 
@@ -48,10 +52,10 @@ equiv-channel: $(CHANNEL)/synth.v
 
 # The top takes the hardened channel as a black box with its slow view.
 $(TOP)/synth.v: tools/synth.tcl flow/cells.tcl constraints/shendi_csu.sdc $(GRADE) \
-                $(TOP_FILES) $(call rtl_of,$(TOP_FILES)) $(CHANNEL)/views/csu_channel_SS.lib
+                $(TOP_FILES) $(call rtl_of,$(TOP_FILES)) $(CHANNEL_VIEWS)/csu_channel_SS.lib
 	@mkdir -p $(TOP)/synth
 	rm -f $(TOP)/synth/run.json
-	$(call SYNTHESIZE,shendi_csu,$(TOP_FILES),$(TOP),$(CHANNEL)/views/csu_channel_SS.lib) 2>&1 | tee $(TOP)/synth/synth.log
+	$(call SYNTHESIZE,shendi_csu,$(TOP_FILES),$(TOP),$(CHANNEL_VIEWS)/csu_channel_SS.lib) 2>&1 | tee $(TOP)/synth/synth.log
 
 synth-top: $(TOP)/synth.v
 
@@ -91,17 +95,53 @@ clean-channel:
 
 # ---------------------------------------------------------------- hand-off views
 
-# The views come from the routed partition, which the clock tree and
-# routing stages will write as final.odb. Until then this target fails.
-CHANNEL_VIEWS := $(CHANNEL)/views/csu_channel.lef $(CHANNEL)/final.gds $(CHANNEL)/final.v \
-                 $(CHANNEL)/views/csu_channel_SS.lib $(CHANNEL)/views/csu_channel_TT.lib \
-                 $(CHANNEL)/views/csu_channel_FF.lib $(CHANNEL)/views/csu_channel.spef \
-                 $(CHANNEL)/views/csu_channel.sdc
+# Placement views come from the placed partition, with estimated wires and
+# the planned clock insertion, and serve the top until the partition is
+# routed. Each corner is written in a session of its own, from the SDC
+# without its driving cells. The slow session also writes the abstract.
+PLACED_VIEWS := $(CHANNEL)/views/csu_channel.lef $(CHANNEL)/views/csu_channel_SS.lib \
+                $(CHANNEL)/views/csu_channel_TT.lib $(CHANNEL)/views/csu_channel_FF.lib
 
-views: $(CHANNEL_VIEWS)
+$(CHANNEL)/views/csu_channel.lef $(CHANNEL)/views/csu_channel_SS.lib &: flow/channel/views.tcl $(CHANNEL_SETUP) $(CHANNEL)/7_place.odb
+	@mkdir -p $(CHANNEL)/logs
+	FLOW_CORNER=SS CONSTRAINTS_NO_DRIVERS=1 $(LAYOUT) flow/channel/views.tcl 2>&1 | tee $(CHANNEL)/logs/views_SS.log
 
-$(CHANNEL_VIEWS): $(CHANNEL)/final.odb
+$(CHANNEL)/views/csu_channel_%.lib: flow/channel/views.tcl $(CHANNEL_SETUP) $(CHANNEL)/7_place.odb
+	@mkdir -p $(CHANNEL)/logs
+	FLOW_CORNER=$* CONSTRAINTS_NO_DRIVERS=1 $(LAYOUT) flow/channel/views.tcl 2>&1 | tee $(CHANNEL)/logs/views_$*.log
+
+views-placed: $(PLACED_VIEWS)
+
+# The routed hand-off views will come from final.odb, which the clock tree
+# and routing stages write, into views/routed. The top then takes them with
+# CHANNEL_VIEWS=build/csu_channel/views/routed. Until then this target fails.
+ROUTED_VIEWS := $(CHANNEL)/views/routed/csu_channel.lef $(CHANNEL)/final.gds $(CHANNEL)/final.v \
+                $(CHANNEL)/views/routed/csu_channel_SS.lib $(CHANNEL)/views/routed/csu_channel_TT.lib \
+                $(CHANNEL)/views/routed/csu_channel_FF.lib $(CHANNEL)/views/routed/csu_channel.spef \
+                $(CHANNEL)/views/routed/csu_channel.sdc
+
+views: $(ROUTED_VIEWS)
+
+$(ROUTED_VIEWS): $(CHANNEL)/final.odb
 
 $(CHANNEL)/final.odb:
 	@echo "the partition is not routed yet: $@ comes from the clock tree and routing stages" >&2
 	@exit 1
+
+# ---------------------------------------------------------------- top layout
+
+include flow/top.mk
+
+# ---------------------------------------------------------------- equivalence and CI
+
+# The placed partition's netlist, scan included, against the RTL.
+$(CHANNEL)/7_place.v: flow/write_netlist.tcl $(CHANNEL)/7_place.odb
+	NETLIST_DB=$(CHANNEL)/7_place.odb NETLIST_OUT=$@ $(LAYOUT) flow/write_netlist.tcl
+
+equiv-place-channel: $(CHANNEL)/7_place.v
+	$(EQUIVALENCE) csu_channel $(CHANNEL_FILES) $(CHANNEL) $(CHANNEL)/7_place.v 2>&1 | tee $(CHANNEL)/logs/equiv_place.log
+
+ci:
+	scripts/ci.sh
+
+.PHONY: equiv-place-channel ci

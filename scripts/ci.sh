@@ -1,0 +1,50 @@
+#!/bin/bash
+# The continuous-integration checks, one step each; every step runs, and the
+# run fails if any step fails.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local log=build/ci/$name.log
+    local start=$SECONDS
+    if "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        printf 'PASS  %-28s %5d s\n' "$name" $((SECONDS - start))
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        printf 'FAIL  %-28s %5d s   (log: %s)\n' "$name" $((SECONDS - start)) "$log"
+        tail -15 "$log" | sed 's/^/      /'
+    fi
+}
+
+# A sign-off run passes when it exits 0 and its verdict is PARTIAL, OPEN or PASS.
+signoff_step() {
+    local out=$1
+    shift
+    signoff run "$@" --out "build/ci/$out" || return 1
+}
+
+# function
+step model_check          python3 model/check_model.py --work build/ci/model
+step channel_bench        signoff_step channel_bench signoff/csu_channel.toml --only lock,design,bench
+step channel_mutants      signoff_step channel_mutants signoff/csu_channel.toml --only mutants
+step top_bench            signoff_step top_bench signoff/shendi_csu.toml --only lock,design,bench
+step channel_xcheck       tools/sim/xcheck_channel.sh
+step top_xcheck           tools/sim/xcheck_top.sh
+
+# partition layout at full size, as far as the flow goes
+step channel_place        make place-channel
+step channel_floorplan    make check-floorplan-channel
+step channel_grade        make check-grade
+step channel_early        signoff_step channel_early signoff/csu_channel.toml --early build/csu_channel/7_place.def
+step channel_equivalence  make equiv-place-channel
+
+echo "ci: ${passed} passed, ${failed} failed"
+[ "$failed" -eq 0 ]
