@@ -1,0 +1,163 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by reviewers who had no part
+in it, in two rounds. They worked concrete cases through it and reported the
+faults they could show. The table keeps each finding, the fix now in the
+specification, and the test or run that covers it. Bench runs are named by
+their plusargs (``csu_channel_tb`` for the partition bench, ``shendi_csu_tb``
+for the top bench).
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - The lanes added the shapes of the phase fit to a waveform that sets
+       frequency, so a laser with a rate error kept it and the good lasers
+       got a curve they did not need.
+     - high
+     - The lanes take the smoothed slope of the phase error and add
+       Δrate·m[n] + Δoffset; the fit gives the frequency slope and the
+       mid-sweep offset.
+     - ``csu_channel_tb`` closed_loop; ``shendi_csu_tb`` converge
+   * - O2
+     - A register-port read of a whole record takes longer than five sweeps,
+       so the host gets points of several sweeps.
+     - medium
+     - Record hold bit and a record sequence number in STATUS.
+     - ``csu_channel_tb`` record_hold; ``shendi_csu_tb`` record
+   * - O3
+     - The front end's tail did not fit the retrace at two lanes
+       (1,161 > 1,128 cycles).
+     - medium
+     - Edge guard E = 12; the fit closes at the sweep's end; 1,068 cycles at
+       two lanes.
+     - UPDATE_CYCLES checked in every run with an update, at LANES = 2 (1,048 cycles, run 2)
+   * - O4
+     - Swapping at every sweep start played a never-written buffer with the
+       loop off.
+     - medium
+     - Swap only to a complete, pending buffer.
+     - ``csu_channel_tb`` power_up and commit
+   * - L1
+     - The kit's SRAM model ORs a write into the old word.
+     - high
+     - The project's own model of the macro, named at both levels.
+     - ``csu_channel_tb`` commit (a word overwritten with its complement)
+   * - L2
+     - The player could play an unwritten or half-written buffer (power-up,
+       reset during an update, a late init).
+     - high
+     - Complete and pending flags, idle code until a complete buffer is
+       active.
+     - ``csu_channel_tb`` power_up (power-up, late init) and reset_mid (reset during an update)
+   * - L3
+     - Clock gates swallowed the synchronous reset.
+     - medium
+     - Reset forces every gate open.
+     - the four-state checks of both levels (tools/sim)
+   * - L4
+     - reg_ack with torn data while the core enters reset.
+     - medium
+     - The read data held for the port is not cleared by rst_n, and new
+       acknowledges are blocked while the core is in reset (see case 6).
+     - ``shendi_csu_tb`` ack_reset
+   * - L5
+     - The lanes applied the previous sweep's record, an undamped loop at a
+       gain of one.
+     - medium
+     - The lanes read the half that this sweep wrote (see case 1).
+     - ``csu_channel_tb`` closed_loop; ``shendi_csu_tb`` workload
+   * - B1
+     - Clock insertion left about 35 ps, not 146.
+     - high
+     - Strongest low-Vt trunk buffers, one gate level on far leaves, about
+       330 ps to a partition pin and 280 ps inside.
+     - insertion and skew script on flat timing, first clock-tree run
+   * - B2
+     - The locked sizes allowed three times the plan.
+     - high
+     - Cells capped at twice the estimates in the locked limits.
+     - the size check of the sign-off command
+   * - B3
+     - SRAM power counted twice, and the drop split the wrong way round.
+     - medium
+     - SRAM clocks gated to their accesses; 0.5% in the partition and 2.5%
+       at the top.
+     - ir at both levels and their sum, first full pass
+   * - B4
+     - No top rows for the DAC port buffers.
+     - medium
+     - A top band along the north, west and east edges.
+     - electrical check at the top, first full pass; the top floorplan check
+   * - B5
+     - The lock could not state the grade's clock transition and aging.
+     - medium
+     - The SDC sets 45 ps on clocks; the SRAM derated 17% late at SS and 14%
+       early at FF; a check of the grade in every timing session.
+     - ``make check-grade`` in CI
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The lanes started before the halves changed over, so at six lanes the
+       first 438 points used the previous sweep's errors.
+     - high
+     - The lanes read the half that this sweep wrote, whatever the hold bit
+       says. The last point they need (2,035) is written before the sweep
+       ends, and the tail writes wait for a free port cycle.
+     - ``csu_channel_tb`` sweep_cases and closed_loop, with sweeps that differ
+   * - 2
+     - The 16-bit error saturated on an arbitrary constant phase, and the
+       loop then saw no error.
+     - high
+     - Every point is taken relative to the first valid point (points before
+       it to point 0), and ERR_SHIFT scales the record.
+     - ``csu_channel_tb`` sweep_cases
+   * - 3
+     - With the loop on, an update overwrote a pending init or committed
+       waveform, and uninitialised SRAM could play.
+     - high
+     - An update starts only if the active buffer is complete, the inactive
+       one is not pending and no init is running.
+     - ``csu_channel_tb`` sweep_cases
+   * - 4
+     - Holding the phase error at the ends gave zero slope, so the end codes
+       never moved.
+     - medium
+     - The smoother clamps its centre, so an end point uses the slope of the
+       nearest point whose taps are valid.
+     - ``csu_channel_tb`` closed_loop
+   * - 5
+     - The DAC and sweep output budgets had no reference edge and could not
+       be met from the clk port, and the SoC was never told the latency.
+     - medium
+     - Port budgets against the mean clock arrival at the registers, and the
+       latency published in the constraints notes.
+     - the sign-off command's sdc and clocks checks
+   * - 6
+     - A core reset changed reg_ack asynchronously to reg_clk.
+     - medium
+     - rst_n passes two plain reg_clk flops and blocks only new
+       acknowledges; the core reset starts 64 cycles later, after the block
+       is in force.
+     - ``shendi_csu_tb`` ack_reset and reset_steps
