@@ -93,6 +93,14 @@ for {set bit 0} {$bit < 25} {incr bit} {
     lappend clk_outputs "scan_out\[$bit\]"
 }
 if {$mode ne "shift"} {
+    set_input_delay {*}$core -max 355 [get_ports $clk_chains]
+    set_input_delay {*}$core -min 0 [get_ports $clk_chains]
+    set_output_delay {*}$core -max 355 [get_ports $clk_outputs]
+    set_output_delay {*}$core -min 0 [get_ports $clk_outputs]
+    set_input_delay {*}$port_clock -max 4000 [get_ports {scan_in[25]}]
+    set_input_delay {*}$port_clock -min 0 [get_ports {scan_in[25]}]
+    set_output_delay {*}$port_clock -max 4000 [get_ports {scan_out[25]}]
+    set_output_delay {*}$port_clock -min 0 [get_ports {scan_out[25]}]
     # scan inputs feed SI pins alone, never captured with scan_en at 0
     set_false_path -from [get_ports scan_in*]
     # scan outputs repeat the last flop of a chain, read by the tester only

@@ -46,5 +46,11 @@ step channel_grade        make check-grade
 step channel_early        signoff_step channel_early signoff/csu_channel.toml --early build/csu_channel/7_place.def
 step channel_equivalence  make equiv-place-channel
 
+# top layout on the partition's placement views
+step channel_views        make views-placed
+step top_place            make place-top
+step top_floorplan        make check-floorplan-top
+step top_early            signoff_step top_early signoff/shendi_csu.toml --early build/shendi_csu/8_place.def
+
 echo "ci: ${passed} passed, ${failed} failed"
 [ "$failed" -eq 0 ]

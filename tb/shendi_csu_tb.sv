@@ -1358,6 +1358,8 @@ module shendi_csu_tb;
                        address, offset, value, pattern),
                        !aborted && value === (done_before_reset() ? pattern : 32'd0));
             count(done_before_reset() ? K_ACK_RESET : K_RETRY);
+            if (verbose)
+                $display("trial %0d: acknowledge %0d ps after rst_n fell, read 0x%08h", step, ack_rise_ps - core_fall_ps, value);
             wait_core_ready();
             reg_check(K_RESET_STATE, address);
         end
