@@ -16,12 +16,12 @@ channel partitions (`csu_channel`, eight SRAMs each) in one row and a top
 SRAMs along the east edge, the M5/M6 grid over the logic.*
 
 **Status: not signed off.** The RTL, both testbenches and the constraints are
-in place; the partition is placed at 709 ps, and the top's layout is in
-progress. Clock trees, routing and the whole sign-off are the next step.
+in place, and both levels are placed at 709 ps (before clock trees). Clock
+trees, routing and the whole sign-off are the next step.
 
 ## Targets and measured results
 
-Figures from commit 566b7eb (RTL) with the runs named; layout figures are at
+Figures from commit 566b7eb (partition RTL) and 7a8fcfc (top RTL) with the runs named; layout figures are at
 SS with the grade (5% OCV, 7% aging late, 21 ps uncertainty), before the
 clock tree.
 
@@ -35,8 +35,9 @@ clock tree.
 | LANES | 2 to 8, nearest 322,000 placed cells | 2 (385,000 placed cells estimated) | runs 2 and 3 |
 | clock insertion, skew | 646 ps, 120 ps | not measured yet (no clock tree) | |
 | static IR drop | 3% (0.5% partition, 2.5% top) | not measured yet | |
-| top timing | 709 ps | first placement -215 ps on a provisional abstract, before the RTL fixes of 7a8fcfc | runs/ run 4 |
-| sign-off | SIGNOFF PASS at both levels | lock, design, bench pass at both levels; coverage and mutants pass at the partition | CI |
+| top timing | 709 ps | placed: WNS +12.4 ps, TNS 0, hold +21.8 ps; 14 pins over 70 ps transition (worst 81 ps) | runs/ run 5 |
+| top SLVT share | at most 28% of cells | 13.0% | run 5 |
+| sign-off | SIGNOFF PASS at both levels | lock, design, bench pass at both levels; coverage and mutants pass at the partition; `--early` PARTIAL with no failure at both placed levels | CI |
 
 ## Layout of the repository
 
@@ -66,9 +67,11 @@ It runs the model check, the benches of both levels and the partition's
 mutants through `signoff run --only`, the four-state checks, the partition's
 flow from RTL to placement with its floorplan and grade checks, `signoff run
 --early` on the placed partition, and the equivalence of the placed netlist
-with the RTL. Other targets: `make place-channel`, `make views-placed`,
-`make synth-top`, `make place-top`.
+with the RTL, then the partition's placement views, the top's placement,
+its floorplan check and `signoff run --early` on the placed top. Other
+targets: `make place-channel`, `make views-placed`, `make synth-top`,
+`make place-top`.
 
-Not in CI yet: the top's layout (its stages exist in flow/top, but have not
-run through make on the real netlist), coverage (from RTL freeze on), the
-top's mutants, clock trees, routing and the full sign-off.
+Not in CI yet: coverage (from RTL freeze on), the top's mutants, the
+equivalence of the top's netlist, clock trees, routing and the full
+sign-off.
