@@ -26,3 +26,7 @@ across the strip now stays under about 310 um with slack to spare.
 Still open: 14 pins over the 70 ps data transition, the worst at 81 ps, on
 nets that repair left long; the partition's view rests on its placed
 database and the planned 280 ps insertion, not on a clock tree.
+
+Run 6 repeated it from a clean clone, as CI does, after the scan ports got
+delays in every mode (the false paths still cut them). The strip then held
+41,335 cells, WNS +23.5 ps, TNS 0, hold +20.8 ps, SLVT 7.3% of the cells.

@@ -15,6 +15,7 @@ run  level        RTL                stage         WNS (ps)   TNS (ns)    hold  
 3    csu_channel  f74a566, LANES 3   placement     -55.7      -12.32      +16.1     \-        \-     13,573       `002_lanes_choice`_
 4    shendi_csu   a3de765            placement     -215.2     -52.3       +4.8      \-        \-     4,936 [2]_   `003_top_first_place`_
 5    shendi_csu   7a8fcfc            placement     +12.4      0.00        +21.8     \-        \-     5,328 [3]_   `004_top_place`_
+6    shendi_csu   7c64721            placement     +23.5      0.00        +20.8     \-        \-     5,352 [3]_   `004_top_place`_
 ===  ===========  =================  ============  =========  ==========  ========  ========  =====  ===========  ==========================
 
 .. [1] synthesized cell area, SRAMs included

@@ -35,8 +35,8 @@ clock tree.
 | LANES | 2 to 8, nearest 322,000 placed cells | 2 (385,000 placed cells estimated) | runs 2 and 3 |
 | clock insertion, skew | 646 ps, 120 ps | not measured yet (no clock tree) | |
 | static IR drop | 3% (0.5% partition, 2.5% top) | not measured yet | |
-| top timing | 709 ps | placed: WNS +12.4 ps, TNS 0, hold +21.8 ps; 14 pins over 70 ps transition (worst 81 ps) | runs/ run 5 |
-| top SLVT share | at most 28% of cells | 13.0% | run 5 |
+| top timing | 709 ps | placed: WNS +23.5 ps, TNS 0, hold +20.8 ps (run 6); in run 5, 14 pins were over 70 ps transition (worst 81 ps) | runs/ runs 5 and 6 |
+| top SLVT share | at most 28% of cells | 7.3% | run 6 |
 | sign-off | SIGNOFF PASS at both levels | lock, design, bench pass at both levels; coverage and mutants pass at the partition; `--early` PARTIAL with no failure at both placed levels | CI |
 
 ## Layout of the repository
