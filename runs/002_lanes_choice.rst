@@ -25,6 +25,7 @@ update takes 1,049 cycles of the 1,128-cycle retrace (partition bench, run
 workload), within the budget of 1,068.
 
 At two lanes the placed partition meets the target of -35 ps (-22.2 ps, TNS
--0.37 ns) with SLVT at 26.8%, under the 28% limit. It has too little margin
+-0.37 ns) with SLVT at 26.8% of all placed cells, taps included; of the 55,237 logic
+cells it is 28.0%, exactly at the limit. It has too little margin
 for the clock tree and routing, so the units of run 1 still get their extra
 pipeline stage.

@@ -31,7 +31,7 @@ clock tree.
 | update length | at most 1,128 cycles | 1,048 (top), 1,049 (partition) | bench workload, `signoff --only bench` |
 | cross-channel latency | at most 20 cycles | 19 | top bench workload |
 | partition utilization | 63% | 62% | run 2 |
-| SLVT share | at most 28% of cells | 26.8% (partition) | run 2 |
+| SLVT share | at most 28% of cells | 28.0% of the 55,237 logic cells in the partition (26.8% counting taps), at the limit | run 2 |
 | LANES | 2 to 8, nearest 322,000 placed cells | 2 (385,000 placed cells estimated) | runs 2 and 3 |
 | clock insertion, skew | 646 ps, 120 ps | not measured yet (no clock tree) | |
 | static IR drop | 3% (0.5% partition, 2.5% top) | not measured yet | |
