@@ -3,7 +3,8 @@
 #   tools/equiv.sh LEVEL FILELIST FOLDER [NETLIST]
 # Without NETLIST it takes FOLDER/synth.v. A netlist from layout carries scan:
 # it is compared with scan_en and test_mode held at 0 and the scan outputs
-# taken off both sides.
+# taken off both sides. BLOCK_LIB names the Liberty of a hardened block,
+# whose instances are then compared as black boxes at their pins.
 set -euo pipefail
 level=$1
 file_list=$2
@@ -22,6 +23,14 @@ for vt in LVT RVT SLVT; do
     done
 done
 libs+=("$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib")
+if [ -n "${BLOCK_LIB:-}" ]; then
+    libs+=("$(realpath "$BLOCK_LIB")")
+fi
+clocks=$(sed -n 's/^create_clock.*\[get_ports \([A-Za-z0-9_]*\)\].*/\1/p' "constraints/$level.sdc" | paste -sd, | sed 's/,/, /g')
+if [ -z "$clocks" ]; then
+    echo "equiv: no clock found in constraints/$level.sdc" >&2
+    exit 1
+fi
 sources=$(grep -v -e '^\s*$' -e '^\s*#' -e '^\s*//' "$file_list")
 
 scan=()
@@ -55,17 +64,28 @@ cp -r "$folder/synth/stages" "$work/in/stages"
     echo "mode: replace"
     echo "golden_x: free"
     echo "coarse_cells: true"
-    echo "clock: [clk]"
+    echo "clock: [$clocks]"
+    # Crossings between the clocks are left to the synchronizer checks.
+    if [[ $clocks == *,* ]]; then
+        echo "control_rule: off"
+    fi
     echo "hints: ['in/stages']"
     if [ -n "${4:-}" ]; then
+        # each bit of the scan_in bus is held by its own name
+        held="scan_en: 0"
         if grep -q test_mode "$work/in/ref.v"; then
-            echo "constants: {scan_en: 0, test_mode: 0}"
-        else
-            echo "constants: {scan_en: 0}"
+            held="$held, test_mode: 0"
         fi
+        read -r high low < <(sed -n 's/^\s*input\s*\[\([0-9]*\):\([0-9]*\)\]\s*scan_in\s*;.*/\1 \2/p' "$netlist" | head -1) || true
+        if [ -n "${high:-}" ]; then
+            for bit in $(seq "$low" "$high"); do held="$held, 'scan_in[$bit]': 0"; done
+        else
+            held="$held, scan_in: 0"
+        fi
+        echo "constants: {$held}"
     fi
     echo "budget_wall_s: 1800"
-    echo "threads: 8"
+    echo "threads: ${EQUIV_THREADS:-8}"
 } > "$work/job.yaml"
 
 cd "$work"

@@ -9,7 +9,7 @@ set lefs $platform/lef
 file mkdir $out
 
 # slow corner, LVT first
-set_thread_count 8
+set_thread_count $env(SYNTH_THREADS)
 foreach vt {L R SL} {
     set tag [dict get {L LVT R RVT SL SLVT} $vt]
     foreach group {SEQ INVBUF SIMPLE AO OA} {

@@ -7,10 +7,11 @@ PIN_CPUS ?=
 PINNED    = $(if $(PIN_CPUS),taskset -c $(PIN_CPUS))
 
 # synthesis: LEVEL FILELIST OUT [BLOCK_LIB]
-SYNTHESIZE = $(PINNED) gatesyn --run-record $(3)/synth/run.json tools/synth.tcl $(1) $(2) $(3) $(4)
+SYNTHESIZE = SYNTH_THREADS=$(THREADS) $(PINNED) gatesyn --run-record $(3)/synth/run.json tools/synth.tcl $(1) $(2) $(3) $(4)
 
-# layout stages: one Tcl script, the session ends with it
-LAYOUT = FLOW_THREADS=$(THREADS) $(PINNED) laypnr -exit
+# layout stages: one Tcl script, the session ends with it; FLOW_HOOKS holds
+# what a stage needs of the tool's own commands
+LAYOUT = FLOW_THREADS=$(THREADS) FLOW_HOOKS=tools/hooks $(PINNED) laypnr -exit
 
 # simulation and equivalence
 SIMULATE = $(PINNED) poppy sim
