@@ -20,6 +20,7 @@ TOP_FILES     ?= rtl/top.f
 rtl_of = $(shell grep -v -e '^\s*$$' -e '^\s*\#' -e '^\s*//' $(1))
 
 .PHONY: all grade check-grade synth-channel equiv-channel synth-top floorplan-channel place-channel \
+        cts-channel route-channel finish-channel gds-channel \
         check-floorplan-channel early-channel views-placed views clean-channel
 
 all: place-channel
@@ -78,10 +79,38 @@ $(eval $(call channel_stage,4_scan_swap,scan_swap,$(CHANNEL)/3_power.odb))
 $(eval $(call channel_stage,5_global_place,global_place,$(CHANNEL)/4_scan_swap.odb))
 $(eval $(call channel_stage,6_scan_stitch,scan_stitch,$(CHANNEL)/5_global_place.odb))
 $(eval $(call channel_stage,7_place,place,$(CHANNEL)/6_scan_stitch.odb))
+$(eval $(call channel_stage,8_cts,cts,$(CHANNEL)/7_place.odb))
+$(eval $(call channel_stage,8_hold,cts_hold,$(CHANNEL)/8_cts.odb))
+$(eval $(call channel_stage,9_groute,groute,$(CHANNEL)/8_hold.odb))
+$(eval $(call channel_stage,9_hold,groute_hold,$(CHANNEL)/9_groute.odb))
+$(eval $(call channel_stage,10_droute,droute,$(CHANNEL)/9_hold.odb))
+$(eval $(call channel_stage,11_eco_hold,eco_hold,$(CHANNEL)/10_droute.odb))
+$(eval $(call channel_stage,12_eco,eco,$(CHANNEL)/11_eco_hold.odb))
+$(eval $(call channel_stage,final,finish,$(CHANNEL)/12_eco.odb))
 
 floorplan-channel: $(CHANNEL)/3_power.odb
 
+# GDS: the routed DEF with the kit's cell layouts. The SRAM model has no
+# layout and stays an empty cell, a black box to the decks.
+KIT := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef,$(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef,$(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef,$(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef,$(KIT)/lef/fakeram_256x64.lef
+KIT_GDS := $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds,$(KIT)/gds/asap7sc7p5t_28_R_220121a.gds,$(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds
+STREAM = klayout -zz -r flow/stream_gds.py -rd tech=$(KIT)/KLayout/asap7.lyt -rd empty='fakeram_256x64'
+
+$(CHANNEL)/final.gds: flow/stream_gds.py $(CHANNEL)/final.odb
+	$(STREAM) -rd def=$(CHANNEL)/final.def -rd out=$@ -rd lefs=$(KIT_LEFS) -rd cells=$(KIT_GDS) \
+	    2>&1 | tee $(CHANNEL)/logs/gds.log
+
+gds-channel: $(CHANNEL)/final.gds
+
+
 place-channel: $(CHANNEL)/7_place.odb
+
+cts-channel: $(CHANNEL)/8_cts.odb
+
+route-channel: $(CHANNEL)/10_droute.odb
+
+finish-channel: $(CHANNEL)/final.odb
 
 check-floorplan-channel: $(CHANNEL)/7_place.odb flow/check_floorplan.tcl
 	CHECK_STAGE=7_place $(LAYOUT) flow/check_floorplan.tcl 2>&1 | tee $(CHANNEL)/logs/check_floorplan.log
@@ -112,21 +141,19 @@ $(CHANNEL)/views/csu_channel_%.lib: flow/channel/views.tcl $(CHANNEL_SETUP) $(CH
 
 views-placed: $(PLACED_VIEWS)
 
-# The routed hand-off views will come from final.odb, which the clock tree
-# and routing stages write, into views/routed. The top then takes them with
-# CHANNEL_VIEWS=build/csu_channel/views/routed. Until then this target fails.
-ROUTED_VIEWS := $(CHANNEL)/views/routed/csu_channel.lef $(CHANNEL)/final.gds $(CHANNEL)/final.v \
-                $(CHANNEL)/views/routed/csu_channel_SS.lib $(CHANNEL)/views/routed/csu_channel_TT.lib \
-                $(CHANNEL)/views/routed/csu_channel_FF.lib $(CHANNEL)/views/routed/csu_channel.spef \
-                $(CHANNEL)/views/routed/csu_channel.sdc
+# Routed hand-off views, from final.odb, one corner a session. The top
+# takes them with CHANNEL_VIEWS=build/csu_channel/views/routed.
+ROUTED := $(CHANNEL)/views/routed
+ROUTED_VIEWS := $(ROUTED)/csu_channel.lef $(ROUTED)/csu_channel_SS.lib $(ROUTED)/csu_channel_TT.lib \
+                $(ROUTED)/csu_channel_FF.lib
 
-views: $(ROUTED_VIEWS)
+$(ROUTED)/csu_channel.lef $(ROUTED)/csu_channel_SS.lib &: flow/channel/views_routed.tcl $(CHANNEL_SETUP) $(CHANNEL)/final.odb
+	FLOW_CORNER=SS CONSTRAINTS_NO_DRIVERS=1 $(LAYOUT) flow/channel/views_routed.tcl 2>&1 | tee $(CHANNEL)/logs/views_routed_SS.log
 
-$(ROUTED_VIEWS): $(CHANNEL)/final.odb
+$(ROUTED)/csu_channel_%.lib: flow/channel/views_routed.tcl $(CHANNEL_SETUP) $(CHANNEL)/final.odb
+	FLOW_CORNER=$* CONSTRAINTS_NO_DRIVERS=1 $(LAYOUT) flow/channel/views_routed.tcl 2>&1 | tee $(CHANNEL)/logs/views_routed_$*.log
 
-$(CHANNEL)/final.odb:
-	@echo "the partition is not routed yet: $@ comes from the clock tree and routing stages" >&2
-	@exit 1
+views: $(ROUTED_VIEWS) $(CHANNEL)/final.gds
 
 # ---------------------------------------------------------------- top layout
 
@@ -145,3 +172,32 @@ ci:
 	scripts/ci.sh
 
 .PHONY: equiv-place-channel ci
+
+# ---------------------------------------------------------------- scan shift and the top's equivalence
+
+# Scan shift of each level's laid-out netlist. Without SCAN_NETLIST (and, for
+# the top, SCAN_CHANNEL_NETLIST) the netlists are written from the last stage
+# present, so the routed databases take over once they exist.
+SCAN_NETLIST ?=
+SCAN_CHANNEL_NETLIST ?=
+
+scan-channel:
+	SIM_THREADS=$(THREADS) $(PINNED) tools/sim/scan_shift.sh csu_channel $(if $(SCAN_NETLIST),--netlist $(SCAN_NETLIST))
+
+scan-top:
+	SIM_THREADS=$(THREADS) $(PINNED) tools/sim/scan_shift.sh shendi_csu $(if $(SCAN_NETLIST),--netlist $(SCAN_NETLIST)) \
+	    $(if $(SCAN_CHANNEL_NETLIST),--channel-netlist $(SCAN_CHANNEL_NETLIST))
+
+# The top against its RTL, with the six partitions as black boxes at their
+# pins, through the Liberty view that the top was built with.
+equiv-top: $(TOP)/synth.v
+	BLOCK_LIB=$(CHANNEL_LIB) EQUIV_THREADS=$(THREADS) $(EQUIVALENCE) shendi_csu $(TOP_FILES) $(TOP) 2>&1 | tee $(TOP)/synth/equiv.log
+
+$(TOP)/8_place.v: flow/write_netlist.tcl $(TOP)/8_place.odb
+	NETLIST_DB=$(TOP)/8_place.odb NETLIST_OUT=$@ $(LAYOUT) flow/write_netlist.tcl
+
+equiv-place-top: $(TOP)/8_place.v
+	BLOCK_LIB=$(CHANNEL_LIB) EQUIV_THREADS=$(THREADS) $(EQUIVALENCE) shendi_csu $(TOP_FILES) $(TOP) $(TOP)/8_place.v 2>&1 \
+	    | tee $(TOP)/logs/equiv_place.log
+
+.PHONY: scan-channel scan-top equiv-top equiv-place-top

@@ -70,6 +70,13 @@ set_input_delay {*}$outside -max [channel_budget scan_in] [get_ports scan_in*]
 set_output_delay {*}$outside -max [channel_budget scan_out] [get_ports scan_out*]
 if {$mode eq "flow"} {
     set_input_delay {*}$outside -max [channel_budget scan_en] [get_ports scan_en]
+
+    # scan_en reaches every flop of the partition and is held constant in
+    # both sign-off modes, so no path from it is timed at 709 ps there. The
+    # flow gives it two cycles, as the top does, so that repair builds its
+    # tree without taking the functional paths' area.
+    set_multicycle_path 2 -setup -from [get_ports scan_en]
+    set_multicycle_path 1 -hold -from [get_ports scan_en]
 }
 
 # minimum delays

@@ -52,5 +52,10 @@ step top_place            make place-top
 step top_floorplan        make check-floorplan-top
 step top_early            signoff_step top_early signoff/shendi_csu.toml --early build/shendi_csu/8_place.def
 
+# scan shift through every chain of both levels, and the top's equivalence
+step channel_scan         make scan-channel
+step top_scan             make scan-top
+step top_equivalence      make equiv-top equiv-place-top
+
 echo "ci: ${passed} passed, ${failed} failed"
 [ "$failed" -eq 0 ]

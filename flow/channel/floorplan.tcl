@@ -37,7 +37,7 @@ initialize_floorplan -die_area [list 0 0 $width $height] \
     -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]] \
     -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
-set_routing_layers -signal M1-M6 -clock M5-M6
+set_routing_layers -signal M2-M6 -clock M5-M6
 
 # SRAM columns
 # Record RAMs stand along the west edge, mirrored so their pins face east,
@@ -67,8 +67,9 @@ cut_rows -halo_width_x 2 -halo_width_y 2
 # grouped by the unit of the top that drives or reads them, from the
 # register port in the west to the solver in the east; the DAC pins sit
 # over the middle of the north edge. All are on M5, the vertical layer
-# under the power straps of M6.
-place_pin -pin_name clk -layer M5 -location [list [expr {0.012 + 0.048 * round(($width / 2 - 0.012) / 0.048)}] 0] \
+# under the power straps of M6. The clock pin is centred 0.1 um in, so
+# that its shape ends on the outline.
+place_pin -pin_name clk -layer M5 -location [list [expr {0.012 + 0.048 * round(($width / 2 - 0.012) / 0.048)}] 0.1] \
     -pin_size {0.024 0.2}
 proc ports_in_order {patterns} {
     set names {}

@@ -16,38 +16,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
 
 # threshold mix
-# Repair reaches for SLVT wherever it gains a little. Cells whose worst path
-# keeps more than 50 ps go back to their LVT twin, most slack first, in
-# rounds of at most 1,000 with the timing updated between them, until SLVT
-# holds at most 28% of the cells or no SLVT cell has that much room. The
-# twins share one footprint, so the placement stands.
-set slvt_share 0.28
-set room 50
-set batch 1000
-for {set round 0} {$round < 30} {incr round} {
-    set cells [[ord::get_db_block] getInsts]
-    set slvt {}
-    foreach inst $cells {
-        if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} { lappend slvt $inst }
-    }
-    set excess [expr {[llength $slvt] - int($slvt_share * [llength $cells])}]
-    if {$excess <= 0} break
-    set spare {}
-    foreach inst $slvt {
-        set slack 1e30
-        foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
-            set slack [expr {min($slack, [get_property $pin slack_max])}]
-        }
-        if {$slack > $room} { lappend spare [list $inst $slack] }
-    }
-    if {![llength $spare]} break
-    foreach entry [lrange [lsort -real -decreasing -index 1 $spare] 0 [expr {min($excess, $batch) - 1}]] {
-        set inst [lindex $entry 0]
-        set twin [[ord::get_db] findMaster [regsub {_SL$} [[$inst getMaster] getName] _L]]
-        if {$twin ne "NULL"} { $inst swapMaster $twin }
-    }
-    estimate_parasitics -placement
-}
+limit_slvt 0.28 50
 detailed_placement
 check_placement -verbose
 
@@ -65,17 +34,7 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
     -fields {slew cap input_pin fanout} -digits 1 > $reports/7_place_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_place_electrical.txt
 
-# threshold mix of the standard cells
-set counts {L 0 R 0 SL 0}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> flavor]} { dict incr counts $flavor }
-}
-set total [tcl::mathop::+ {*}[dict values $counts]]
-set report [open $reports/7_place_vt.txt w]
-dict for {flavor count} $counts {
-    puts $report [format "%-3s %7d %5.1f%%" $flavor $count [expr {100.0 * $count / $total}]]
-}
-close $report
+report_vt $reports/7_place_vt.txt
 
 # worst paths by unit and logic depth
 set report [open $reports/7_place_depth.txt w]

@@ -33,6 +33,26 @@ proc open_stage {stage} {
     }
     set_dont_use [lmap cell $dont_use_cells { string map {SDF SDFL} $cell }]
     source $platform/setRC.tcl
+    if {$stage ne "netlist"} { set_routing_layers -signal M2-M6 -clock M5-M6 }
+    # Behind the tree the clock is propagated, and the port budgets count
+    # from the registers' mean clock arrival.
+    if {[regexp {^(8_|9_|1[012]_|final)} $stage]} { set ::clock_tree_built 1 }
+    read_sdc constraints/$design.sdc
+}
+
+# The reference register of the port budgets is picked when the SDC is read,
+# so it is read again once the wires have new parasitics.
+# Extraction reaches the timer through a SPEF file, written and read back.
+proc extracted_wires {spef} {
+    global platform
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+}
+
+proc refresh_constraints {parasitics} {
+    global design
+    {*}$parasitics
     read_sdc constraints/$design.sdc
 }
 
@@ -60,4 +80,52 @@ proc remove_idle_ties {} {
             odb::dbNet_destroy $net
         }
     }
+}
+
+# Threshold mix
+# Repair reaches for SLVT wherever it gains a little. Cells whose worst path
+# keeps more than ROOM ps go back to their LVT twin, most slack first, in
+# rounds of at most 1,000 with the timing updated between them, until SLVT
+# holds at most SHARE of the cells or no SLVT cell has that much room. The
+# twins share one footprint, so the placement and the wires stand.
+proc limit_slvt {share room {parasitics {estimate_parasitics -placement}}} {
+    for {set round 0} {$round < 30} {incr round} {
+        set cells [[ord::get_db_block] getInsts]
+        set slvt {}
+        foreach inst $cells {
+            if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} { lappend slvt $inst }
+        }
+        set excess [expr {[llength $slvt] - int($share * [llength $cells])}]
+        if {$excess <= 0} return
+        set spare {}
+        foreach inst $slvt {
+            set slack 1e30
+            foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+                set slack [expr {min($slack, [get_property $pin slack_max])}]
+            }
+            if {$slack > $room} { lappend spare [list $inst $slack] }
+        }
+        if {![llength $spare]} return
+        foreach entry [lrange [lsort -real -decreasing -index 1 $spare] 0 [expr {min($excess, 1000) - 1}]] {
+            set inst [lindex $entry 0]
+            set twin [[ord::get_db] findMaster [regsub {_SL$} [[$inst getMaster] getName] _L]]
+            if {$twin ne "NULL"} { $inst swapMaster $twin }
+        }
+        {*}$parasitics
+    }
+}
+
+# Share of each threshold flavour among the logic cells, taps and fillers aside
+proc report_vt {file} {
+    set counts {L 0 R 0 SL 0}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP ENDCAP}} continue
+        if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> flavor]} { dict incr counts $flavor }
+    }
+    set total [tcl::mathop::+ {*}[dict values $counts]]
+    set report [open $file w]
+    dict for {flavor count} $counts {
+        puts $report [format "%-3s %7d %5.1f%%" $flavor $count [expr {100.0 * $count / $total}]]
+    }
+    close $report
 }

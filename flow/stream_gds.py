@@ -1,0 +1,50 @@
+# Routed DEF to GDS, with the kit's cell layouts, in KLayout:
+#   klayout -zz -r flow/stream_gds.py -rd def=D -rd out=G -rd tech=LYT -rd lefs=A,B -rd cells=X.gds,Y.gds [-rd empty=REGEX]
+import re
+import sys
+
+import pya
+
+names = dict(globals())
+def_file = names["def"]
+out_file = names["out"]
+lef_files = [path for path in names["lefs"].split(",") if path]
+cell_files = [path for path in names["cells"].split(",") if path]
+allow_empty = re.compile(names.get("empty", "") or "$^")
+
+technology = pya.Technology()
+technology.load(names["tech"])
+options = technology.load_layout_options
+options.lefdef_config.lef_files = lef_files
+options.lefdef_config.read_lef_with_def = False
+
+layout = pya.Layout()
+layout.read(def_file, options)
+top = layout.top_cell()
+
+# cell views
+# The DEF reader draws each cell from its LEF. Those shapes go, apart from
+# the vias that the routes use, and the kit's layouts take their place.
+placed = set()
+for cell in layout.each_cell():
+    if cell.cell_index() == top.cell_index():
+        continue
+    placed.add(cell.name)
+    if not cell.name.startswith("VIA"):
+        cell.clear()
+for path in cell_files:
+    layout.read(path)
+
+missing = sorted(name for name in placed
+                 if not name.startswith("VIA") and layout.cell(name).is_empty() and not allow_empty.match(name))
+if missing:
+    print("stream_gds: no layout for " + ", ".join(missing))
+    sys.exit(1)
+
+# Only the design's own tree goes out, without the libraries' spare cells.
+result = pya.Layout()
+result.dbu = layout.dbu
+copy = result.create_cell(top.name)
+copy.copy_tree(top)
+result.write(out_file)
+print("stream_gds: wrote %s, top cell %s" % (out_file, top.name))
