@@ -41,8 +41,9 @@ Point n needs the CIC output of slot n+7, which is complete at the end of slot
 n+7, in cycle 8(n+8). The front end is allowed 39 more cycles from there to
 the fit's input (input register, mixer, integrators, combs, the time-shared
 filter, the CORDIC and the unwrap). So point n enters the fit by cycle
-8(n+8) + 39. The last valid point 2047 − E must enter before the sweep ends,
-at cycle 16,383::
+8(n+8) + 39. The RTL takes all of the 39 cycles: every point n enters the fit
+in cycle 8(n+8) + 39 exactly. The last valid point 2047 − E must enter before
+the sweep ends, at cycle 16,383::
 
     8 (2047 - E + 8) + 39 <= 16383   gives   E >= 11.6,   so E = 12
 
@@ -53,7 +54,9 @@ Retrace budget
 
 The retrace holds the cross-channel exchange and the whole update. With L
 lanes the update takes ceil(2048/L) issue cycles, and its pipeline and the
-buffers take at most 24 more.
+buffers take at most 24 more. The RTL takes 17 more for every L from 2 to 8,
+counted from the cycle in which the update starts (the cycle after
+``delta_valid`` at the port) to the cycle after its last write.
 
 ======  =========  ==========  ========  =======  =============
 LANES   exchange   lane issue  pipeline  total    of 1,128
@@ -284,7 +287,9 @@ fit_rate an LSB of 2^-24 record LSB per point squared::
 3,258,964 = round(2^53 / sum(m^2)) and 3,128,169 = round(2^73 / sum(q^2)).
 S1 needs 40 bits and S2 51. The fit closes within 7 cycles of the last valid
 point and pulses ``fit_valid`` for one cycle with both values. It then holds
-them until the next sweep's fit.
+them until the next sweep's fit. In the RTL, ``fit_valid`` is high at the
+partition port exactly 7 cycles after point 2,035 enters the fit, in sweep
+cycle 16,390.
 
 Cross-channel solver
 ~~~~~~~~~~~~~~~~~~~~
@@ -395,7 +400,9 @@ filter's delay lines), and a lane costs about 4,400. Trial placements (runs 2
 and 3 in runs/) gave 57,610 placed cells a partition at two lanes and 63,707
 at three, so with the top's 39,300 the design comes to 385,000 and 421,000.
 LANES is therefore 2, the nearest count, and the design is 20% over the
-estimate. At two lanes the update takes 1,049 cycles of the retrace's 1,128.
+estimate. At two lanes the update ends 1,049 to 1,060 cycles into the
+retrace's 1,128 in the partition's bench, depending on when the deltas arrive,
+and 1,059 cycles into it in the top's.
 
 Top
 ---
@@ -446,8 +453,11 @@ Floorplan and power
 -------------------
 
 The partition's outline is set from its synthesized area at 63%
-utilization, on the row and track grid. At two lanes the synthesized area
-is 10,943 um2 with the SRAMs (5,617 um2), which gives 103.68 by 207.36 um.
+utilization, on the row and track grid. At two lanes the synthesized logic
+is 5,578 um2, the scan swap adds 578 um2 and the SRAMs take 5,618 um2. With
+22% held for the tree and repair buffers, the core is 20,838 um2, which gives
+105.84 by 211.68 um. The top then spaces the partitions 112.32 um apart,
+with 6.48 um channels, and its die is 679.752 by 243.000 um.
 
 A partition is W by 2W. The record RAMs stand in a column along the west edge,
 mirrored so that their pins face east, and the waveform RAMs in a column along

@@ -56,6 +56,23 @@ module update_lanes #(
         end
     endfunction
 
+    // Radix-4 digits of a 16-bit setting, {negative, two, one} with eight bits
+    // each, digit j being -2 c[2j+1] + c[2j] + c[2j-1]
+    function [23:0] booth_digits;
+        input [15:0] value;
+        reg   [16:0] bits;
+        integer      digit;
+        begin
+            bits = {value, 1'b0};
+            for (digit = 0; digit < 8; digit = digit + 1) begin
+                booth_digits[digit] = bits[2 * digit + 1] ^ bits[2 * digit];
+                booth_digits[8 + digit] = (bits[2 * digit + 2] & ~bits[2 * digit + 1] & ~bits[2 * digit])
+                                        | (~bits[2 * digit + 2] & bits[2 * digit + 1] & bits[2 * digit]);
+                booth_digits[16 + digit] = bits[2 * digit + 2];
+            end
+        end
+    endfunction
+
     // Start and abort. A start while busy is ignored, and an init wins over an
     // update in the same cycle. The target buffer is steered outside, so
     // target_buffer is not read here.
@@ -128,54 +145,42 @@ module update_lanes #(
         .gated_clk(old_low_clk)
     );
 
-    // Copies of the settings. An init takes RAMP_STEP in place of delta_rate and
-    // RAMP_START in place of delta_offset.
-    reg [15:0] gain_copy;
-    reg [15:0] a1_copy;
-    reg [15:0] a2_copy;
-    reg [15:0] a3_copy;
-    reg [15:0] rate_copy;
-    reg [16:0] offset_copy;
-    reg        half_copy;
+    // Copy of the record half. The lanes take their own copies of the other
+    // settings, see below.
+    reg half_copy;
 
     always @(posedge copy_clk) begin
-        gain_copy <= loop_gain;
-        a1_copy <= smooth_a1;
-        a2_copy <= smooth_a2;
-        a3_copy <= smooth_a3;
-        rate_copy <= go_init ? ramp_step : delta_rate;
-        offset_copy <= go_init ? {1'b0, ramp_start} : {delta_offset[15], delta_offset};
         half_copy <= record_half;
     end
 
     // Group tokens. Group j covers points jL .. jL+L-1, and its token is made in
     // cycle j + 2 of the pass. A stage at depth d acts on it d cycles later.
-    reg [10:0]  token_valid;
-    reg [120:0] token_point;
+    reg [14:0]  token_valid;
+    reg [164:0] token_point;
 
     wire [10:0] point0 = token_point[10:0];
     wire [10:0] point2 = token_point[32:22];
-    wire [10:0] point4 = token_point[54:44];
-    wire [7:0]  word5 = token_point[65:58];
     wire [10:0] point6 = token_point[76:66];
+    wire [7:0]  word7 = token_point[87:80];
     wire [10:0] point7 = token_point[87:77];
-    wire [2:0]  old_offset8 = token_point[90:88];
     wire [10:0] point10 = token_point[120:110];
+    wire [2:0]  old_offset10 = token_point[112:110];
+    wire [10:0] point14 = token_point[164:154];
 
     wire [11:0] point_next = {1'b0, point0} + {1'b0, STEP};
     wire        last_group = point_next[11];
 
     always @(posedge clk) begin
         if (!rst_n || kill) begin
-            token_valid <= 11'd0;
+            token_valid <= 15'd0;
         end else begin
-            token_valid <= {token_valid[9:0], launch | (token_valid[0] & ~last_group)};
+            token_valid <= {token_valid[13:0], launch | (token_valid[0] & ~last_group)};
         end
     end
 
     always @(posedge run_clk) begin
         token_point[10:0] <= launch ? 11'd0 : point_next[10:0];
-        token_point[120:11] <= token_point[109:0];
+        token_point[164:11] <= token_point[153:0];
     end
 
     // Record reads, depth 0. A group fetches the word after its window base when
@@ -232,16 +237,16 @@ module update_lanes #(
         taps <= window_shifted[16*WINDOW-1:0];
     end
 
-    // Active buffer reads. The first group fetches word 0 at depth 4, and every
-    // group at depth 5 fetches the word after its own when that word is new. Past
+    // Active buffer reads. The first group fetches word 0 at depth 6, and every
+    // group at depth 7 fetches the word after its own when that word is new. Past
     // word 255 nothing is read, but the window still moves on.
     reg       wave_read;
     reg       old_moved;
     reg [8:0] old_next;
 
-    wire       old_first = token_valid[4] & ~is_init & (point4 == 11'd0);
-    wire [8:0] old_word = {1'b0, word5} + 9'd1;
-    wire       old_step = token_valid[5] & ~is_init & (old_word == old_next);
+    wire       old_first = token_valid[6] & ~is_init & (point6 == 11'd0);
+    wire [8:0] old_word = {1'b0, word7} + 9'd1;
+    wire       old_step = token_valid[7] & ~is_init & (old_word == old_next);
     wire       old_fetch = old_step & ~old_word[8];
 
     always @(posedge clk) begin
@@ -283,20 +288,39 @@ module update_lanes #(
         old_low <= old_high;
     end
 
-    // Per-lane controls: the slope source at depth 6, m[n] or n at depth 7, old codes at depth 8
-    wire [10:0]          centre6 = clamp_centre({1'b0, point6});
+    // Per-lane controls: the slope source at depth 7, old codes at depth 10,
+    // and the ramp's start when the first group reaches depth 10
+    wire [10:0]          centre7 = clamp_centre({1'b0, point7});
     wire [3*LANES-1:0]   delta_next;
-    wire [12*LANES-1:0]  ramp_index_next;
-    wire [255:0]         old_shifted = {old_high, old_low} >> {old_offset8, 4'd0};
+    wire [255:0]         old_shifted = {old_high, old_low} >> {old_offset10, 4'd0};
+    wire                 ramp_load = token_valid[10] & (point10 == 11'd0);
 
     reg [3*LANES-1:0]  deltas;
-    reg [12*LANES-1:0] ramp_indices;
     reg [16*LANES-1:0] old_codes;
 
     always @(posedge run_clk) begin
         deltas <= delta_next;
-        ramp_indices <= ramp_index_next;
         old_codes <= is_init ? {16*LANES{1'b0}} : old_shifted[16*LANES-1:0];
+    end
+
+    // Ramp
+    // A lane's term (rate * m[n]) or (RAMP_STEP * n) steps by a constant from
+    // one group to the next, so each lane keeps it in an accumulator that
+    // starts from its own first point. rate_copy is taken at the start and
+    // the start values and step one cycle later.
+    reg  [15:0] rate_copy;
+    reg  [27:0] ramp_step_value;
+
+    wire signed [27:0] rate_wide = {{12{rate_copy[15]}}, rate_copy};
+
+    always @(posedge copy_clk) begin
+        rate_copy <= go_init ? ramp_step : delta_rate;
+    end
+
+    always @(posedge run_clk) begin
+        if (launch) begin
+            ramp_step_value <= is_init ? rate_wide * LANES : rate_wide * (2 * LANES);
+        end
     end
 
     // Lanes. Centre lane k works on centre clamp(jL)+k, and lane i takes the slope
@@ -305,18 +329,46 @@ module update_lanes #(
     wire [16*LANES-1:0] slope_selects;
     wire [16*LANES-1:0] new_codes;
 
+    // Copies of the settings as radix-4 digits, one set for each group of up
+    // to four lanes, which bounds their fan-out. An init takes RAMP_STEP in
+    // place of delta_rate and RAMP_START in place of delta_offset.
+    genvar group;
+    generate
+        for (group = 0; group < (LANES + 3) / 4; group = group + 1) begin : setting_group
+            reg [23:0] gain_digits;
+            reg [23:0] a1_digits;
+            reg [23:0] a2_digits;
+            reg [23:0] a3_digits;
+            reg [16:0] offset_copy;
+
+            always @(posedge copy_clk) begin
+                gain_digits <= booth_digits(loop_gain);
+                a1_digits <= booth_digits(smooth_a1);
+                a2_digits <= booth_digits(smooth_a2);
+                a3_digits <= booth_digits(smooth_a3);
+                offset_copy <= go_init ? {1'b0, ramp_start} : {delta_offset[15], delta_offset};
+            end
+        end
+    endgenerate
+
     genvar lane;
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
-            wire [11:0] lane_point6 = {1'b0, point6} + lane;
-            wire [10:0] delta = clamp_centre(lane_point6) - centre6;
             wire [11:0] lane_point7 = {1'b0, point7} + lane;
+            wire [10:0] delta = clamp_centre(lane_point7) - centre7;
+            reg  [27:0] ramp_start_value;
             reg  [15:0] chosen;
             integer     source;
 
             assign delta_next[3*lane +: 3] = delta[2:0];
-            assign ramp_index_next[12*lane +: 12] = is_init ? {1'b0, lane_point7[10:0]}
-                                                            : {~lane_point7[10], lane_point7[9:0], 1'b1};
+
+            // m of the lane's first point is 2 lane - 2047, and n is lane.
+            always @(posedge run_clk) begin
+                if (launch) begin
+                    ramp_start_value <= is_init ? rate_wide * lane : rate_wide * (2 * lane - 2047);
+                end
+            end
+
 
             always @(*) begin
                 chosen = 16'd0;
@@ -332,12 +384,14 @@ module update_lanes #(
             smooth_lane u_smooth_lane (
                 .clk(run_clk),
                 .init(is_init),
-                .coef_a1(a1_copy),
-                .coef_a2(a2_copy),
-                .coef_a3(a3_copy),
-                .loop_gain(gain_copy),
-                .rate(rate_copy),
-                .offset(offset_copy),
+                .a1_digits(setting_group[lane / 4].a1_digits),
+                .a2_digits(setting_group[lane / 4].a2_digits),
+                .a3_digits(setting_group[lane / 4].a3_digits),
+                .gain_digits(setting_group[lane / 4].gain_digits),
+                .ramp_start(ramp_start_value),
+                .ramp_step(ramp_step_value),
+                .ramp_load(ramp_load),
+                .offset(setting_group[lane / 4].offset_copy),
                 .tap_minus3(taps[16*lane +: 16]),
                 .tap_minus2(taps[16*(lane+1) +: 16]),
                 .tap_minus1(taps[16*(lane+2) +: 16]),
@@ -346,14 +400,13 @@ module update_lanes #(
                 .tap_plus3(taps[16*(lane+6) +: 16]),
                 .slope(slopes[16*lane +: 16]),
                 .slope_select(slope_selects[16*lane +: 16]),
-                .ramp_index(ramp_indices[12*lane +: 12]),
                 .old_code(old_codes[16*lane +: 16]),
                 .new_code(new_codes[16*lane +: 16])
             );
         end
     endgenerate
 
-    // Gathering, depth 10. Code n goes to ring slot n mod 16, so an even word fills
+    // Gathering, depth 14. Code n goes to ring slot n mod 16, so an even word fills
     // slots 0..7 and an odd one slots 8..15.
     reg [255:0] ring;
     reg [15:0]  slot_load;
@@ -366,7 +419,7 @@ module update_lanes #(
         slot_code = 256'd0;
         for (slot = 0; slot < 16; slot = slot + 1) begin
             for (member = 0; member < LANES; member = member + 1) begin
-                if (point10[3:0] + member[3:0] == slot[3:0]) begin
+                if (point14[3:0] + member[3:0] == slot[3:0]) begin
                     slot_load[slot] = 1'b1;
                     slot_code[16*slot +: 16] = new_codes[16*member +: 16];
                 end
@@ -376,15 +429,15 @@ module update_lanes #(
 
     always @(posedge run_clk) begin
         for (slot = 0; slot < 16; slot = slot + 1) begin
-            if (token_valid[10] && slot_load[slot]) begin
+            if (token_valid[14] && slot_load[slot]) begin
                 ring[16*slot +: 16] <= slot_code[16*slot +: 16];
             end
         end
     end
 
-    // Writes, depth 11. A group that reaches code 8a+7 completes word a.
-    wire [3:0] group_end = {1'b0, point10[2:0]} + STEP[3:0];
-    wire       word_done = token_valid[10] & group_end[3];
+    // Writes, depth 15. A group that reaches code 8a+7 completes word a.
+    wire [3:0] group_end = {1'b0, point14[2:0]} + STEP[3:0];
+    wire       word_done = token_valid[14] & group_end[3];
 
     reg write_pending;
     reg write_first;
@@ -398,10 +451,10 @@ module update_lanes #(
             wave_wr_addr <= 8'd0;
         end else begin
             write_pending <= word_done;
-            write_first <= word_done & (point10[10:3] == 8'd0);
-            write_last <= word_done & (point10[10:3] == 8'd255);
+            write_first <= word_done & (point14[10:3] == 8'd0);
+            write_last <= word_done & (point14[10:3] == 8'd255);
             if (word_done) begin
-                wave_wr_addr <= point10[10:3];
+                wave_wr_addr <= point14[10:3];
             end
         end
     end
