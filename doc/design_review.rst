@@ -34,14 +34,18 @@ First round
        so the host gets points of several sweeps.
      - medium
      - Record hold bit and a record sequence number in STATUS.
-     - ``csu_channel_tb`` record_hold; ``shendi_csu_tb`` record
+     - ``csu_channel_tb`` record_hold; ``shendi_csu_tb`` record (all six
+       channels held, the record read through sweeps and updates)
    * - O3
      - The front end's tail did not fit the retrace at two lanes
        (1,161 > 1,128 cycles).
      - medium
      - Edge guard E = 12; the fit closes at the sweep's end; 1,068 cycles at
        two lanes.
-     - UPDATE_CYCLES checked in every run with an update, at LANES = 2 (1,048 cycles, run 2)
+     - UPDATE_CYCLES checked in every run with an update, at LANES = 2
+       (1,059 cycles at the top, 1,060 in the partition); ``csu_channel_tb``
+       workload and conflicts check from DELTA_LATENCY that point 2,035
+       enters the fit by sweep cycle 16,383
    * - O4
      - Swapping at every sweep start played a never-written buffer with the
        loop off.
@@ -160,4 +164,55 @@ Second round
      - rst_n passes two plain reg_clk flops and blocks only new
        acknowledges; the core reset starts 64 cycles later, after the block
        is in force.
-     - ``shendi_csu_tb`` ack_reset and reset_steps
+     - ``shendi_csu_tb`` ack_reset and reset_steps; regmap (back-to-back
+       transfers, acknowledges at least six reg_clk cycles apart)
+
+Mutation runs
+-------------
+
+The mutant runs of the sign-off command plant one fault at a time in the
+RTL. At the top they left faults that the top bench did not catch, and each
+of those that can show at a port now has a test there. The RTL was right in
+every case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - A register port that starts a transfer while the completion of the
+       last one is still seen high went unseen. With a master that answers
+       reg_ack within the cycle it brings the acknowledge one reg_clk cycle
+       early.
+     - low
+     - No change to the RTL. The bench has a master that answers within the
+       cycle and checks the spacing of acknowledges.
+     - ``shendi_csu_tb`` regmap
+   * - M2
+     - The top never used a negative smoothing coefficient, so a fault in
+       the sign of a coefficient's top digit went unseen.
+     - low
+     - No change to the RTL. One closed-loop start has the smoothing
+       coefficients and the loop gain negated.
+     - ``shendi_csu_tb`` both_resets
+   * - M3
+     - The ideal phase stayed below 2^40 in every top run, so a fault that
+       holds its top byte went unseen.
+     - low
+     - No change to the RTL. The register-map sweep uses a ramp step of
+       2,200, which takes the ideal phase past 2^40 near the sweep's end.
+     - ``shendi_csu_tb`` regmap
+   * - M4
+     - A record window read that waits for the lanes or the record writer
+       was only made in one channel, and the register-map reads returned
+       zero words, so a fault in a record RAM's enable went unseen.
+     - low
+     - No change to the RTL. The held record is read from all six channels
+       through sweeps and updates, and the register-map sweep runs with
+       plant errors.
+     - ``shendi_csu_tb`` record and regmap

@@ -35,7 +35,10 @@ signoff_step() {
 step model_check          python3 model/check_model.py --work build/ci/model
 step channel_bench        signoff_step channel_bench signoff/csu_channel.toml --only lock,design,bench
 step channel_mutants      signoff_step channel_mutants signoff/csu_channel.toml --only mutants
+step top_mutants          signoff_step top_mutants signoff/shendi_csu.toml --only mutants
 step top_bench            signoff_step top_bench signoff/shendi_csu.toml --only lock,design,bench
+step channel_coverage     signoff_step channel_coverage signoff/csu_channel.toml --only coverage
+step top_coverage         signoff_step top_coverage signoff/shendi_csu.toml --only coverage
 step channel_xcheck       tools/sim/xcheck_channel.sh
 step top_xcheck           tools/sim/xcheck_top.sh
 

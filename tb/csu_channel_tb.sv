@@ -4,23 +4,25 @@ module csu_channel_tb;
     import csu_model_pkg::*;
     import plant_pkg::*;
 
-    // Bounds that the specification leaves to the design. fit_valid comes after
-    // the last valid point's slot and at most 7 cycles and an output register
-    // after the front end's deadline. The record changes over between the end
-    // of the sweep and sweep cycle 16,700. A lane pass starts within 8 cycles
-    // of its cause, writes its first word within 40 more and takes 256 to
-    // 1,064 cycles for any LANES from 2 to 8. Outputs are judged from the
-    // third cycle of a reset, since the partition registers rst_n at its
-    // boundary.
-    localparam int FIT_EARLIEST    = 8 * (LAST_VALID + 8);
-    localparam int FIT_LATEST      = 16391;
-    localparam int SWITCH_FROM     = 16384;
-    localparam int SWITCH_UNTIL    = 16700;
-    localparam int LANE_START_MAX  = 8;
-    localparam int FIRST_WORD_MAX  = 40;
-    localparam int LANE_MIN_CYCLES = 256;
-    localparam int LANE_MAX_CYCLES = 1024 + 24 + 16;
-    localparam int ACK_TIMEOUT     = 4096;
+    // Bounds that the specification leaves to the design. The last valid point
+    // enters the fit by the front end's deadline, 39 cycles after its slot n+7
+    // ends. fit_valid comes after the last valid point's slot and at most 7
+    // cycles and an output register after the front end's deadline. The record
+    // changes over between the end of the sweep and sweep cycle 16,700. A lane
+    // pass starts within 8 cycles of its cause, writes its first word within 40
+    // more and takes 256 to 1,064 cycles for any LANES from 2 to 8. Outputs are
+    // judged from the third cycle of a reset, since the partition registers
+    // rst_n at its boundary.
+    localparam int FIT_EARLIEST     = 8 * (LAST_VALID + 8);
+    localparam int FRONT_END_LATEST = 8 * (LAST_VALID + 8) + 39;
+    localparam int FIT_LATEST       = 16391;
+    localparam int SWITCH_FROM      = 16384;
+    localparam int SWITCH_UNTIL     = 16700;
+    localparam int LANE_START_MAX   = 8;
+    localparam int FIRST_WORD_MAX   = 40;
+    localparam int LANE_MIN_CYCLES  = 256;
+    localparam int LANE_MAX_CYCLES  = 1024 + 24 + 16;
+    localparam int ACK_TIMEOUT      = 4096;
 
     // Register map
     localparam bit [12:0] CONTROL       = 13'h000;
@@ -244,6 +246,7 @@ module csu_channel_tb;
     bit        latency_known;
     int        latency_offset_seen = 0;
     longint    delta_span = 0;
+    int        delta_fit_k;
     bit        latency_offset_known = 1'b0;
 
     // Expected waveform buffers and lane operation
@@ -460,6 +463,7 @@ module csu_channel_tb;
             longint span;
             span = cycle - fit_cycle;
             delta_span = span;
+            delta_fit_k = int'(fit_cycle - sweep_s);
             latency_low = int'(span) + 2;
             latency_high = int'(span) + 9;
             if (latency_low > 255) latency_low = 255;
@@ -655,7 +659,16 @@ module csu_channel_tb;
                               $sformatf("%0d outside %0d .. %0d", data, latency_low, latency_high));
                         if (latency_high < 255) begin
                             int offset;
+                            int last_point_k;
                             offset = int'(data) - latency_low;
+
+                            // DELTA_LATENCY runs from the last valid point into the fit to the
+                            // delta input register, one cycle after delta_valid at the port.
+                            last_point_k = delta_fit_k + int'(delta_span) + 1 - int'(data);
+                            check("front_end", "last valid point into the fit by its deadline",
+                                  last_point_k >= FIT_EARLIEST && last_point_k <= FRONT_END_LATEST,
+                                  $sformatf("point %0d entered in sweep cycle %0d, allowed %0d .. %0d", LAST_VALID,
+                                            last_point_k, FIT_EARLIEST, FRONT_END_LATEST));
                             if (latency_offset_known)
                                 check_value("delta", "DELTA_LATENCY against fit_valid", latency_offset_seen, offset);
                             latency_offset_seen = offset;
@@ -1286,7 +1299,7 @@ module csu_channel_tb;
 
     // Sustained workload: closed loop with the solver, register traffic in every sweep
     task automatic test_workload();
-        planned = '{"reset", "bus", "register", "status", "fit", "dac", "wave", "record", "update", "delta"};
+        planned = '{"reset", "bus", "register", "status", "fit", "dac", "wave", "record", "update", "delta", "front_end"};
         wait_cycle(reset_until);
         plant.set_error(20 * plant.code_gain, 40 * plant.code_gain);
         configure(4, 2048, 1'b0);
@@ -1574,8 +1587,11 @@ module csu_channel_tb;
         wait_in_sweep(1, 100);
         read_record(0, 1024);
 
-        // S2: a full-scale tone far off the chirp at ERR_SHIFT 0
+        // S1's second half steps to +2047, which drives the compensation filter
+        // into its positive limit. S2: a full-scale tone far off the chirp at
+        // ERR_SHIFT 0
         wait_sweep(9000);
+        input_constant = 24'h7FF7FF;
         cfg_write_word(NCO_FREQ, plant.nco_for_code(NCO_CODE));
         cfg_write_word(ERR_SHIFT, 32'd0);
         wait_sweep(16900);
@@ -1600,7 +1616,7 @@ module csu_channel_tb;
     // The conflicts table: late delta, updates against commands, copies at their start
     task automatic test_conflicts();
         bit [31:0] data;
-        planned = '{"dac", "status", "wave", "delta", "register", "fit"};
+        planned = '{"dac", "status", "wave", "delta", "register", "fit", "front_end"};
         wait_cycle(reset_until);
         configure(4, 4096, 1'b0);
         plant.set_error(15 * plant.code_gain, -20 * plant.code_gain);

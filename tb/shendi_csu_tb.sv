@@ -149,10 +149,11 @@ module shendi_csu_tb;
         K_RETRY,
         K_UNMAPPED,
         K_SOLVER,
+        K_BACK_TO_BACK,
         KINDS
     } kind_t;
 
-    string kind_name [KINDS] = '{"sweep", "sweep_idle", "dac_load", "dac_quiet", "dac_code", "dac_hold", "dac_idle", "fit", "delta", "latency", "update_cycles", "status", "top_reg", "channel_reg", "wave", "record", "ack_edge", "ack_reset", "port_reset", "port_read", "converge", "reset_state", "torn", "retry", "unmapped", "solver"};
+    string kind_name [KINDS] = '{"sweep", "sweep_idle", "dac_load", "dac_quiet", "dac_code", "dac_hold", "dac_idle", "fit", "delta", "latency", "update_cycles", "status", "top_reg", "channel_reg", "wave", "record", "ack_edge", "ack_reset", "port_reset", "port_read", "converge", "reset_state", "torn", "retry", "unmapped", "solver", "back_to_back"};
     string  test_name = "workload";
     bit     verbose = 1'b0;
     longint cycle = 0;
@@ -695,18 +696,28 @@ module shendi_csu_tb;
     end
 
     // Register master
+    // With master_fast set, the master lowers reg_req in the cycle in which reg_ack
+    // rises and raises the next request in the cycle in which reg_ack falls, as a
+    // combinational master within the port's input and output delays would.
     bit master_holds = 1'b0;
+    bit master_fast = 1'b0;
     longint request_ps = -1;
+    longint fast_ack_ps = -1;
 
     task automatic access(input bit write, input bit [15:0] address, input bit [31:0] data,
                           output logic [31:0] value, output bit aborted);
         int waited;
         aborted = 1'b0;
         value = 32'hxxxx_xxxx;
-        if (!at_reg_edge() || reg_clk !== 1'b1)
-            @(posedge reg_clk);
-        while (reg_rst_n !== 1'b1)
-            @(posedge reg_clk);
+        if (master_fast) begin
+            while (reg_rst_n !== 1'b1 || reg_ack !== 1'b0)
+                @(reg_ack or reg_rst_n);
+        end else begin
+            if (!at_reg_edge() || reg_clk !== 1'b1)
+                @(posedge reg_clk);
+            while (reg_rst_n !== 1'b1)
+                @(posedge reg_clk);
+        end
         reg_write <= write;
         reg_addr <= address;
         reg_wdata <= data;
@@ -716,7 +727,10 @@ module shendi_csu_tb;
 
         waited = 0;
         forever begin
-            @(posedge reg_clk or negedge reg_rst_n);
+            if (master_fast)
+                @(posedge reg_clk or negedge reg_rst_n or posedge reg_ack);
+            else
+                @(posedge reg_clk or negedge reg_rst_n);
             if (reg_rst_n !== 1'b1 && !master_holds) begin
                 reg_req = 1'b0;
                 read_in_flight = 1'b0;
@@ -734,15 +748,29 @@ module shendi_csu_tb;
             end
         end
         value = reg_rdata;
-        read_in_flight = 1'b0;
+        if (!master_fast)
+            read_in_flight = 1'b0;
         reg_req <= 1'b0;
+
+        // The completion of the last transfer must be seen low before the next one
+        // starts, and each way it passes two reg_clk flops, so acknowledges are at
+        // least six reg_clk cycles apart.
+        if (master_fast) begin
+            if (fast_ack_ps >= 0)
+                check_that(K_BACK_TO_BACK, $sformatf("reg_ack %0d ps after the last one, at least %0d", now_ps() - fast_ack_ps,
+                           6 * REG_PERIOD_PS), now_ps() - fast_ack_ps >= 6 * REG_PERIOD_PS);
+            fast_ack_ps = now_ps();
+        end
         if (verbose)
             $display("access %s 0x%04h: acknowledged %0d ps after the request", write ? "write" : "read", address,
                      now_ps() - request_ps);
 
         waited = 0;
         forever begin
-            @(posedge reg_clk or negedge reg_rst_n);
+            if (master_fast)
+                @(posedge reg_clk or negedge reg_rst_n or negedge reg_ack);
+            else
+                @(posedge reg_clk or negedge reg_rst_n);
             if (reg_rst_n !== 1'b1 && !master_holds)
                 break;
             if (at_reg_edge() && reg_ack === 1'b0)
@@ -753,9 +781,10 @@ module shendi_csu_tb;
                 waited++;
             if (waited > ACK_TIMEOUT) begin
                 fail($sformatf("reg_ack stays high after reg_req fell, address 0x%04h", address));
-                return;
+                break;
             end
         end
+        read_in_flight = 1'b0;
     endtask
 
     // Model effects of a register write, taken when it is acknowledged
@@ -1102,15 +1131,19 @@ module shendi_csu_tb;
     endtask
 
     // Channel set-up for closed-loop sweeps
+    // With smooth_sign at -1 the smoothing coefficients and the loop gain are both
+    // negated, which leaves the loop's sign as it was.
+    int smooth_sign = 1;
+
     task automatic set_up_channel(int ch, int start_code, int step, int centre, real gain, bit loop_on);
         channel_write(ch, CH_NCO_FREQ, plant[ch].nco_for_code(centre));
         channel_write(ch, CH_START_FREQ, plant[ch].start_for_ramp(start_code, centre));
         channel_write(ch, CH_CHIRP_RATE, plant[ch].rate_for_ramp(step));
         channel_write(ch, CH_ERR_SHIFT, 32'd4);
-        channel_write(ch, CH_LOOP_GAIN, 32'(int'(plant[ch].loop_gain_for(gain, 4))) & 32'hFFFF);
-        channel_write(ch, CH_SMOOTH_A1, 32'd146);
-        channel_write(ch, CH_SMOOTH_A2, 32'd293);
-        channel_write(ch, CH_SMOOTH_A3, 32'd439);
+        channel_write(ch, CH_LOOP_GAIN, 32'(smooth_sign * int'(plant[ch].loop_gain_for(gain, 4))) & 32'hFFFF);
+        channel_write(ch, CH_SMOOTH_A1, 32'(smooth_sign * 146) & 32'hFFFF);
+        channel_write(ch, CH_SMOOTH_A2, 32'(smooth_sign * 293) & 32'hFFFF);
+        channel_write(ch, CH_SMOOTH_A3, 32'(smooth_sign * 439) & 32'hFFFF);
         channel_write(ch, CH_RAMP_START, 32'(start_code));
         channel_write(ch, CH_RAMP_STEP, 32'(step) & 32'hFFFF);
         channel_write(ch, CH_IDLE_CODE, 32'(centre));
@@ -1493,34 +1526,44 @@ module shendi_csu_tb;
     // O2: a whole held record read over the port while the sweeps go on
     task automatic run_record();
         localparam int HELD = 2;
-        int sequence_held;
+        int sequence_held [CHANNELS];
         int sweeps_before;
         watchdog_ns = 330000.0;
         power_up(200, 5);
         plant[0].set_error(20 * 4096, 0);
+        plant[1].set_error(15 * 4096, -25 * 4096);
         plant[HELD].set_error(-30 * 4096, 70 * 4096);
+        plant[3].set_error(-10 * 4096, 35 * 4096);
         plant[4].set_error(0, -40 * 4096);
+        plant[5].set_error(25 * 4096, 50 * 4096);
         closed_loop_start(0.5, 1024, 4096);
         run_sweeps(2, 1'b0);
 
-        // hold set in mid-sweep keeps the record of the sweep before
+        // Hold set in mid-sweep keeps the record of the sweep before. Every word
+        // address is read once, from the channels in turn, through sweeps and
+        // updates, so that window reads meet the record writer and the lanes on
+        // every RAM of every channel.
         wait_mid_sweep();
-        channel_write(HELD, CH_CONTROL, 32'h3);
+        for (int ch = 0; ch < CHANNELS; ch++)
+            channel_write(ch, CH_CONTROL, 32'h3);
         wait_processed(sweeps_processed + 1);
-        sequence_held = sequence_number[HELD];
+        for (int ch = 0; ch < CHANNELS; ch++)
+            sequence_held[ch] = sequence_number[ch];
         wait_mid_sweep();
         channel_check(K_STATUS, HELD, CH_STATUS);
         sweeps_before = sweeps_processed;
         for (int i = 0; i < 1024; i++)
-            channel_check(K_RECORD, HELD, CH_RECORD + 13'(i));
+            channel_check(K_RECORD, i % CHANNELS, CH_RECORD + 13'(i));
         wait_mid_sweep();
         channel_check(K_STATUS, HELD, CH_STATUS);
-        check_that(K_RECORD, $sformatf("sequence number %0d held through a read of %0d sweeps",
-                   sequence_number[HELD], sweeps_processed - sweeps_before),
-                   sequence_number[HELD] == sequence_held && sweeps_processed - sweeps_before >= 4);
+        for (int ch = 0; ch < CHANNELS; ch++)
+            check_that(K_RECORD, $sformatf("channel %0d sequence number %0d held through a read of %0d sweeps", ch,
+                       sequence_number[ch], sweeps_processed - sweeps_before),
+                       sequence_number[ch] == sequence_held[ch] && sweeps_processed - sweeps_before >= 4);
 
         // released in mid-sweep, the next record takes over
-        channel_write(HELD, CH_CONTROL, 32'h1);
+        for (int ch = 0; ch < CHANNELS; ch++)
+            channel_write(ch, CH_CONTROL, 32'h1);
         wait_processed(sweeps_processed + 1);
         wait_mid_sweep();
         channel_check(K_STATUS, HELD, CH_STATUS);
@@ -1790,10 +1833,18 @@ module shendi_csu_tb;
             channel_check(K_CHANNEL_REG, ch, CH_COMMAND);
         end
 
-        // one sweep of ramps, then the record and waveform windows of every channel
+        // One sweep of ramps, then the record and waveform windows of every channel.
+        // The ramp is steep enough that the ideal phase passes 2^40 near the end of
+        // the sweep, and the plant's errors keep the record words away from zero.
+        for (int ch = 0; ch < CHANNELS; ch++) begin
+            plant[ch].set_error((12 + 5 * ch) * 4096, (30 - 11 * ch) * 4096);
+            set_up_channel(ch, 21000 + 150 * ch, 2200, 20000 + 100 * ch, 0.5, 1'b0);
+        end
+        write_register(TOP_LASER_ENABLE, 32'h1F);
+
+        // init and commit in one write: the init runs and the commit is refused
         for (int ch = 0; ch < CHANNELS; ch++)
-            set_up_channel(ch, 21000 + 150 * ch, 1300, 20000 + 100 * ch, 0.5, 1'b0);
-        write_register(TOP_LASER_ENABLE, 32'h3F);
+            channel_write(ch, CH_COMMAND, COMMAND_INIT | COMMAND_COMMIT);
         init_channels();
         start_sweeps();
         wait_mid_sweep();
@@ -1805,7 +1856,7 @@ module shendi_csu_tb;
         wait_cycle(sweep_t0 + SWEEP_PERIOD + 100);
         sweep_status_check(1'b0, 1'b0);
         for (int ch = 0; ch < CHANNELS; ch++) begin
-            int points [] = '{0, 5, 6, 511, 1017, 1018, 1023};
+            int points [] = '{0, 2, 5, 6, 511, 1017, 1018, 1023};
             foreach (points[i])
                 channel_check(K_RECORD, ch, CH_RECORD + 13'(points[i]));
             for (int j = 0; j < 1024; j += 255)
@@ -1817,6 +1868,17 @@ module shendi_csu_tb;
         end
         read_back_sweep();
         check_all_channel_registers(K_CHANNEL_REG);
+
+        // back-to-back transfers
+        master_fast = 1'b1;
+        for (int i = 0; i < 6; i++) begin
+            write_register(TOP_GAIN_OFFSET, 32'h0000_1111 * 32'(i + 1));
+            reg_check(K_BACK_TO_BACK, TOP_GAIN_OFFSET);
+            reg_check(K_BACK_TO_BACK, TOP_ID);
+            channel_write(i, CH_IDLE_CODE, 32'd20000 + 32'(i));
+            channel_check(K_BACK_TO_BACK, i, CH_IDLE_CODE);
+        end
+        master_fast = 1'b0;
     endtask
 
     // L4: rst_n at each reg_clk phase around a read's completion
@@ -1950,7 +2012,10 @@ module shendi_csu_tb;
         check_top_registers(K_RESET_STATE, 1'b0, 1'b0);
         check_all_channel_registers(K_RESET_STATE);
 
+        // back to work with the smoothing and the loop gain negated
+        smooth_sign = -1;
         closed_loop_start(0.5, 1024, 4096);
+        smooth_sign = 1;
         run_sweeps(2, 1'b1);
     endtask
 
@@ -2003,7 +2068,8 @@ module shendi_csu_tb;
             end
             "regmap": begin
                 run_regmap();
-                finish_run('{K_TOP_REG, K_CHANNEL_REG, K_UNMAPPED, K_WAVE, K_RECORD, K_STATUS, K_DAC_CODE, K_FIT});
+                finish_run('{K_TOP_REG, K_CHANNEL_REG, K_UNMAPPED, K_WAVE, K_RECORD, K_STATUS, K_DAC_CODE, K_FIT,
+                             K_BACK_TO_BACK});
             end
             "ack_reset": begin
                 run_ack_reset();
