@@ -36,8 +36,30 @@ proc open_stage {stage} {
     if {$stage ne "netlist"} { set_routing_layers -signal M2-M6 -clock M5-M6 }
     # Behind the tree the clock is propagated, and the port budgets count
     # from the registers' mean clock arrival.
-    if {[regexp {^(8_|9_|1[012]_|final)} $stage]} { set ::clock_tree_built 1 }
+    if {[regexp {^(8_|9_|1[012]_|final)} $stage]} {
+        set ::clock_tree_built 1
+        keep_trunk_layers
+    }
     read_sdc constraints/$design.sdc
+}
+
+# Clock trunk nets, those whose loads are all clock buffers or inverters,
+# stay on M5 and M6 however short they are.
+proc keep_trunk_layers {} {
+    set trunk {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set loads 0
+        set buffers 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            incr loads
+            if {[regexp {^(BUF|INV|CKINV|HB)} [[[$iterm getInst] getMaster] getName]]} { incr buffers }
+        }
+        if {$loads > 0 && $buffers == $loads} { lappend trunk [$net getName] }
+    }
+    source $::env(FLOW_HOOKS)/net_layers.tcl
+    keep_net_layers $trunk M5 M6
 }
 
 # The reference register of the port budgets is picked when the SDC is read,
