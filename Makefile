@@ -11,9 +11,9 @@ GRADE   := $(BUILD)/grade/grade.tcl
 CHANNEL := $(BUILD)/csu_channel
 TOP     := $(BUILD)/shendi_csu
 
-# The top reads the partition's views from here: placement views now, the
-# routed ones (views/routed) once the partition is routed.
-CHANNEL_VIEWS ?= $(CHANNEL)/views
+# The top reads the partition's routed views; CHANNEL_VIEWS=build/csu_channel/views
+# gives it the placement views for a floorplan or placement trial.
+CHANNEL_VIEWS ?= $(CHANNEL)/views/routed
 
 CHANNEL_FILES ?= rtl/channel.f
 TOP_FILES     ?= rtl/top.f
@@ -141,8 +141,8 @@ $(CHANNEL)/views/csu_channel_%.lib: flow/channel/views.tcl $(CHANNEL_SETUP) $(CH
 
 views-placed: $(PLACED_VIEWS)
 
-# Routed hand-off views, from final.odb, one corner a session. The top
-# takes them with CHANNEL_VIEWS=build/csu_channel/views/routed.
+# Routed hand-off views, from final.odb, one corner a session, which the top
+# takes by default.
 ROUTED := $(CHANNEL)/views/routed
 ROUTED_VIEWS := $(ROUTED)/csu_channel.lef $(ROUTED)/csu_channel_SS.lib $(ROUTED)/csu_channel_TT.lib \
                 $(ROUTED)/csu_channel_FF.lib
@@ -159,6 +159,10 @@ views: $(ROUTED_VIEWS) $(CHANNEL)/final.gds
 
 include flow/top.mk
 
+# ---------------------------------------------------------------- own sign-off checks
+
+include flow/checks.mk
+
 # ---------------------------------------------------------------- equivalence and CI
 
 # The placed partition's netlist, scan included, against the RTL.
@@ -171,7 +175,15 @@ equiv-place-channel: $(CHANNEL)/7_place.v
 ci:
 	scripts/ci.sh
 
-.PHONY: equiv-place-channel ci
+# The routed netlists against the RTL, scan off
+equiv-final-channel: $(CHANNEL)/final.odb
+	$(EQUIVALENCE) csu_channel $(CHANNEL_FILES) $(CHANNEL) $(CHANNEL)/final.v 2>&1 | tee $(CHANNEL)/logs/equiv_final.log
+
+equiv-final-top: $(TOP)/final.odb
+	BLOCK_LIB=$(CHANNEL_LIB) EQUIV_THREADS=$(THREADS) $(EQUIVALENCE) shendi_csu $(TOP_FILES) $(TOP) $(TOP)/final.v 2>&1 \
+	    | tee $(TOP)/logs/equiv_final.log
+
+.PHONY: equiv-place-channel equiv-final-channel equiv-final-top ci
 
 # ---------------------------------------------------------------- scan shift and the top's equivalence
 

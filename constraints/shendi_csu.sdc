@@ -118,4 +118,19 @@ if {$mode ne "shift"} {
 if {$mode eq "flow"} {
     set_input_delay {*}$core -max 355 [get_ports {scan_en test_mode}]
     set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
+
+    # scan_en runs from the west edge to every flop of the strip and into all
+    # six partitions, up to 650 um, and test_mode to the reset copies along
+    # the strip. Both are held constant in both sign-off modes, so no path
+    # from them is timed at 709 ps there. The flow gives them two cycles, as
+    # the partition does scan_en, so that repair builds their trees without
+    # taking the functional paths' area, and hold repair has room to pad.
+    set_multicycle_path 2 -setup -from [get_ports {scan_en test_mode}]
+    set_multicycle_path 1 -hold -from [get_ports {scan_en test_mode}]
+
+    # After the tree both test controls count from the mean arrival of clk,
+    # some 450 ps after reg_clk reaches its registers, which the crossing
+    # bound of one core cycle between the clocks cannot allow for. Into
+    # reg_clk they get the same two cycles.
+    set_max_delay -ignore_clock_latency 1418 -from [get_ports {scan_en test_mode}] -to [get_clocks reg_clk]
 }

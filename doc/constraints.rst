@@ -177,6 +177,12 @@ with ``set_false_path -hold``            so each crossing must settle within one
 with ``set_false_path -hold``
 false paths from ``scan_in``, to         outside shift mode no flop captures SI, and scan_out
 ``scan_out`` at the top, outside shift   repeats a chain's last flop
+``set_multicycle_path 2`` from           layout flow only: both are held in both sign-off modes,
+``scan_en`` (both levels) and            so two cycles let repair build their trees without
+``test_mode`` (top), hold 1              taking the functional paths' area
+``set_max_delay -ignore_clock_latency``  layout flow only: behind the clock tree both count from
+1,418 ps from ``scan_en`` and            the mean arrival of clk, some 450 ps after reg_clk reaches
+``test_mode`` to reg_clk                 its registers, beyond the bound of one core cycle
 ======================================== ======================================================
 
 There are no clock groups and no false paths between clocks.

@@ -42,23 +42,32 @@ step top_coverage         signoff_step top_coverage signoff/shendi_csu.toml --on
 step channel_xcheck       tools/sim/xcheck_channel.sh
 step top_xcheck           tools/sim/xcheck_top.sh
 
-# partition layout at full size, as far as the flow goes
+# Layout checks of a routed level: every instance placed, macros legal,
+# supplies connected, nets routed without router violations, every endpoint
+# constrained, no constraint that matches nothing, and slack and limits met
+# unless signoff/pending lists the miss.
+LAYOUT_CHECKS=placement,macros,grid,routing,constrained,sdc,slack,electrical
+
+# partition at full size, to its routed database, GDS and views
 step channel_place        make place-channel
 step channel_floorplan    make check-floorplan-channel
 step channel_grade        make check-grade
 step channel_early        signoff_step channel_early signoff/csu_channel.toml --early build/csu_channel/7_place.def
 step channel_equivalence  make equiv-place-channel
+step channel_route        make gds-channel views
+step channel_layout       signoff_step channel_layout signoff/csu_channel.toml --only $LAYOUT_CHECKS
+step channel_final_equiv  make equiv-final-channel
+step channel_scan         make scan-channel
 
-# top layout on the partition's placement views
-step channel_views        make views-placed
+# top at full size on the partition's routed views
 step top_place            make place-top
 step top_floorplan        make check-floorplan-top
+step top_bumps            make check-bumps
 step top_early            signoff_step top_early signoff/shendi_csu.toml --early build/shendi_csu/8_place.def
-
-# scan shift through every chain of both levels, and the top's equivalence
-step channel_scan         make scan-channel
+step top_route            make gds-top
+step top_layout           signoff_step top_layout signoff/shendi_csu.toml --only $LAYOUT_CHECKS
+step top_equivalence      make equiv-top equiv-place-top equiv-final-top
 step top_scan             make scan-top
-step top_equivalence      make equiv-top equiv-place-top
 
 echo "ci: ${passed} passed, ${failed} failed"
 [ "$failed" -eq 0 ]

@@ -34,8 +34,9 @@ for {set k 0} {$k < 6} {incr k} {
 }
 
 # Clock at the southwest corner on M7, so the trunk never drops below M6;
-# the core reset beside it
-place_pin -pin_name clk -layer M7 -location {0.976 0} -pin_size {0.064 0.8} -force_to_die_boundary
+# the core reset beside it. M7 takes only the widths of its table, and the
+# pin is drawn at the narrowest.
+place_pin -pin_name clk -layer M7 -location {0.976 0} -pin_size {0.032 0.8} -force_to_die_boundary
 place_pin -pin_name rst_n -layer M5 -location {3.0 0} -force_to_die_boundary
 
 # West: the register port nearest the strip, where its logic sits, then test

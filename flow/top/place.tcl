@@ -30,38 +30,12 @@ check_placement
 
 save_stage 8_place
 
-# Cells, utilization of the rows and the SLVT share
-set row_area 0.0
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    set row_area [expr {$row_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
-}
-set cell_area 0.0
-set cells 0
-set taps 0
-set slvt 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock]} continue
-    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    if {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
-        incr taps
-        continue
-    }
-    incr cells
-    if {[string match *_SL [$master getName]]} { incr slvt }
-}
-
 # Timing at the slow corner with the grade
 estimate_parasitics -placement
 set reports $results/reports
 file mkdir $reports
 set report $reports/8_place.rpt
-set out [open $report w]
-puts $out [format "cells %d and %d taps, cell area %.1f um2 in %.1f um2 of rows, utilization %.1f%%" \
-    $cells $taps $cell_area $row_area [expr {100.0 * $cell_area / $row_area}]]
-puts $out [format "SLVT %d cells, %.1f%%" $slvt [expr {100.0 * $slvt / $cells}]]
-close $out
+report_cells $report
 report_design_area >> $report
 report_worst_slack -max >> $report
 report_worst_slack -min >> $report

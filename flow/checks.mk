@@ -1,0 +1,89 @@
+# Checks of the routed chip for the targets that sign-off does not measure
+
+CHECKS ?= build/checks
+CHECK_CHANNEL ?= build/csu_channel
+CHECK_TOP ?= build/shendi_csu
+SIGNOFF_CHANNEL ?= build/signoff/csu_channel
+SIGNOFF_TOP ?= build/signoff/shendi_csu
+
+# The top places the partition through this abstract.
+CHECK_CHANNEL_LEF ?= $(CHANNEL_VIEWS)/csu_channel.lef
+
+# Flat timing reads the netlists and parasitics of the sign-off runs
+# (FLAT_SOURCE=signoff, a SPEF for each corner) or of the flow's final
+# stage (FLAT_SOURCE=flow, one SPEF for every corner).
+FLAT_SOURCE ?= signoff
+ifeq ($(FLAT_SOURCE),signoff)
+flat_inputs = FLAT_TOP_NETLIST=$(SIGNOFF_TOP)/layout/final.v FLAT_TOP_SPEF=$(SIGNOFF_TOP)/parasitics/$(1).spef \
+    FLAT_CHANNEL_NETLIST=$(SIGNOFF_CHANNEL)/layout/final.v FLAT_CHANNEL_SPEF=$(SIGNOFF_CHANNEL)/parasitics/$(1).spef
+else ifeq ($(FLAT_SOURCE),flow)
+flat_inputs = FLAT_TOP_NETLIST=$(CHECK_TOP)/final.v FLAT_TOP_SPEF=$(CHECK_TOP)/final.spef \
+    FLAT_CHANNEL_NETLIST=$(CHECK_CHANNEL)/final.v FLAT_CHANNEL_SPEF=$(CHECK_CHANNEL)/final.spef
+else
+$(error FLAT_SOURCE is signoff or flow, not $(FLAT_SOURCE))
+endif
+
+# A layout session that writes $(CHECKS)/NAME.txt: NAME SCRIPT SETTINGS
+define layout_check
+	@mkdir -p $(CHECKS)
+	@rm -f $(CHECKS)/$(1).txt
+	@$(3) CHECK_REPORT=$(CHECKS)/$(1).txt $(LAYOUT) $(2) > $(CHECKS)/$(1).log 2>&1; status=$$?; \
+	    cat $(CHECKS)/$(1).txt 2>/dev/null || tail -3 $(CHECKS)/$(1).log; exit $$status
+endef
+
+# A script of scripts/checks that writes $(CHECKS)/NAME.txt: NAME SCRIPT OPTIONS
+define python_check
+	@rm -f $(CHECKS)/$(1).txt
+	python3 scripts/checks/$(2) $(3) --report $(CHECKS)/$(1).txt
+endef
+
+# Each check writes $(CHECKS)/NAME.txt and fails on a miss or on an input
+# that it can't read. `make -k checks` runs them all.
+.PHONY: checks check-flat-timing check-clock-insertion check-utilization check-top-channels \
+        check-slvt check-ir-drop check-clock-layers
+
+checks: check-flat-timing check-clock-insertion check-utilization check-top-channels \
+        check-slvt check-ir-drop check-clock-layers
+
+# Setup at SS, hold at SS and FF, a session for each mode and corner. All
+# four run, and the target fails after them if any missed.
+FLAT_RUNS := func_SS shift_SS func_FF shift_FF
+flat_mode = $(word 1,$(subst _, ,$(1)))
+flat_corner = $(word 2,$(subst _, ,$(1)))
+
+check-flat-timing: $(GRADE)
+	@status=0; for run in $(FLAT_RUNS); do $(MAKE) --no-print-directory flat-timing-$$run > /dev/null || status=1; done; \
+	for run in $(FLAT_RUNS); do \
+	    grep -h '^flat_timing: \(pass\|FAIL\)' $(CHECKS)/flat_timing_$$run.txt 2>/dev/null \
+	        || echo "flat_timing: FAIL  $$run did not run, see $(CHECKS)/flat_timing_$$run.log"; \
+	done | tee $(CHECKS)/flat_timing.txt; exit $$status
+
+flat-timing-%: $(GRADE)
+	$(call layout_check,flat_timing_$*,flow/checks/flat_timing.tcl,\
+	    CHECK_MODE=$(call flat_mode,$*) CHECK_CORNER=$(call flat_corner,$*) $(call flat_inputs,$(call flat_corner,$*)))
+
+check-clock-insertion: $(GRADE)
+	$(call layout_check,clock_insertion,flow/checks/clock_insertion.tcl,CHECK_MODE=func CHECK_CORNER=SS $(call flat_inputs,SS))
+
+check-utilization:
+	$(call layout_check,utilization,flow/checks/utilization.tcl,CHECK_DB=$(CHECK_CHANNEL)/final.odb)
+
+check-top-channels:
+	$(call python_check,top_channels,top_channels.py,--top-def $(CHECK_TOP)/final.def \
+	    --channel-lef $(CHECK_CHANNEL_LEF) --channel-def $(CHECK_CHANNEL)/final.def)
+
+check-slvt:
+	$(call python_check,slvt_share,slvt_share.py,--channel-def $(CHECK_CHANNEL)/final.def --top-def $(CHECK_TOP)/final.def)
+
+check-ir-drop:
+	$(call python_check,ir_drop_sum,ir_drop_sum.py,--channel-report $(SIGNOFF_CHANNEL)/report.json \
+	    --top-report $(SIGNOFF_TOP)/report.json)
+
+# Both levels run, and the target fails after them if either missed.
+check-clock-layers: $(GRADE)
+	@status=0; for level in csu_channel shendi_csu; do \
+	    $(MAKE) --no-print-directory clock-layers-$$level || status=1; done; exit $$status
+
+clock-layers-%: $(GRADE)
+	$(call layout_check,clock_layers_$*,flow/checks/clock_layers.tcl,\
+	    CHECK_DB=$(if $(filter csu_channel,$*),$(CHECK_CHANNEL),$(CHECK_TOP))/final.odb)
