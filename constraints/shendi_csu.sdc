@@ -102,9 +102,16 @@ if {$mode ne "shift"} {
     set_output_delay {*}$port_clock -max 4000 [get_ports {scan_out[25]}]
     set_output_delay {*}$port_clock -min 0 [get_ports {scan_out[25]}]
     # scan inputs feed SI pins alone, never captured with scan_en at 0
-    set_false_path -from [get_ports scan_in*]
     # scan outputs repeat the last flop of a chain, read by the tester only
-    set_false_path -to [get_ports scan_out*]
+    # The flow keeps their hold checks, so that hold repair pads the chains'
+    # ends for shift mode, whose sign-off times them.
+    if {$mode eq "flow"} {
+        set_false_path -setup -from [get_ports scan_in*]
+        set_false_path -setup -to [get_ports scan_out*]
+    } else {
+        set_false_path -from [get_ports scan_in*]
+        set_false_path -to [get_ports scan_out*]
+    }
 } else {
     set_input_delay {*}$core -max $share [get_ports $clk_chains]
     set_input_delay {*}$core -min 0 [get_ports $clk_chains]
