@@ -101,16 +101,13 @@ if {$mode ne "shift"} {
     set_input_delay {*}$port_clock -min 0 [get_ports {scan_in[25]}]
     set_output_delay {*}$port_clock -max 4000 [get_ports {scan_out[25]}]
     set_output_delay {*}$port_clock -min 0 [get_ports {scan_out[25]}]
-    # scan inputs feed SI pins alone, never captured with scan_en at 0
-    # scan outputs repeat the last flop of a chain, read by the tester only
-    # The flow keeps their hold checks, so that hold repair pads the chains'
-    # ends for shift mode, whose sign-off times them.
+    # In func the case analysis on scan_en already leaves no path from the
+    # scan inputs or to the scan outputs. The flow, with scan_en free, cuts
+    # only their setup at 709 ps and keeps the hold checks, so that hold
+    # repair pads the chains' ends for shift mode, whose sign-off times them.
     if {$mode eq "flow"} {
         set_false_path -setup -from [get_ports scan_in*]
         set_false_path -setup -to [get_ports scan_out*]
-    } else {
-        set_false_path -from [get_ports scan_in*]
-        set_false_path -to [get_ports scan_out*]
     }
 } else {
     set_input_delay {*}$core -max $share [get_ports $clk_chains]

@@ -27,9 +27,13 @@ if {$pin_load > 20} {
 # from the derates on the longer branches that launch and capture do not
 # share.
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -max_skew 25 -sink_clustering_size 16 -apply_ndr root_only
+# The trunk runs up to 620 um from the corner. With BUFx12f at most and the
+# wider rule on its first level only, the registers' insertion reached 681 ps
+# against the 646 ps budget; BUFx16f and BUFx24 and the rule on the upper
+# half of the tree bring it to about 622 ps.
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
+    -max_skew 25 -sink_clustering_size 16 -apply_ndr half
 
 # Constraints again
 # The port budgets count from the registers' mean clock arrival, which the

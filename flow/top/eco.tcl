@@ -23,19 +23,29 @@ report_check_types -max_slew -max_capacitance -violators >> $reports/13_eco_befo
 # slower at SS than at FF, so that leaves some 10 ps of hold at FF, which
 # the next stage checks.
 set removed {}
-foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
-    set end [get_property $path endpoint]
-    set points [get_property $path points]
+proc removable_pad {end} {
+    set points [get_property [find_timing_paths -to $end -path_delay max] points]
     for {set index 1} {$index < [llength $points]} {incr index} {
-        if {[get_property $end slack_max] >= 2} break
         set pin [get_property [lindex $points $index] pin]
         if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
         set name [get_full_name [get_cells -of_objects $pin]]
-        if {![string match hold* $name] || $name in $removed} continue
+        if {![string match hold* $name]} continue
         set delay [expr {[get_property [lindex $points $index] arrival] - [get_property [lindex $points $index-1] arrival]}]
-        if {[get_property $end slack_min] - $delay < 30} continue
-        remove_buffers [get_cells $name]
-        lappend removed $name
+        if {[get_property $end slack_min] - $delay >= 30} { return $name }
+    }
+    return ""
+}
+set ends [lmap path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
+    get_full_name [get_property $path endpoint]
+}]
+foreach name $ends {
+    set end [get_pins -quiet $name]
+    if {![llength $end]} { set end [get_ports $name] }
+    while {[get_property $end slack_max] < 2} {
+        set pad [removable_pad $end]
+        if {$pad eq ""} break
+        remove_buffers [get_cells $pad]
+        lappend removed $pad
     }
 }
 puts "eco: [llength $removed] hold buffers taken off failing setup paths"

@@ -1,0 +1,66 @@
+Runs 9 to 14: the top from placement to sign-off
+=================================================
+
+RTL at 641ae3d. The top was laid out on the partition's routed views (run
+8): its abstract, and timing views written one corner a session from an SDC
+without driving cells, which give 274 to 288 ps of insertion inside the
+partition at SS. The die follows from the partition's outline: 679.752 by
+243.000 um, with partitions 112.32 um apart and 6.48 um channels.
+
+Hold padding at the ADC inputs
+------------------------------
+
+The first routed top (run 9) failed setup only on the ADC inputs, by up to
+71.5 ps, each path carrying a chain of hold buffers:
+
+::
+
+   adc1_data[22] -> input23314 -> hold46120 -> hold46338 -> hold35034 ... hold43841
+       -> adc_capture[46]/D                                     slack -71.5 ps (SS)
+   the same path at FF, hold                                      slack +45.0 ps
+
+Hold at FF had 45 ps to spare, so the padding was not needed. The buffers
+came from the hold repairs at the tree and at global routing. On global-route
+estimates the capture registers' clock read 713 ps late, 70 ps later than
+extraction gives it, so each repair padded the inputs against a hold miss
+that the extracted layout doesn't have. The ADC inputs are the tightest
+ports of the top: their budget is 320 ps of 709, and the OCV derates on
+about 640 ps of insertion cost some 100 ps on each side of the window.
+
+Trials on a copy of the flow, each from the tree to the final database:
+
+===  ====================================================  =========  ==========
+run  change                                                WNS (ps)   hold FF
+===  ====================================================  =========  ==========
+9    hold at SS after the tree and global route, and at    -71.5      +2.0
+     FF on global routes and extracted wires
+10   the same, without holding trunk nets to M6-M7          -69.6      \-
+11   no hold repair after the tree                          -73.7      \-
+12   hold repaired on extracted wires only                  -83.9      \-
+13   no FF hold on global routes                            -90.6      +8.3
+14   hold margin of -30 ps before routing                   -82.0      +49 (ADC)
+===  ====================================================  =========  ==========
+
+None of these changes removed the cause, since every repair that ran on
+estimates padded the inputs. The ECO at SS therefore first takes hold
+buffers off each failing setup path, one at a time, while the endpoint
+keeps 30 ps of hold at SS (a hold buffer here is about 2.4 times slower at
+SS than at FF). It took 330 buffers off, and the top ended at WNS -0.7 ps,
+hold +10.3 ps at SS and +2.0 ps at FF.
+
+Sign-off of that layout then failed two things. Hold in shift mode missed
+by 70 ps from ``scan_in[24]`` to the first flop of the top's clk chain,
+because the flow cut every path from the scan ports, so the flow now cuts
+only their setup. And the two false paths on the scan ports matched no path
+in any sign-off mode, since case analysis on scan_en already blocks them,
+so they are gone.
+
+Clock insertion
+---------------
+
+The flat insertion check read 680.9 ps at the latest register (a
+partition's) against the plan's 646 ps, with the partition pins at 350 to
+367 ps, some 30 ps over the 330 budgeted. With BUFx16f and BUFx24 in the
+tree and the wider rule on its upper half, the pins came to 317 to 325 ps
+and every register to 622 ps at most, with 31 ps of spread. WNS was then
++1.3 ps on the clk paths and hold +0.1 ps at FF in the flow.
