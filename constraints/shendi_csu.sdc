@@ -101,13 +101,18 @@ if {$mode ne "shift"} {
     set_input_delay {*}$port_clock -min 0 [get_ports {scan_in[25]}]
     set_output_delay {*}$port_clock -max 4000 [get_ports {scan_out[25]}]
     set_output_delay {*}$port_clock -min 0 [get_ports {scan_out[25]}]
-    # In func the case analysis on scan_en already leaves no path from the
-    # scan inputs or to the scan outputs. The flow, with scan_en free, cuts
-    # only their setup at 709 ps and keeps the hold checks, so that hold
-    # repair pads the chains' ends for shift mode, whose sign-off times them.
+    # Scan inputs feed SI pins alone, never captured with scan_en at 0, and
+    # scan outputs repeat the last flop of a chain, read by the tester only.
+    # Case analysis on scan_en blocks them inside the strip, but not inside
+    # a partition's timing view, so they are cut here. The flow, with
+    # scan_en free, cuts only their setup at 709 ps and keeps the hold
+    # checks, so that hold repair pads the chains' ends for shift mode.
     if {$mode eq "flow"} {
         set_false_path -setup -from [get_ports scan_in*]
         set_false_path -setup -to [get_ports scan_out*]
+    } else {
+        set_false_path -from [get_ports scan_in*]
+        set_false_path -to [get_ports scan_out*]
     }
 } else {
     set_input_delay {*}$core -max $share [get_ports $clk_chains]

@@ -175,8 +175,11 @@ with ``set_false_path -hold``            so each crossing must settle within one
 ``set_max_delay -ignore_clock_latency``  the raw resets enter their synchronizers only
 709 ps from ``rst_n``, ``reg_rst_n``,
 with ``set_false_path -hold``
-``set_false_path -setup`` from           layout flow only: the flow times scan_en free at 709 ps,
-``scan_in``, to ``scan_out`` at the top  where no chain shifts; their hold checks stay for shift
+false paths from ``scan_in``, to         outside shift mode no flop captures SI, and scan_out
+``scan_out`` at the top, in func         repeats a chain's last flop; the partition's timing view
+                                         keeps these arcs whatever scan_en is
+``set_false_path -setup`` on the same    layout flow only: the flow times scan_en free at 709 ps,
+ports                                    where no chain shifts; their hold checks stay for shift
 ``set_multicycle_path 2`` from           layout flow only: both are held in both sign-off modes,
 ``scan_en`` (both levels) and            so two cycles let repair build their trees without
 ``test_mode`` (top), hold 1              taking the functional paths' area

@@ -470,3 +470,10 @@ M6 straps. The top puts vertical M7 straps over the partitions onto their M6
 pins and carries power on M8 and M9. The static drop of 3% is shared out as
 0.5% inside a partition, which is fed over all its M6 pins, and 2.5% at the
 top, which is fed from the bump points on M9. Each SRAM is taken at 3 mW.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 641ae3d, the deeper pipelines of the channel. Both
+levels were routed and signed off on it. A later RTL change needs a reason
+from a report, a review or a failing test, given in its commit.

@@ -39,10 +39,10 @@ endef
 
 # Each check writes $(CHECKS)/NAME.txt and fails on a miss or on an input
 # that it can't read. `make -k checks` runs them all.
-.PHONY: checks check-flat-timing check-clock-insertion check-utilization check-top-channels \
+.PHONY: checks check-flat-timing check-scan-ports check-clock-insertion check-utilization check-top-channels \
         check-slvt check-ir-drop check-clock-layers
 
-checks: check-flat-timing check-clock-insertion check-utilization check-top-channels \
+checks: check-flat-timing check-scan-ports check-clock-insertion check-utilization check-top-channels \
         check-slvt check-ir-drop check-clock-layers
 
 # Setup at SS, hold at SS and FF, a session for each mode and corner. All
@@ -61,6 +61,12 @@ check-flat-timing: $(GRADE)
 flat-timing-%: $(GRADE)
 	$(call layout_check,flat_timing_$*,flow/checks/flat_timing.tcl,\
 	    CHECK_MODE=$(call flat_mode,$*) CHECK_CORNER=$(call flat_corner,$*) $(call flat_inputs,$(call flat_corner,$*)))
+
+# In func no path may start at a scan input or end at a scan output, which
+# the top's false paths assume. SCAN_PORTS_MODE=shift shows the check fail.
+SCAN_PORTS_MODE ?= func
+check-scan-ports: $(GRADE)
+	$(call layout_check,scan_ports,flow/checks/scan_ports.tcl,CHECK_MODE=$(SCAN_PORTS_MODE) CHECK_CORNER=SS $(call flat_inputs,SS))
 
 check-clock-insertion: $(GRADE)
 	$(call layout_check,clock_insertion,flow/checks/clock_insertion.tcl,CHECK_MODE=func CHECK_CORNER=SS $(call flat_inputs,SS))
