@@ -465,6 +465,9 @@ the east edge with their pins facing west. The lanes sit between the columns,
 the front end and the fit along the south edge where the samples enter, and
 the player at the north end beside the DAC pins.
 
+Signal routing uses M2 to M6 in a partition and M2 to M7 at the top, with
+M1 left to the cells' pins and the rails; M8 and M9 carry only power.
+
 Power: a partition has M1 and M2 rails, M5 and M6 straps, and its pins on the
 M6 straps. The top puts vertical M7 straps over the partitions onto their M6
 pins and carries power on M8 and M9. The static drop of 3% is shared out as

@@ -25,7 +25,7 @@ set utilization_tolerance 3.0
 set halo 2.0
 set grid 2.16
 set chains 4
-set signal_layers {M1 M6}
+set signal_layers {M2 M6}
 set north_pins {dac_code* dac_load}
 
 # outline: W by 2W on the grid

@@ -48,12 +48,19 @@ keeps 30 ps of hold at SS (a hold buffer here is about 2.4 times slower at
 SS than at FF). It took 330 buffers off, and the top ended at WNS -0.7 ps,
 hold +10.3 ps at SS and +2.0 ps at FF.
 
-Sign-off of that layout then failed two things. Hold in shift mode missed
-by 70 ps from ``scan_in[24]`` to the first flop of the top's clk chain,
-because the flow cut every path from the scan ports, so the flow now cuts
-only their setup. And the two false paths on the scan ports matched no path
-in any sign-off mode, since case analysis on scan_en already blocks them,
-so they are gone.
+Sign-off of that layout (run 15) passed everything but two things, DRC,
+LVS, IR drop, crossings and the partition's level check among the rest.
+Hold in shift mode missed by 70 ps from ``scan_in[24]`` to the first flop of
+the top's clk chain, because the flow cut every path from the scan ports;
+the flow now cuts only their setup. And its exceptions check reported that
+the func-mode false paths on the scan ports match no path. Taking them out
+(run 16) made the slack check fail func setup by 1.57 ns from ``scan_in[21]``
+into ``u_channel5/scan_in[1]`` and from its ``scan_out[1]``, which it times
+through the partition's Liberty view, where case analysis on scan_en cannot
+reach. The false paths are back, and the exceptions item stands in
+signoff/pending as a fault of the command, with ``make check-scan-ports``
+in its place: flat across both levels it finds no func path from scan_in
+and 26 to scan_out, which the false path cuts.
 
 Clock insertion
 ---------------

@@ -8,7 +8,7 @@ taps included. Overflow and DRC count are for runs that reached global or
 detailed routing.
 
 ===  ===========  =================  ============  =========  ==========  ========  ========  =====  ===========  ==========================
-run  level        RTL                stage         WNS (ps)   TNS (ns)    hold      overflow  DRC    area (um2)   record
+run  level        RTL, flow          stage         WNS (ps)   TNS (ns)    hold      overflow  DRC    area (um2)   record
 ===  ===========  =================  ============  =========  ==========  ========  ========  =====  ===========  ==========================
 1    csu_channel  f74a566, LANES 6   placement     -49.7      -14.18      +17.6     \-        \-     13,168 [1]_  `001_channel_first_place`_
 2    csu_channel  f74a566, LANES 2   placement     -22.2      -0.37       +16.4     \-        \-     12,906       `002_lanes_choice`_
@@ -16,13 +16,29 @@ run  level        RTL                stage         WNS (ps)   TNS (ns)    hold  
 4    shendi_csu   a3de765            placement     -215.2     -52.3       +4.8      \-        \-     4,936 [2]_   `003_top_first_place`_
 5    shendi_csu   7a8fcfc            placement     +12.4      0.00        +21.8     \-        \-     5,328 [3]_   `004_top_place`_
 6    shendi_csu   7c64721            placement     +23.5      0.00        +20.8     \-        \-     5,352 [3]_   `004_top_place`_
+7    csu_channel  641ae3d            route         \-         \-          -23.6 FF  0         0      7,949        `005_channel_routed`_ [4]_
+8    csu_channel  641ae3d            sign-off      +20.3      0.00        +7.5 FF   0         0      7,949        `005_channel_routed`_
+9    shendi_csu   641ae3d            route         -71.5      -4.23       +20.9     0         0      6,039 [5]_   `006_top_routed`_
+10   shendi_csu   641ae3d            route         -69.6      -4.20       \-        0         0      6,211 [5]_   `006_top_routed`_
+11   shendi_csu   641ae3d            route         -73.7      -5.08       \-        0         0      6,163 [5]_   `006_top_routed`_
+12   shendi_csu   641ae3d            route         -83.9      -6.29       \-        0         0      6,054 [5]_   `006_top_routed`_
+13   shendi_csu   641ae3d            route         -90.6      -7.29       +8.3 FF   0         0      6,063 [5]_   `006_top_routed`_
+14   shendi_csu   641ae3d            route         -82.0      \-          \-        0         0      5,947 [5]_   `006_top_routed`_
+15   shendi_csu   641ae3d, 75acc6b   sign-off      +0.3       \-          -69.9     0         0      5,897 [5]_   `006_top_routed`_ [6]_
+16   shendi_csu   641ae3d, a612995   sign-off      -1,573     \-          \-        0         0      6,111 [5]_   `006_top_routed`_ [7]_
 ===  ===========  =================  ============  =========  ==========  ========  ========  =====  ===========  ==========================
 
 .. [1] synthesized cell area, SRAMs included
 .. [2] the strip's cells; the partitions were a provisional abstract
 .. [3] the strip's cells; the partitions are their placement views (LANES = 2)
+.. [4] the reports of this run timed the layout without wires (see the record)
+.. [5] the strip's cell area; the partitions are their routed views
+.. [6] hold in shift mode, from scan_in[24]; setup and hold in func met
+.. [7] func setup from scan_in into the partitions with the scan ports' false paths taken out; stopped there
 
 .. _001_channel_first_place: 001_channel_first_place.rst
 .. _002_lanes_choice: 002_lanes_choice.rst
 .. _003_top_first_place: 003_top_first_place.rst
 .. _004_top_place: 004_top_place.rst
+.. _005_channel_routed: 005_channel_routed.rst
+.. _006_top_routed: 006_top_routed.rst

@@ -12,7 +12,9 @@ set typical_only 0.10
 set data_transition_ps 70
 set clock_transition_ps 45
 set clock_layers {csu_channel {M5 M6} shendi_csu {M6 M7}}
-set signal_layers {csu_channel {M1 M6} shendi_csu {M1 M7}}
+# Signal wires start at M2, as the kit's own flow does: M1 holds the cells'
+# pins and the rails, and the router still reaches pins on it.
+set signal_layers {csu_channel {M2 M6} shendi_csu {M2 M7}}
 
 # Every corner of the standard cells must be in the kit, or the grade has nothing to hold.
 set corners {slow SS typical TT fast FF}
