@@ -89,7 +89,7 @@ First round
      - ``make check-clock-insertion`` on the sign-off parasitics of both
        levels: 656.9 ps at the latest register, 11 ps over the 646 ps (in
        signoff/pending), skew 47.2 ps; the partition adds 274 to 288 ps and
-       the top about 330 to 370 ps to the partition pins (run 16 in runs/)
+       the top about 330 to 370 ps to the partition pins (run 17 in runs/)
    * - B2
      - The locked sizes allowed three times the plan.
      - high
@@ -101,13 +101,14 @@ First round
      - SRAM clocks gated to their accesses; 0.5% in the partition and 2.5%
        at the top.
      - sign-off ir at both levels and ``make check-ir-drop`` for their sum:
-       0.47% in the partition (run 8), TOPIR at the top
+       0.47% in the partition (run 8) and 2.25% at the top (run 17), 2.72%
+       together against 3%
    * - B4
      - No top rows for the DAC port buffers.
      - medium
      - A top band along the north, west and east edges.
      - sign-off electrical check at the top, which asks for a buffer at
-       every switching port (passed, run 15); the top floorplan check
+       every switching port (passed, runs 15 and 17); the top floorplan check
    * - B5
      - The lock could not state the grade's clock transition and aging.
      - medium

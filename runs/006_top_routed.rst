@@ -57,10 +57,12 @@ the func-mode false paths on the scan ports match no path. Taking them out
 (run 16) made the slack check fail func setup by 1.57 ns from ``scan_in[21]``
 into ``u_channel5/scan_in[1]`` and from its ``scan_out[1]``, which it times
 through the partition's Liberty view, where case analysis on scan_en cannot
-reach. The false paths are back, and the exceptions item stands in
-signoff/pending as a fault of the command, with ``make check-scan-ports``
-in its place: flat across both levels it finds no func path from scan_in
-and 26 to scan_out, which the false path cuts.
+reach. The false paths are back. In run 17, on the layout below and with the same
+false paths in func, the exceptions check passed; why it reported no match
+in run 15 is not known. ``make check-scan-ports`` stays as the project's own
+check of these exceptions: flat across both levels it finds no func path
+from scan_in and 26 to scan_out, which the false path cuts, and it fails in
+shift mode.
 
 Clock insertion
 ---------------
@@ -71,3 +73,23 @@ partition's) against the plan's 646 ps, with the partition pins at 350 to
 tree and the wider rule on its upper half, the pins came to 317 to 325 ps
 and every register to 622 ps at most, with 31 ps of spread. WNS was then
 +1.3 ps on the clk paths and hold +0.1 ps at FF in the flow.
+
+Sign-off
+--------
+
+Run 17 is ``signoff run signoff/shendi_csu.toml --record`` on the layout of
+ef7d43d (flow) with the partition of run 8:
+
+::
+
+   SIGNOFF PASS shendi_csu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   setup_slack_ns=0.000295 hold_slack_ns=0.00557 power_mw=270.48 ir_drop_pct=2.248
+   clock_latency_ns=0.578 clock_skew_ns=0.025 clock_slew_ps=22.9 drc_violations=0
+
+Setup is met by 0.3 ps at SS, hold by 5.6 ps at FF. The flat checks on both
+levels' sign-off parasitics read setup +0.9 ps and hold +16.7 ps at SS and
++4.8 ps at FF in both modes, skew 47.2 ps over the 51,915 registers, and
+656.9 ps of insertion at the latest register, 11 ps over the plan's 646 ps.
+The static drop of both levels adds up to 2.72% (0.47% and 2.25%). DRC
+passed on the windows that the deck draws (the whole top took 54 minutes),
+with 276,762 markers in the rules that stock blocks break too.
