@@ -22,7 +22,11 @@ other edges.*
 edge, waveform SRAMs along the east edge.*
 
 **Status.** Both levels are routed to GDS and have run the whole sign-off.
-The partition is signed off (SIGNOFF PASS). The top is signed off too (SIGNOFF PASS), with one target of the plan missed: the clock insertion, 11 ps over (signoff/pending). The RTL is
+The partition is signed off (SIGNOFF PASS). The top passed the whole sign-off too (SIGNOFF PASS, run 17) on the layout
+that the flow of a612995 builds. The committed flow, whose synthesis sees
+the false paths on the scan ports, rebuilds a top that misses by 1.6 ps of
+setup and 1.2 ps of hold on the ADC inputs (run 18, signoff/pending). One
+target of the plan is missed: the clock insertion, 11 ps over. The RTL is
 frozen at 641ae3d (doc/plan.rst, RTL freeze).
 
 ## Targets and measured results
@@ -48,7 +52,7 @@ the grade (5% OCV, 7% aging late, 21 ps uncertainty), hold at FF too.
 | static IR drop | 3% (0.5% partition, 2.5% top) | 0.47% + 2.25% = 2.72% | `make check-ir-drop` |
 | size | 322,000 placed cells | 50,641 a partition (LANES = 2) and 47,885 at the top, 351,737 in all, 9% over the estimate | runs 8 and 17 |
 | coverage | 90% of lines and branches | partition 100% and 100%, top 100% and 99.9% | `signoff --only coverage` |
-| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | runs 8 and 17 |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels (top: the layout of a612995); the committed flow's top rebuild is open by 1.6 ps | runs 8, 17 and 18 |
 
 ## Open items
 
@@ -56,8 +60,10 @@ the grade (5% OCV, 7% aging late, 21 ps uncertainty), hold at FF too.
   to the latest register, in the far partition, against the plan's 646 ps.
   The top's trunk takes about 370 ps to that partition's pin, 40 ps over
   its budget.
-- Setup at the top is met by only 0.3 ps at SS in sign-off (0.9 ps flat),
-  on the ADC inputs, whose 320 ps budget leaves the narrowest window (runs/ run 17).
+- The ADC inputs at the top: their 320 ps budget against OCV on some
+  600 ps of insertion leaves a window of a few ps between setup at SS and
+  hold at FF. Run 17 met both (0.3 ps and 5.6 ps); the committed flow's
+  rebuild misses by 1.6 ps and 1.2 ps (signoff/pending, run 18).
 - The partition's planted-fault runs leave six survivors that we judge
   equivalent, and the top's one (`run_abandoned`, redundant with the lanes'
   own kill); see doc/design_review.rst.
