@@ -93,3 +93,23 @@ levels' sign-off parasitics read setup +0.9 ps and hold +16.7 ps at SS and
 The static drop of both levels adds up to 2.72% (0.47% and 2.25%). DRC
 passed on the windows that the deck draws (the whole top took 54 minutes),
 with 276,762 markers in the rules that stock blocks break too.
+
+Run 18 is the same sign-off on the top as the committed flow rebuilds it
+(CI's build of d54006d, with the partition of run 8). The only difference
+from run 17 lies in synthesis: at a612995 the SDC had no false paths on the
+scan ports in func, so synthesis worked on the scan paths into the
+partitions, and its netlist differs. The rebuilt layout misses the ADC
+window by a few ps:
+
+::
+
+   fail setup/func/SS: -1.6 ps, adc3_data[14] to adc_capture[86]; 1 of 9575 endpoints
+   fail hold/func/FF:  -1.2 ps, adc1_data[4] to adc_capture[28]; 4 of 9520 endpoints
+
+The ADC inputs leave the narrowest window of the top, their 320 ps budget
+against the OCV derates on some 600 ps of insertion. A trial with 35 ps of
+SS hold kept by the ECO's unpadding and a 3 ps setup margin for its repair
+gave -0.5 ps of setup and +0.8 ps of FF hold in the flow, so neither side
+had room. Both misses stand in signoff/pending. Widening the window means
+less insertion at the ADC capture registers or the strip as a whole, which
+is left for the next pass.

@@ -27,6 +27,7 @@ run  level        RTL, flow          stage         WNS (ps)   TNS (ns)    hold  
 15   shendi_csu   641ae3d, 75acc6b   sign-off      +0.3       \-          -69.9     0         0      5,897 [5]_   `006_top_routed`_ [6]_
 16   shendi_csu   641ae3d, a612995   sign-off      -1,573     \-          \-        0         0      6,111 [5]_   `006_top_routed`_ [7]_
 17   shendi_csu   641ae3d, ef7d43d   sign-off      +0.3       0.00        +5.6 FF   0         0      5,968 [5]_   `006_top_routed`_
+18   shendi_csu   641ae3d, d54006d   sign-off      -1.6       -0.002      -1.2 FF   0         0      6,076 [5]_   `006_top_routed`_
 ===  ===========  =================  ============  =========  ==========  ========  ========  =====  ===========  ==========================
 
 .. [1] synthesized cell area, SRAMs included
