@@ -113,3 +113,10 @@ gave -0.5 ps of setup and +0.8 ps of FF hold in the flow, so neither side
 had room. Both misses stand in signoff/pending. Widening the window means
 less insertion at the ADC capture registers or the strip as a whole, which
 is left for the next pass.
+
+Run 18 ended in SIGNOFF FAIL with 27 checks passed, DRC and LVS among them,
+and slack open as listed. Two failures came from how this run was staged:
+the partition's sign-off folder was copied in from run 8 rather than run in
+the same tree, so ``levels`` found no run of the partition's own on this
+GDS, and without it the partitions' power was left out (6.8 mW against the
+270.5 mW recorded), which failed ``record``. Neither was seen in run 17.
