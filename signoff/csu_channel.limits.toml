@@ -33,3 +33,7 @@ macro_mw.fakeram_256x64 = 3.0       # each SRAM taken at 3 mW
 [[goal]]
 figure = "bench_max_update_cycles"  # end of the last slot to the last word of the new waveform, worst run
 max = 1128                          # the 0.8 us retrace
+
+[[goal]]
+figure = "die_area_um2"             # the outline at 63% utilization, 105.84 x 211.68 um, fixed at RTL freeze
+max = 22405

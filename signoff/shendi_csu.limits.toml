@@ -66,3 +66,7 @@ max = 20
 [[goal]]
 figure = "bench_max_update_cycles"
 max = 1128                          # the 0.8 us retrace
+
+[[goal]]
+figure = "die_area_um2"             # six partitions in one row with the south strip, 679.752 x 243.000 um, fixed at RTL freeze
+max = 165180
