@@ -14,32 +14,241 @@ if {$pin_load > 20} {
     error "cts: the partition's clk pin loads $pin_load fF in $channel_lib; the tree needs a view with the partition's own tree"
 }
 
-# Trees
-# clk comes in at the southwest corner. Its trunk runs along the strip on
-# the clock layers M6 and M7 to the middle, where it branches to the
-# partitions and to the strip's own sub-trees. Each partition is a sink
-# that carries its internal insertion in its timing view, so the strip's
-# registers are balanced against the partitions' registers, not their pins.
-# reg_clk gets a small tree of its own at the west end.
-# Leaves drive at most 16 registers. With the default of 64 the strip's
-# sub-trees came out deeper and its registers 65 ps later, and after repair
-# the solver's paths between gated groups missed by 50 ps instead of 7,
-# from the derates on the longer branches that launch and capture do not
-# share.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Trunk of clk
+# The trunk runs from the clk pin at the southwest corner along the strip
+# to a root midway between the outer partition pins, where it splits into
+# a west and an east arm. Each arm ends at a buffer between the pins of its
+# pair of partitions. The middle pair hangs on the west arm at the root and
+# the strip's own tree on the east arm, each behind the buffers that set
+# it level with the rest. The trunk takes the kit's next wire width, 0.16
+# um, with the spacing that the width needs. Sign-off extracts such a wire
+# at the narrow wire's resistance (1,500 ohms in 113 um, where the router's
+# extraction read 440) but at less capacitance, which still leaves it some
+# 10% faster than a narrow wire with double spacing. Its buffers stand
+# 113 um apart: the transition at the end of such a run reads 40 to 50 ps
+# at SS, under the 70 ps that sign-off holds these pins to, and at 85 um the
+# extra two levels cost more than the wire. They are SLVT BUFx24, the
+# fastest cell that drives such a run.
+set trunk_cell BUFx24_ASAP7_75t_SL
+set balance_cell BUFx12f_ASAP7_75t_SL
+set segment 115.0
+create_ndr -name clock_trunk -width {M6:M7 0.16} -spacing {M6:M7 0.072}
+
+# geometry by query
+proc center {box} {
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+set clock_net [[$block findBTerm clk] getNet]
+lassign [center [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]] port_x port_y
+set partition_pins {}
+set strip_loads {}
+set strip_top 1e9
+foreach iterm [$clock_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+        lassign [center [$iterm getBBox]] x y
+        lappend partition_pins [list $x $y [$inst getName]/[[$iterm getMTerm] getName]]
+        set strip_top [expr {min($strip_top, [[$inst getBBox] yMin] / double($dbu))}]
+    } else {
+        lappend strip_loads [$inst getName]/[[$iterm getMTerm] getName]
+    }
+}
+set partition_pins [lsort -real -index 0 $partition_pins]
+if {[llength $partition_pins] != 6} { error "cts: expected six partition clock pins on clk, found [llength $partition_pins]" }
+
+# The grid's vias from M2 to the M7 straps stand at every strap in every
+# row of the strip, so a wire along the strip on M6 must jog round them at
+# each strap. The trunk therefore runs in the halo between the strip's top
+# row and the partitions, where the grid has no vias, and its buffers stand
+# in that row.
+set root_x [expr {([lindex $partition_pins 0 0] + [lindex $partition_pins end 0]) / 2}]
+set trunk_y 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] < $root_x * $dbu && [$box xMax] > $root_x * $dbu && [$box yMax] <= $strip_top * $dbu} {
+        set trunk_y [expr {max($trunk_y, [$box yMin] / double($dbu))}]
+    }
+}
+
+# Buffers evenly spaced from x_from towards x_to, the first at x_from,
+# driving the given pins at x_to. Returns the first one's input.
+proc trunk_chain {name x_from x_to loads} {
+    global trunk_cell trunk_y segment
+    set count [expr {max(1, int(ceil(abs($x_to - $x_from) / $segment)))}]
+    for {set k [expr {$count - 1}]} {$k >= 0} {incr k -1} {
+        set x [expr {$x_from + ($x_to - $x_from) * $k / $count}]
+        set inst [insert_buffer -buffer_cell $trunk_cell -load_pins $loads -location [list $x $trunk_y] \
+            -buffer_name ${name}_$k -net_name ${name}_$k]
+        lappend ::trunk_cells [get_full_name $inst]
+        set loads [list [get_full_name $inst]/A]
+    }
+    return [lindex $loads 0]
+}
+
+# Moves a load pin onto the net that a buffer drives
+proc hang_on {pin buffer} {
+    set block [ord::get_db_block]
+    lassign [split $pin /] inst_name term
+    set iterm [[$block findInst $inst_name] findITerm $term]
+    $iterm disconnect
+    $iterm connect [[[$block findInst $buffer] findITerm Y] getNet]
+}
+set trunk_cells {}
+
+# pair buffers and the two arms
+set pair_heads {}
+foreach {first second} $partition_pins pair {west middle east} {
+    set pair_x [expr {([lindex $first 0] + [lindex $second 0]) / 2}]
+    set inst [insert_buffer -buffer_cell $trunk_cell -load_pins [list [lindex $first 2] [lindex $second 2]] \
+        -location [list $pair_x $trunk_y] -buffer_name clk_pair_$pair -net_name clk_pair_$pair]
+    lappend trunk_cells [get_full_name $inst]
+    dict set pair_heads $pair [get_full_name $inst]/A
+}
+set west_head [trunk_chain clk_arm_west $root_x [expr {([lindex $partition_pins 0 0] + [lindex $partition_pins 1 0]) / 2}] \
+    [list [dict get $pair_heads west]]]
+set east_head [trunk_chain clk_arm_east $root_x [expr {([lindex $partition_pins 4 0] + [lindex $partition_pins 5 0]) / 2}] \
+    [list [dict get $pair_heads east]]]
+
+# strip branch
+set strip_head [insert_buffer -buffer_cell $trunk_cell -load_pins $strip_loads -location [list $root_x $trunk_y] \
+    -buffer_name clk_strip -net_name clk_strip]
+lappend trunk_cells [get_full_name $strip_head]
+
+# trunk from the corner to the root, and the middle pair and the strip on the arms' first buffers
+trunk_chain clk_trunk $port_x $root_x [list $west_head $east_head]
+hang_on [dict get $pair_heads middle] [lindex [split $west_head /] 0]
+hang_on [get_full_name $strip_head]/A [lindex [split $east_head /] 0]
+
+foreach name $trunk_cells {
+    set net [[[$block findInst $name] findITerm Y] getNet]
+    assign_ndr -ndr clock_trunk -net [$net getName]
+}
+puts [format "cts: trunk of %d buffers at y %.2f, root at x %.2f" [llength $trunk_cells] $trunk_y $root_x]
+
+# Sub-trees
+# The tree builder builds the strip's sub-trees below clk_strip, each clock
+# gate's own, and reg_clk's small tree at the west end; the trunk above
+# them stays as placed. Leaves drive at most 16 registers. With the default
+# of 64 the strip's sub-trees came out deeper and its registers 65 ps later.
 estimate_parasitics -placement
-# The trunk runs up to 620 um from the corner. With BUFx12f at most and the
-# wider rule on its first level only, the registers' insertion reached 681 ps
-# against the 646 ps budget; BUFx16f and BUFx24 and the rule on the upper
-# half of the tree bring it to about 622 ps.
-clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
-    -max_skew 25 -sink_clustering_size 16 -apply_ndr half
+set strip_net [[[$block findInst [get_full_name $strip_head]] findITerm Y] getNet]
+
+# Each clock gate's net is built ahead of the net that feeds the gate, so
+# that the tree above sees the latency behind the gate and balances the
+# gated registers against the free ones. Gates are taken in order of depth,
+# the deepest first.
+proc gate_depth {inst} {
+    set depth 0
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL" && $depth < 8} {
+        set driver "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "NULL" || ![string match ICG* [[$driver getMaster] getName]]} break
+        incr depth
+        set net [[$driver findITerm CLK] getNet]
+    }
+    return $depth
+}
+set levels {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated ne "NULL"} { dict lappend levels [gate_depth $inst] [$gated getName] }
+}
+set tree_options {-root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+    BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} -max_skew 25 -sink_clustering_size 16 -apply_ndr root_only}
+foreach depth [lsort -integer -decreasing [dict keys $levels]] {
+    clock_tree_synthesis -clk_nets [dict get $levels $depth] {*}$tree_options
+}
+clock_tree_synthesis -clk_nets [list [$strip_net getName] [[[$block findBTerm reg_clk] getNet] getName]] {*}$tree_options
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Balance
+# Arrivals are late ones at SS with the grade. A partition's registers sit
+# its view's clock tree path behind its pin. The middle arm takes buffers
+# at the root until its pins are as late as the outer arms', and the strip
+# branch takes them until the strip's mean register arrival is level with
+# the partitions' mean. A buffer adds some 15 ps, so each stops within 8 ps.
+set handle [open $channel_lib]
+regexp {timing_type : max_clock_tree_path;\s*cell_rise\([^)]*\) \{\s*values\("([^"]*)"} [read $handle] -> inside
+close $handle
+set inside [lsort -real [split $inside ,]]
+set inside [expr {([lindex $inside 0] + [lindex $inside end]) / 2}]
+
+proc arrival {pin} { get_property [get_pins $pin] arrival_max_rise }
+proc pair_arrival {pair} {
+    global partition_pins
+    set index [lsearch {west middle east} $pair]
+    expr {max([arrival [lindex $partition_pins [expr {2 * $index}] 2]], [arrival [lindex $partition_pins [expr {2 * $index + 1}] 2]])}
+}
+proc strip_mean {} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock clk -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+        set time [get_property $pin arrival_max_rise]
+        if {$time eq "" || $time eq "INF"} continue
+        set total [expr {$total + $time}]
+        incr count
+    }
+    expr {$total / $count}
+}
+proc add_delay {name head} {
+    global balance_cell root_x trunk_y
+    set driver [get_full_name [get_cells -of_objects [get_pins $head]]]
+    set inst [insert_buffer -buffer_cell $balance_cell -load_pins [list $head] \
+        -location [list $root_x $trunk_y] -buffer_name $name -net_name $name]
+    lappend ::trunk_cells [get_full_name $inst]
+    estimate_parasitics -placement
+    return [get_full_name $inst]/A
+}
+set outer [expr {max([pair_arrival west], [pair_arrival east])}]
+set head [dict get $pair_heads middle]
+for {set k 0} {$k < 8 && [pair_arrival middle] < $outer - 8} {incr k} {
+    set head [add_delay clk_middle_delay_$k $head]
+}
+set head [get_full_name $strip_head]/A
+set partitions_mean [expr {([pair_arrival west] + [pair_arrival middle] + [pair_arrival east]) / 3 + $inside}]
+for {set k 0} {$k < 20 && [strip_mean] < $partitions_mean - 8} {incr k} {
+    set head [add_delay clk_strip_delay_$k $head]
+}
+set_dont_touch [get_cells $trunk_cells]
+foreach name $trunk_cells {
+    set net [[[$block findInst $name] findITerm Y] getNet]
+    set_dont_touch [get_nets [$net getName]]
+}
+proc report_trunk {file} {
+    set out [open $file w]
+    puts $out [format "%-28s %-22s %9s %9s %9s" buffer cell x,y arrival slew]
+    foreach name [lsort -dictionary $::trunk_cells] {
+        set pin [get_pins $name/Y]
+        lassign [[[ord::get_db_block] findInst $name] getLocation] x y
+        puts $out [format "%-28s %-22s %4.0f,%-4.0f %9.1f %9.1f" $name [get_property [get_cells $name] ref_name] \
+            [expr {$x / $::dbu}] [expr {$y / $::dbu}] [get_property $pin arrival_max_rise] [get_property $pin slew_max_rise]]
+    }
+    foreach entry $::partition_pins {
+        set pin [get_pins [lindex $entry 2]]
+        puts $out [format "%-28s %-22s %4.0f,%-4.0f %9.1f %9.1f" [lindex $entry 2] pin [lindex $entry 0] [lindex $entry 1] \
+            [get_property $pin arrival_max_rise] [get_property $pin slew_max_rise]]
+    }
+    close $out
+}
+file mkdir $results/reports
+report_trunk $results/reports/9_cts_trunk_built.txt
+puts [format "cts: pairs at %.1f %.1f %.1f ps, partitions' registers at %.1f ps, strip registers' mean %.1f ps" \
+    [pair_arrival west] [pair_arrival middle] [pair_arrival east] $partitions_mean [strip_mean]]
 
 # Constraints again
 # The port budgets count from the registers' mean clock arrival, which the
 # tree has just set.
 set ::clock_tree_built 1
-set_propagated_clock [all_clocks]
 refresh_constraints {estimate_parasitics -placement}
 
 # Repair
@@ -53,6 +262,11 @@ detailed_placement
 check_placement
 
 save_stage 9_cts
+
+# Netlist and estimated wires of the tree stage, for the flat insertion
+# check (make check-clock-insertion-tree)
+write_verilog $results/9_cts.v
+estimate_parasitics -placement -spef_file $results/9_cts.spef
 
 # Reports
 set reports $results/reports
@@ -70,3 +284,4 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 report_cts -out_file $reports/9_cts_tree.txt
 report_cells $reports/9_cts_cells.txt
 report_insertion $reports/9_cts_insertion.txt
+report_trunk $reports/9_cts_trunk.txt
