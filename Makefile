@@ -213,3 +213,37 @@ equiv-place-top: $(TOP)/8_place.v
 	    | tee $(TOP)/logs/equiv_place.log
 
 .PHONY: scan-channel scan-top equiv-top equiv-place-top
+
+# ---------------------------------------------------------------- sign-off of both levels
+
+# Rebuilds both levels to GDS, signs off the partition and then the top in
+# this tree (the top's levels check reads the partition's own run under
+# build/signoff), then runs the own checks. It stops at the first step that
+# fails, and writes what it saw, with the commit, to $(SIGNOFF_SUMMARY).
+SIGNOFF_SUMMARY ?= $(BUILD)/signoff/summary.txt
+SIGNOFF_CHECKS = $(addprefix $(CHECKS)/,flat_timing.txt scan_ports.txt clock_insertion.txt utilization.txt \
+    top_channels.txt slvt_share.txt ir_drop_sum.txt clock_layers_csu_channel.txt clock_layers_shendi_csu.txt)
+
+define signoff_level
+	@echo "make signoff: sign-off of $(1)"
+	@signoff run signoff/$(1).toml --record 2>&1 | tee $(BUILD)/signoff/$(1).log; \
+	verdict=$$(grep -o 'SIGNOFF [A-Z]*' $(BUILD)/signoff/$(1).log | tail -1); \
+	echo "$(1): $${verdict:-no verdict}" >> $(SIGNOFF_SUMMARY); \
+	if [ "$$verdict" != "SIGNOFF PASS" ]; then \
+	    echo "make signoff: $(1) ended in '$${verdict:-no verdict}', not SIGNOFF PASS (build/signoff/$(1)/report.json)"; exit 1; fi
+endef
+
+signoff:
+	@mkdir -p $(BUILD)/signoff
+	@{ echo "make signoff at $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- . ':!runs/signoff.csv' || echo ' with uncommitted changes')"; \
+	   echo "started $$(date -u '+%Y-%m-%d %H:%M UTC')"; } > $(SIGNOFF_SUMMARY)
+	@$(MAKE) --no-print-directory gds-channel views || { echo "make signoff: the partition's layout failed"; exit 1; }
+	$(call signoff_level,csu_channel)
+	@$(MAKE) --no-print-directory gds-top || { echo "make signoff: the top's layout failed"; exit 1; }
+	$(call signoff_level,shendi_csu)
+	@$(MAKE) --no-print-directory -k checks 2>&1 | tee $(BUILD)/signoff/checks.log; status=$${PIPESTATUS[0]}; \
+	grep -h ': \(pass\|FAIL\)' $(SIGNOFF_CHECKS) >> $(SIGNOFF_SUMMARY); \
+	if [ $$status -ne 0 ]; then echo "make signoff: an own check failed (build/checks)"; exit 1; fi
+	@echo "finished $$(date -u '+%Y-%m-%d %H:%M UTC'): both levels SIGNOFF PASS, own checks passed" | tee -a $(SIGNOFF_SUMMARY)
+
+.PHONY: signoff

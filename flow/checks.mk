@@ -93,3 +93,13 @@ check-clock-layers: $(GRADE)
 clock-layers-%: $(GRADE)
 	$(call layout_check,clock_layers_$*,flow/checks/clock_layers.tcl,\
 	    CHECK_DB=$(if $(filter csu_channel,$*),$(CHECK_CHANNEL),$(CHECK_TOP))/final.odb)
+
+# The same figures at the tree stage: the top's netlist and estimated wires
+# from 9_cts with the routed partition's own netlist and extraction, so that
+# a tree is judged before routing.
+check-clock-insertion-tree: $(GRADE)
+	$(call layout_check,clock_insertion_tree,flow/checks/clock_insertion.tcl,CHECK_MODE=func CHECK_CORNER=SS \
+	    FLAT_TOP_NETLIST=$(CHECK_TOP)/9_cts.v FLAT_TOP_SPEF=$(CHECK_TOP)/9_cts.spef \
+	    FLAT_CHANNEL_NETLIST=$(CHECK_CHANNEL)/final.v FLAT_CHANNEL_SPEF=$(CHECK_CHANNEL)/final.spef)
+
+.PHONY: check-clock-insertion-tree
