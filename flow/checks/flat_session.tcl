@@ -78,7 +78,9 @@ set_propagated_clock [all_clocks]
 read_spef $top_parasitics
 
 # Every net with a load must have parasitics. Outputs that drive no load,
-# such as the spare SN and CON pins of adders, have none and are passed.
+# such as the spare SN and CON pins of adders, have none and are passed, and
+# so are tie cells' outputs, which the placement estimates leave out and
+# which carry constants.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set unannotated {}
 foreach line [split $annotation \n] {
@@ -89,6 +91,7 @@ foreach line [split $annotation \n] {
     if {![llength $pin]} { error "flat session: can't find the unannotated driver $name" }
     set net [get_nets -quiet -of_objects $pin]
     if {![llength $net]} continue
+    if {![get_property $pin is_port] && [string match TIE* [get_property [get_cells -of_objects $pin] ref_name]]} continue
     set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
     if {[llength $loads] || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
         lappend unannotated $name
