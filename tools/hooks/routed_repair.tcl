@@ -1,10 +1,12 @@
 # Repair on extracted wires of a routed design, with laypnr's own command.
-# routed_repair WHAT MARGIN RULES, at the session's corner, routing and
-# extracting again itself, with RULES as the extraction rules:
+# routed_repair WHAT MARGIN RULES ?SETUP_MARGIN?, at the session's corner,
+# routing and extracting again itself, with RULES as the extraction rules:
 #   hold  hold to MARGIN ps, and setup, which has room at a fast corner
-#   all   slew, capacitance and setup limits, and hold to MARGIN ps
-proc routed_repair {what hold_margin rules} {
-    set options [list -rounds 3 -hold_margin $hold_margin -extract_args [list -ext_model_file $rules]]
+#   all   slew, capacitance and setup limits, setup to SETUP_MARGIN ps
+#         (default 0) and hold to MARGIN ps
+proc routed_repair {what hold_margin rules {setup_margin 0}} {
+    set options [list -rounds 3 -hold_margin $hold_margin -setup_margin $setup_margin \
+        -extract_args [list -ext_model_file $rules]]
     if {$what eq "hold"} {
         lappend options -skip_design
     } elseif {$what ne "all"} {
