@@ -20,9 +20,11 @@ set dbu [$block getDbUnitsPerMicron]
 # Trunk of clk
 # The trunk runs from the clk pin at the southwest corner along the strip
 # to a root midway between the outer partition pins, where it splits into
-# a west and an east arm. Each arm ends at a buffer between the pins of its
-# pair of partitions. The middle pair hangs on the west arm at the root and
-# the strip's own tree on the east arm, each behind the buffers that set
+# a west and an east arm of two runs each, and a middle arm that doubles
+# back along the west arm's first run. Each arm ends at a buffer between
+# the pins of its pair of partitions. The strip's registers are split into
+# three regions of about 225 um, one under each pair, and each region's
+# tree hangs on its arm beside the pair's buffer, behind the buffers that set
 # it level with the rest. The trunk takes the kit's next wire width, 0.16
 # um, with the spacing that the width needs. Sign-off extracts such a wire
 # at the narrow wire's resistance (1,500 ohms in 113 um, where the router's
@@ -35,7 +37,7 @@ set dbu [$block getDbUnitsPerMicron]
 set trunk_cell BUFx24_ASAP7_75t_SL
 set balance_cell BUFx12f_ASAP7_75t_SL
 set segment 115.0
-create_ndr -name clock_trunk -width {M6:M7 0.16} -spacing {M6:M7 0.072}
+create_ndr -name clock_trunk -spacing {M6:M7 *2}
 
 # geometry by query
 proc center {box} {
@@ -97,6 +99,15 @@ proc hang_on {pin buffer} {
     $iterm disconnect
     $iterm connect [[[$block findInst $buffer] findITerm Y] getNet]
 }
+# Moves a load pin onto the net of another pin
+proc join_net {pin other} {
+    set block [ord::get_db_block]
+    lassign [split $pin /] inst_name term
+    lassign [split $other /] other_inst other_term
+    set iterm [[$block findInst $inst_name] findITerm $term]
+    $iterm disconnect
+    $iterm connect [[[$block findInst $other_inst] findITerm $other_term] getNet]
+}
 set trunk_cells {}
 
 # pair buffers and the two arms
@@ -113,15 +124,47 @@ set west_head [trunk_chain clk_arm_west $root_x [expr {([lindex $partition_pins 
 set east_head [trunk_chain clk_arm_east $root_x [expr {([lindex $partition_pins 4 0] + [lindex $partition_pins 5 0]) / 2}] \
     [list [dict get $pair_heads east]]]
 
-# strip branch
-set strip_head [insert_buffer -buffer_cell $trunk_cell -load_pins $strip_loads -location [list $root_x $trunk_y] \
-    -buffer_name clk_strip -net_name clk_strip]
-lappend trunk_cells [get_full_name $strip_head]
+# strip regions, split halfway between the pairs
+set region_x {}
+foreach {first second} $partition_pins region {west middle east} {
+    dict set region_x $region [expr {([lindex $first 0] + [lindex $second 0]) / 2}]
+}
+set region_loads {west {} middle {} east {}}
+foreach pin $strip_loads {
+    lassign [center [[$block findInst [lindex [split $pin /] 0]] getBBox]] x y
+    if {$x < ([dict get $region_x west] + [dict get $region_x middle]) / 2} {
+        dict lappend region_loads west $pin
+    } elseif {$x < ([dict get $region_x middle] + [dict get $region_x east]) / 2} {
+        dict lappend region_loads middle $pin
+    } else {
+        dict lappend region_loads east $pin
+    }
+}
+set region_heads {}
+foreach region {west middle east} {
+    set inst [insert_buffer -buffer_cell $trunk_cell -load_pins [dict get $region_loads $region] \
+        -location [list [dict get $region_x $region] $trunk_y] -buffer_name clk_strip_$region -net_name clk_strip_$region]
+    lappend trunk_cells [get_full_name $inst]
+    dict set region_heads $region [get_full_name $inst]
+}
 
-# trunk from the corner to the root, and the middle pair and the strip on the arms' first buffers
+# The middle arm doubles back: its buffer stands beside the west arm's
+# second buffer, fed by the same run, and drives a run of the same length
+# back to the middle pair. All three pairs then sit behind the same cells
+# and lengths of wire, level at every corner without tuned delays.
+set west_second [get_full_name [get_cells -of_objects [get_pins -of_objects \
+    [get_nets -of_objects [get_pins [dict get $pair_heads west]]] -filter "direction == output"]]]
+lassign [[$block findInst $west_second] getLocation] x y
+set inst [insert_buffer -buffer_cell $trunk_cell -load_pins [list [dict get $pair_heads middle]] \
+    -location [list [expr {$x / $dbu}] $trunk_y] -buffer_name clk_arm_middle -net_name clk_arm_middle]
+lappend trunk_cells [get_full_name $inst]
+join_net [get_full_name $inst]/A $west_second/A
+
+# trunk from the corner to the root, and the regions beside the pairs
 trunk_chain clk_trunk $port_x $root_x [list $west_head $east_head]
-hang_on [dict get $pair_heads middle] [lindex [split $west_head /] 0]
-hang_on [get_full_name $strip_head]/A [lindex [split $east_head /] 0]
+foreach region {west middle east} {
+    join_net [dict get $region_heads $region]/A [dict get $pair_heads $region]
+}
 
 foreach name $trunk_cells {
     set net [[[$block findInst $name] findITerm Y] getNet]
@@ -135,7 +178,6 @@ puts [format "cts: trunk of %d buffers at y %.2f, root at x %.2f" [llength $trun
 # them stays as placed. Leaves drive at most 16 registers. With the default
 # of 64 the strip's sub-trees came out deeper and its registers 65 ps later.
 estimate_parasitics -placement
-set strip_net [[[$block findInst [get_full_name $strip_head]] findITerm Y] getNet]
 
 # Each clock gate's net is built ahead of the net that feeds the gate, so
 # that the tree above sees the latency behind the gate and balances the
@@ -164,17 +206,17 @@ foreach inst [$block getInsts] {
 set tree_options {-root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
     BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} -max_skew 25 -sink_clustering_size 16 -apply_ndr root_only}
 foreach depth [lsort -integer -decreasing [dict keys $levels]] {
-    clock_tree_synthesis -clk_nets [dict get $levels $depth] {*}$tree_options
+    clock_tree_synthesis -clk_nets [dict get $levels $depth] {*}$tree_options -max_slew 30
 }
-clock_tree_synthesis -clk_nets [list [$strip_net getName] [[[$block findBTerm reg_clk] getNet] getName]] {*}$tree_options
+set region_nets [lmap name [dict values $region_heads] { [[[$block findInst $name] findITerm Y] getNet] getName }]
+clock_tree_synthesis -clk_nets [list {*}$region_nets [[[$block findBTerm reg_clk] getNet] getName]] {*}$tree_options
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Balance
 # Arrivals are late ones at SS with the grade. A partition's registers sit
-# its view's clock tree path behind its pin. The middle arm takes buffers
-# at the root until its pins are as late as the outer arms', and the strip
-# branch takes them until the strip's mean register arrival is level with
+# its view's clock tree path behind its pin. Each strip region takes
+# buffers ahead of its tree until its registers' mean arrival is level with
 # the partitions' mean. A buffer adds some 15 ps, so each stops within 8 ps.
 set handle [open $channel_lib]
 regexp {timing_type : max_clock_tree_path;\s*cell_rise\([^)]*\) \{\s*values\("([^"]*)"} [read $handle] -> inside
@@ -188,11 +230,37 @@ proc pair_arrival {pair} {
     set index [lsearch {west middle east} $pair]
     expr {max([arrival [lindex $partition_pins [expr {2 * $index}] 2]], [arrival [lindex $partition_pins [expr {2 * $index + 1}] 2]])}
 }
-proc strip_mean {} {
+# The region head that a register's clock comes through, traced up its
+# clock net through buffers and gates
+proc region_of {pin} {
+    set block [ord::get_db_block]
+    set net [[[$block findInst [get_full_name [get_cells -of_objects $pin]]] findITerm CLK] getNet]
+    for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+        set driver "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "NULL"} break
+        set name [$driver getName]
+        dict for {region head} $::region_heads {
+            if {$name eq $head} { return $region }
+        }
+        set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+        set net [[$driver findITerm $input] getNet]
+    }
+    return ""
+}
+set register_region {}
+foreach pin [all_registers -clock clk -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+    set region [region_of $pin]
+    if {$region eq ""} { error "cts: [get_full_name $pin] is clocked by none of the strip's regions" }
+    dict lappend register_region $region $pin
+}
+proc strip_mean {region} {
     set total 0.0
     set count 0
-    foreach pin [all_registers -clock clk -clock_pins] {
-        if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+    foreach pin [dict get $::register_region $region] {
         set time [get_property $pin arrival_max_rise]
         if {$time eq "" || $time eq "INF"} continue
         set total [expr {$total + $time}]
@@ -201,23 +269,20 @@ proc strip_mean {} {
     expr {$total / $count}
 }
 proc add_delay {name head} {
-    global balance_cell root_x trunk_y
-    set driver [get_full_name [get_cells -of_objects [get_pins $head]]]
+    global balance_cell trunk_y
+    lassign [[[ord::get_db_block] findInst [lindex [split $head /] 0]] getLocation] x y
     set inst [insert_buffer -buffer_cell $balance_cell -load_pins [list $head] \
-        -location [list $root_x $trunk_y] -buffer_name $name -net_name $name]
+        -location [list [expr {$x / $::dbu}] $trunk_y] -buffer_name $name -net_name $name]
     lappend ::trunk_cells [get_full_name $inst]
     estimate_parasitics -placement
     return [get_full_name $inst]/A
 }
-set outer [expr {max([pair_arrival west], [pair_arrival east])}]
-set head [dict get $pair_heads middle]
-for {set k 0} {$k < 8 && [pair_arrival middle] < $outer - 8} {incr k} {
-    set head [add_delay clk_middle_delay_$k $head]
-}
-set head [get_full_name $strip_head]/A
 set partitions_mean [expr {([pair_arrival west] + [pair_arrival middle] + [pair_arrival east]) / 3 + $inside}]
-for {set k 0} {$k < 20 && [strip_mean] < $partitions_mean - 8} {incr k} {
-    set head [add_delay clk_strip_delay_$k $head]
+foreach region {west middle east} {
+    set head [dict get $region_heads $region]/A
+    for {set k 0} {$k < 20 && [strip_mean $region] < $partitions_mean - 8} {incr k} {
+        set head [add_delay clk_${region}_delay_$k $head]
+    }
 }
 set_dont_touch [get_cells $trunk_cells]
 foreach name $trunk_cells {
@@ -242,8 +307,9 @@ proc report_trunk {file} {
 }
 file mkdir $results/reports
 report_trunk $results/reports/9_cts_trunk_built.txt
-puts [format "cts: pairs at %.1f %.1f %.1f ps, partitions' registers at %.1f ps, strip registers' mean %.1f ps" \
-    [pair_arrival west] [pair_arrival middle] [pair_arrival east] $partitions_mean [strip_mean]]
+puts [format "cts: pairs at %.1f %.1f %.1f ps, partitions' registers at %.1f ps, strip regions at %.1f %.1f %.1f ps" \
+    [pair_arrival west] [pair_arrival middle] [pair_arrival east] $partitions_mean \
+    [strip_mean west] [strip_mean middle] [strip_mean east]]
 
 # Constraints again
 # The port budgets count from the registers' mean clock arrival, which the

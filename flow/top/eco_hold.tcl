@@ -13,10 +13,29 @@ report_worst_slack -min > $reports/12_eco_hold_before.txt
 report_tns -min >> $reports/12_eco_hold_before.txt
 
 source $::env(FLOW_HOOKS)/routed_repair.tcl
-routed_repair hold 4 $platform/rcx_patterns.rules
+routed_repair hold 10 $platform/rcx_patterns.rules
 detailed_route -check_only -output_drc $reports/12_eco_hold_drc.rpt
 save_stage 12_eco_hold
 
 refresh_constraints [list extracted_wires $results/12_eco_hold.spef]
 report_worst_slack -min > $reports/12_eco_hold.txt
 report_tns -min >> $reports/12_eco_hold.txt
+
+# Hold at FF for the SS stage
+# The next stage, at SS, takes hold buffers off paths that miss setup. It
+# must know what each endpoint keeps at FF, so each endpoint's hold slack
+# and each hold buffer's delay at FF go into a file.
+set out [open $results/12_eco_hold_ff.txt w]
+foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 200] {
+    puts $out [format "end %s %.2f" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+}
+foreach cell [get_cells hold*] {
+    set input [get_pins -of_objects $cell -filter "direction == input"]
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    set delay 1e9
+    foreach edge {rise fall} {
+        set delay [expr {min($delay, [get_property $output arrival_min_$edge] - [get_property $input arrival_min_$edge])}]
+    }
+    puts $out [format "pad %s %.2f" [get_full_name $cell] $delay]
+}
+close $out
