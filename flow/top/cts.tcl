@@ -25,15 +25,17 @@ set dbu [$block getDbUnitsPerMicron]
 # the pins of its pair of partitions. The strip's registers are split into
 # three regions of about 225 um, one under each pair, and each region's
 # tree hangs on its arm beside the pair's buffer, behind the buffers that set
-# it level with the rest. The trunk takes the kit's next wire width, 0.16
-# um, with the spacing that the width needs. Sign-off extracts such a wire
-# at the narrow wire's resistance (1,500 ohms in 113 um, where the router's
-# extraction read 440) but at less capacitance, which still leaves it some
-# 10% faster than a narrow wire with double spacing. Its buffers stand
-# 113 um apart: the transition at the end of such a run reads 40 to 50 ps
-# at SS, under the 70 ps that sign-off holds these pins to, and at 85 um the
-# extra two levels cost more than the wire. They are SLVT BUFx24, the
-# fastest cell that drives such a run.
+# it level with the rest.
+#
+# The trunk keeps the narrow wire with double spacing. The kit's next width
+# (0.16 um) reads 440 ohms in 113 um in the router's extraction but 1,500
+# in sign-off's, which takes every width at the narrow wire's resistance,
+# so the flow's hold repair then worked on clock arrivals 45 ps away from
+# sign-off's at FF. Its buffers stand 113 um apart and are SLVT BUFx24, the
+# fastest cell that drives such a run. At the end of a run the transition
+# reads 45 to 55 ps at SS (sign-off holds these inputs to 70 ps); runs of
+# 85 um would keep it near 35 ps but add two levels, some 60 ps, to every
+# register. The registers' and SRAMs' clock pins stay under 35 ps.
 set trunk_cell BUFx24_ASAP7_75t_SL
 set balance_cell BUFx12f_ASAP7_75t_SL
 set segment 115.0
