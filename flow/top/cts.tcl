@@ -86,7 +86,7 @@ proc trunk_chain {name x_from x_to loads} {
     for {set k [expr {$count - 1}]} {$k >= 0} {incr k -1} {
         set x [expr {$x_from + ($x_to - $x_from) * $k / $count}]
         set inst [insert_buffer -buffer_cell $trunk_cell -load_pins $loads -location [list $x $trunk_y] \
-            -buffer_name ${name}_$k -net_name ${name}_$k]
+            -buffer_name ${name}_$k -net_name ${name}_${k}_net]
         lappend ::trunk_cells [get_full_name $inst]
         set loads [list [get_full_name $inst]/A]
     }
@@ -117,7 +117,7 @@ set pair_heads {}
 foreach {first second} $partition_pins pair {west middle east} {
     set pair_x [expr {([lindex $first 0] + [lindex $second 0]) / 2}]
     set inst [insert_buffer -buffer_cell $trunk_cell -load_pins [list [lindex $first 2] [lindex $second 2]] \
-        -location [list $pair_x $trunk_y] -buffer_name clk_pair_$pair -net_name clk_pair_$pair]
+        -location [list $pair_x $trunk_y] -buffer_name clk_pair_$pair -net_name clk_pair_${pair}_net]
     lappend trunk_cells [get_full_name $inst]
     dict set pair_heads $pair [get_full_name $inst]/A
 }
@@ -145,7 +145,7 @@ foreach pin $strip_loads {
 set region_heads {}
 foreach region {west middle east} {
     set inst [insert_buffer -buffer_cell $trunk_cell -load_pins [dict get $region_loads $region] \
-        -location [list [dict get $region_x $region] $trunk_y] -buffer_name clk_strip_$region -net_name clk_strip_$region]
+        -location [list [dict get $region_x $region] $trunk_y] -buffer_name clk_strip_$region -net_name clk_strip_${region}_net]
     lappend trunk_cells [get_full_name $inst]
     dict set region_heads $region [get_full_name $inst]
 }
@@ -158,7 +158,7 @@ set west_second [get_full_name [get_cells -of_objects [get_pins -of_objects \
     [get_nets -of_objects [get_pins [dict get $pair_heads west]]] -filter "direction == output"]]]
 lassign [[$block findInst $west_second] getLocation] x y
 set inst [insert_buffer -buffer_cell $trunk_cell -load_pins [list [dict get $pair_heads middle]] \
-    -location [list [expr {$x / $dbu}] $trunk_y] -buffer_name clk_arm_middle -net_name clk_arm_middle]
+    -location [list [expr {$x / $dbu}] $trunk_y] -buffer_name clk_arm_middle -net_name clk_arm_middle_net]
 lappend trunk_cells [get_full_name $inst]
 join_net [get_full_name $inst]/A $west_second/A
 
@@ -274,7 +274,7 @@ proc add_delay {name head} {
     global balance_cell trunk_y
     lassign [[[ord::get_db_block] findInst [lindex [split $head /] 0]] getLocation] x y
     set inst [insert_buffer -buffer_cell $balance_cell -load_pins [list $head] \
-        -location [list [expr {$x / $::dbu}] $trunk_y] -buffer_name $name -net_name $name]
+        -location [list [expr {$x / $::dbu}] $trunk_y] -buffer_name $name -net_name ${name}_net]
     lappend ::trunk_cells [get_full_name $inst]
     estimate_parasitics -placement
     return [get_full_name $inst]/A
