@@ -17,7 +17,7 @@ report_worst_slack -min >> $reports/9_groute_slack_before.txt
 # repair on global-route parasitics
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 3
+repair_timing -setup -setup_margin 8
 repair_timing -hold -hold_margin 3
 limit_slvt 0.28 50 {estimate_parasitics -global_routing}
 detailed_placement

@@ -43,12 +43,16 @@ proc open_stage {stage} {
     read_sdc constraints/$design.sdc
 }
 
-# Clock trunk nets, those whose loads are all clock buffers or inverters,
-# stay on M5 and M6 however short they are.
+# Clock trunk nets, those of the laid-out trunk and those whose loads are
+# all clock buffers or inverters, stay on M5 and M6 however short they are.
 proc keep_trunk_layers {} {
     set trunk {}
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] ne "CLOCK"} continue
+        if {[string match clk_trunk_* [$net getName]]} {
+            lappend trunk [$net getName]
+            continue
+        }
         set loads 0
         set buffers 0
         foreach iterm [$net getITerms] {
@@ -60,6 +64,38 @@ proc keep_trunk_layers {} {
     }
     source $::env(FLOW_HOOKS)/net_layers.tcl
     keep_net_layers $trunk M5 M6
+}
+
+# Clock wire estimates
+# The tree's nets run on M5 and M6, where estimates take the layers' own
+# values. The platform's capacitance there is that of a wire between
+# neighbours at the least spacing. The extraction rules give 0.135 fF/um
+# on M5 (over M4, under M6) and 0.124 fF/um on M6 (over M5, under M7) for
+# a wire with neighbours at twice that spacing, as on the routed trunk.
+# Signal wires are estimated by the platform's signal figure and keep it.
+proc clock_wire_rc {} {
+    set_layer_rc -layer M5 -resistance 1.93005E-02 -capacitance 0.135
+    set_layer_rc -layer M6 -resistance 1.18619E-02 -capacitance 0.124
+}
+
+# Late clock arrival at the flops and at the SRAMs
+proc report_clock_arrival {file} {
+    set report [open $file w]
+    set flops {}
+    foreach pin [all_registers -clock_pins] {
+        if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || $arrival eq "INF"} continue
+        lappend flops $arrival
+    }
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x64"] -filter "name == clk"] {
+        puts $report [format "sram %-40s %7.1f" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+    }
+    set flops [lsort -real $flops]
+    puts $report [format "flops %d: min %.1f mean %.1f max %.1f" [llength $flops] [lindex $flops 0] \
+        [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}] [lindex $flops end]]
+    close $report
 }
 
 # The reference register of the port budgets is picked when the SDC is read,
