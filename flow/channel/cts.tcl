@@ -1,4 +1,4 @@
-# Clock tree: a trunk laid out from the floorplan, local trees below it, and repair on the propagated clock
+# Clock tree laid out from the floorplan, and repair on the propagated clock
 source flow/channel/setup.tcl
 open_stage 7_place
 clock_wire_rc
@@ -21,9 +21,9 @@ set clock_root [$clock_port getNet]
 set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 / $micron}]
 
-# Regions
-# The core is cut into two columns and four rows of about 53 um square.
-# Each region gets one end of the trunk at its middle.
+# regions
+# The core is cut into two columns and four rows of regions about 53 um
+# square, each with a tree of its own below the trunk.
 set columns {west east}
 set rows 4
 set region_width [expr {($core_right - $core_left) / 2}]
@@ -148,13 +148,12 @@ proc split_gate {gate groups} {
 }
 
 # clock gates
-# Every gate drives its flops without a buffer, so that the tree builder
-# can start it one level ahead of the flops around it. A gate is grown
-# from ICGx1 to ICGx4, and copied until each copy drives at most eight
-# flops within 12 um, or four nested gates.
-# A copy in front of nested gates, and an SRAM's gate with the buffer
-# beside the SRAM, take two levels. These early sinks hang on the taps,
-# level with the mid buffers.
+# Every gate drives its flops without a buffer, level with the leaf
+# buffers of the plain flops. A gate is grown from ICGx1 to ICGx4 and
+# copied until each copy drives at most eight flops within 12 um, or four
+# nested gates. A copy in front of nested gates, and an SRAM's gate with
+# the buffer beside the SRAM, take two levels. These early sinks hang on
+# the taps, level with the mid buffers.
 set gate_cell ICGx4_ASAP7_75t_SL
 set gates {}
 foreach iterm [input_sinks $clock_root] {
@@ -224,9 +223,9 @@ proc drive_groups {sinks size reach toward cell prefix} {
 }
 
 # local levels
-# In each region the plain flops get leaf buffers, at most 16 within
+# In each region the plain flops get leaf buffers, at most 20 within
 # 15 um, which stand level with the gates. Mid buffers take up to twelve
-# of these leaf cells within 30 um, and taps up to eight mids or early
+# of these leaf cells within 30 um, and taps up to six mids or early
 # sinks.
 set leaf_cell BUFx12f_ASAP7_75t_L
 set mid_cell BUFx16f_ASAP7_75t_SL
@@ -246,7 +245,7 @@ foreach region [lsort -unique [concat [dict keys $region_sinks] [dict keys $earl
     lappend leaves {*}[drive_groups $flops 20 15 $middle $leaf_cell clk_leaf_$region]
     set mids [drive_groups $leaves 12 30 $middle $mid_cell clk_mid_$region]
     if {[dict exists $early_sinks $region]} { lappend mids {*}[dict get $early_sinks $region] }
-    dict set taps $region [drive_groups $mids 8 60 $half_middle $tap_cell clk_trunk_tap_$region]
+    dict set taps $region [drive_groups $mids 6 60 $half_middle $tap_cell clk_trunk_tap_$region]
 }
 
 # SRAM clocks
@@ -256,15 +255,19 @@ foreach net $sram_nets {
 }
 
 # trunk
-# From the pin the spine runs up M5 for 80 um, as far as M5 goes within
-# the slew limit. There one repeater goes on to the middle of each half,
-# where one buffer for each column drives the taps of its two regions. The
-# north half takes 49 um more of spine than the south, so the south's
-# column buffers are the LVT twins of the north's, which are about that
-# much slower.
+# From the pin the spine runs up M5 for 75 um. There one repeater goes on
+# to each half, where one buffer for each column drives the taps of its
+# two regions. The south's column buffers stand at the middle of their
+# half. The north's stand 74 um above the repeater, 8 um short of the
+# middle of their half, since some 80 um of M5 with two loads is as far
+# as the slew limit allows. Each tap is pulled about a third of the way
+# toward its column buffer, which moves wire from the column nets, the
+# longest of the tree, to the tap nets, which have room under the limit.
 set trunk_cell BUFx16f_ASAP7_75t_SL
-set column_cells {south BUFx24_ASAP7_75t_L north BUFx24_ASAP7_75t_SL}
-set spine_reach 80.0
+set column_cell BUFx24_ASAP7_75t_SL
+set spine_reach 75.0
+set north_reach 74.0
+set tap_pull 0.35
 set pin_buffer [new_cell $trunk_cell clk_trunk_pin]
 put $pin_buffer $pin_x [expr {$core_bottom + 1.0}]
 foreach iterm [$clock_root getITerms] { $iterm disconnect }
@@ -283,8 +286,15 @@ foreach half {south north} rows_of_half {{0 1} {2 3}} {
             if {[dict exists $taps $column$row]} { lappend inputs {*}[dict get $taps $column$row] }
         }
         if {![llength $inputs]} continue
-        set buffer [new_cell [dict get $column_cells $half] clk_trunk_${half}_$column]
-        put $buffer $middle_x [expr {$core_bottom + ($half eq "south" ? 1 : 3) * $region_height}]
+        set buffer [new_cell $column_cell clk_trunk_${half}_$column]
+        set column_x $middle_x
+        set column_y [expr {$half eq "south" ? $core_bottom + $region_height : $core_bottom + $spine_reach + $north_reach}]
+        put $buffer $column_x $column_y
+        foreach iterm $inputs {
+            set tap [$iterm getInst]
+            lassign [centroid [list $iterm]] x y
+            put $tap [expr {$x + $tap_pull * ($column_x - $x)}] [expr {$y + $tap_pull * ($column_y - $y)}]
+        }
         [$buffer findITerm A] connect $half_net
         set net [new_clock_net clk_trunk_${half}_$column]
         [$buffer findITerm Y] connect $net
@@ -292,16 +302,32 @@ foreach half {south north} rows_of_half {{0 1} {2 3}} {
     }
 }
 detailed_placement
-
 set_propagated_clock [all_clocks]
+
+# Trunk nets keep three times the least spacing to their neighbours on M5
+# and M6, which takes about a third off their capacitance.
+create_ndr -name clock_trunk -spacing {M5 *3 M6 *3}
+foreach net [$block getNets] {
+    if {[string match clk_trunk_* [$net getName]]} { assign_ndr -ndr clock_trunk -net [$net getName] }
+}
 
 # balance
 # Level by level from the trunk down, a cell that comes out early against
 # nine in ten of its level takes its LVT or RVT twin, the first that keeps
-# it within a picosecond of that mark. The twins share the footprint, so
-# nothing moves.
+# it within a picosecond of that mark and its loads' slew within 40 ps,
+# which leaves 5 ps to routing. The twins share the footprint, so nothing
+# moves. The south half, which is reached by 40 um less of spine, gets
+# its column buffers slowed so.
 proc output_arrival {inst} {
     get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] arrival_max_rise
+}
+proc load_slew {inst} {
+    set output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+    set worst 0.0
+    foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+        set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
+    }
+    return $worst
 }
 proc even_out {insts} {
     global db
@@ -314,7 +340,7 @@ proc even_out {insts} {
             if {[output_arrival $inst] >= $mark - 1.0} break
             set before [$inst getMaster]
             $inst swapMaster [$db findMaster $stem$twin]
-            if {[output_arrival $inst] > $mark + 1.0} {
+            if {[output_arrival $inst] > $mark + 1.0 || [load_slew $inst] > 40.0} {
                 $inst swapMaster $before
                 break
             }

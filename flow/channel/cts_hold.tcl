@@ -5,6 +5,7 @@
 set ::env(FLOW_CORNER) FF
 source flow/channel/setup.tcl
 open_stage 8_cts
+clock_wire_rc
 refresh_constraints {estimate_parasitics -placement}
 set reports $results/reports
 file mkdir $reports

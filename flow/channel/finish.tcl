@@ -32,3 +32,4 @@ report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digit
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/11_final_electrical.txt
 report_design_area > $reports/11_final_area.txt
 report_vt $reports/11_final_vt.txt
+report_clock_arrival $reports/11_final_arrival.txt

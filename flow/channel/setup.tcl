@@ -67,15 +67,17 @@ proc keep_trunk_layers {} {
 }
 
 # Clock wire estimates
-# The tree's nets run on M5 and M6, where estimates take the layers' own
-# values. The platform's capacitance there is that of a wire between
-# neighbours at the least spacing. The extraction rules give 0.135 fF/um
-# on M5 (over M4, under M6) and 0.124 fF/um on M6 (over M5, under M7) for
-# a wire with neighbours at twice that spacing, as on the routed trunk.
+# The tree's trunk nets run on M5 and M6, where estimates take the layers'
+# own values. The platform's figures there are those of a wire between
+# neighbours at the least spacing. The trunk keeps three times that
+# spacing, and its routed nets extract at 0.113 fF/um on M5 and 0.115
+# fF/um on M6 with their landings, against the extraction rules' 0.107
+# and 0.096 for the bare wire. Each pin adds some 70 ohm of vias, which
+# is counted here as 8% more resistance on the layers' own figures.
 # Signal wires are estimated by the platform's signal figure and keep it.
 proc clock_wire_rc {} {
-    set_layer_rc -layer M5 -resistance 1.93005E-02 -capacitance 0.135
-    set_layer_rc -layer M6 -resistance 1.18619E-02 -capacitance 0.124
+    set_layer_rc -layer M5 -resistance 2.08E-02 -capacitance 0.113
+    set_layer_rc -layer M6 -resistance 1.28E-02 -capacitance 0.115
 }
 
 # Late clock arrival at the flops and at the SRAMs
