@@ -211,7 +211,7 @@ proc drive_groups {sinks size reach toward cell prefix} {
         set index [dict get $::group_count $prefix]
         set buffer [new_cell $cell ${prefix}_$index]
         put $buffer {*}[centroid $members]
-        set net [new_clock_net ${prefix}_$index]
+        set net [new_clock_net ${prefix}_${index}_out]
         [$buffer findITerm Y] connect $net
         foreach iterm $members {
             $iterm disconnect
@@ -278,7 +278,7 @@ foreach half {south north} rows_of_half {{0 1} {2 3}} {
     set repeater [new_cell $trunk_cell clk_trunk_spine_$half]
     put $repeater $middle_x [expr {$core_bottom + $spine_reach}]
     [$repeater findITerm A] connect $spine
-    set half_net [new_clock_net clk_trunk_spine_$half]
+    set half_net [new_clock_net clk_trunk_spine_${half}_out]
     [$repeater findITerm Y] connect $half_net
     foreach column $columns {
         set inputs {}
@@ -296,7 +296,7 @@ foreach half {south north} rows_of_half {{0 1} {2 3}} {
             put $tap [expr {$x + $tap_pull * ($column_x - $x)}] [expr {$y + $tap_pull * ($column_y - $y)}]
         }
         [$buffer findITerm A] connect $half_net
-        set net [new_clock_net clk_trunk_${half}_$column]
+        set net [new_clock_net clk_trunk_${half}_${column}_out]
         [$buffer findITerm Y] connect $net
         foreach iterm $inputs { $iterm connect $net }
     }
