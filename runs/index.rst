@@ -28,6 +28,15 @@ run  level        RTL, flow          stage         WNS (ps)   TNS (ns)    hold  
 16   shendi_csu   641ae3d, a612995   sign-off      -1,573     \-          \-        0         0      6,111 [5]_   `006_top_routed`_ [7]_
 17   shendi_csu   641ae3d, ef7d43d   sign-off      +0.3       0.00        +5.6 FF   0         0      5,968 [5]_   `006_top_routed`_
 18   shendi_csu   641ae3d, d54006d   sign-off      -1.6       -0.002      -1.2 FF   0         0      6,076 [5]_   `006_top_routed`_
+19   csu_channel  641ae3d            sign-off      +2.3       0.00        +5.5 FF   0         0      \-           `007_channel_clock_tree`_ [8]_
+20   csu_channel  641ae3d            sign-off      -6.3       -0.006      +4.3 FF   0         0      7,838        `007_channel_clock_tree`_ [8]_
+21   csu_channel  641ae3d            sign-off      +14.0      0.00        +11.0 FF  0         0      7,985        `007_channel_clock_tree`_ [8]_
+22   csu_channel  641ae3d            sign-off      +10.7      0.00        +11.0 FF  0         0      7,972        `007_channel_clock_tree`_ [8]_
+23   csu_channel  641ae3d            sign-off      +12.5      0.00        +11.6 FF  0         0      7,980        `007_channel_clock_tree`_ [8]_
+24   csu_channel  641ae3d            sign-off      +18.4      0.00        +10.3 FF  0         0      7,988        `007_channel_clock_tree`_ [8]_
+25   csu_channel  641ae3d            sign-off      +12.6      0.00        +13.0 FF  0         0      7,970        `007_channel_clock_tree`_ [8]_
+26   csu_channel  641ae3d            sign-off      +14.5      0.00        +11.1 FF  0         0      7,986        `007_channel_clock_tree`_ [8]_
+27   csu_channel  641ae3d            sign-off      +19.6      0.00        +12.2 FF  0         0      7,986        `007_channel_clock_tree`_ [8]_
 ===  ===========  =================  ============  =========  ==========  ========  ========  =====  ===========  ==========================
 
 .. [1] synthesized cell area, SRAMs included
@@ -37,6 +46,7 @@ run  level        RTL, flow          stage         WNS (ps)   TNS (ns)    hold  
 .. [5] the strip's cell area; the partitions are their routed views
 .. [6] hold in shift mode, from scan_in[24]; setup and hold in func met
 .. [7] func setup from scan_in into the partitions with the scan ports' false paths taken out; stopped there
+.. [8] sign-off's slack and electrical checks alone (run 27: and equiv); area from the final report, SRAMs left out
 
 .. _001_channel_first_place: 001_channel_first_place.rst
 .. _002_lanes_choice: 002_lanes_choice.rst
@@ -44,3 +54,4 @@ run  level        RTL, flow          stage         WNS (ps)   TNS (ns)    hold  
 .. _004_top_place: 004_top_place.rst
 .. _005_channel_routed: 005_channel_routed.rst
 .. _006_top_routed: 006_top_routed.rst
+.. _007_channel_clock_tree: 007_channel_clock_tree.rst
