@@ -26,8 +26,8 @@ The trunk buffers are SLVT, the fastest cells, since they are few and carry
 the long wires. The leaf buffers are LVT, the twin that comes out level with
 the SLVT gates at SS. A balance pass then gives each cell that is early
 against nine in ten of its level its LVT or RVT twin, which moves nothing.
-The south half is reached by 43 um less of spine, so its column buffers end
-up RVT. Every gate drives its own flops without a buffer: a gate is grown to
+The south half is reached by some 50 um less of spine, so its column
+buffers end up RVT. Every gate drives its own flops without a buffer: a gate is grown to
 ICGx4 and copied until each copy drives at most eight flops within 12 um or
 four nested gates. The SRAMs' gates get a buffer beside the SRAM's 25 fF
 clock pin and stand at level 2, so the SRAMs are clocked with the flops

@@ -315,8 +315,8 @@ foreach net [$block getNets] {
 # nine in ten of its level takes its LVT or RVT twin, the first that keeps
 # it within a picosecond of that mark and its loads' slew within 40 ps,
 # which leaves 5 ps to routing. The twins share the footprint, so nothing
-# moves. The south half, which is reached by 40 um less of spine, gets
-# its column buffers slowed so.
+# moves. The south half is reached by some 50 um less of spine, so its
+# column buffers end up RVT.
 proc output_arrival {inst} {
     get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] arrival_max_rise
 }
