@@ -96,6 +96,8 @@ What failed or stays open:
   equiv-final-channel, which CI runs) ends INCONCLUSIVE on runs 26 and 27,
   after 11 minutes, with 6,319 registers without a partner, where the stock
   tree's netlist is proved in a few. Each copy of a clock gate adds a latch.
+  Naming the reset (rst_n at 0) in the job did not help: the search ran out
+  at 1,236 s.
   Sign-off's equiv, which proves clock gates as enables, passes on run 27.
   A tree without copies of the gates, in which each large gate gets levels
   of its own, put two gates on the spine and broke its slew limit (84 ps at
