@@ -83,6 +83,9 @@ cp -r "$folder/synth/stages" "$work/in/stages"
             held="$held, scan_in: 0"
         fi
         echo "constants: {$held}"
+        # The partition's clock tree copies clock gates until each copy
+        # drives at most eight flops; every copy takes its gate's enable.
+        echo "cloned_gates: allow"
     fi
     echo "budget_wall_s: 1800"
     echo "threads: ${EQUIV_THREADS:-8}"
