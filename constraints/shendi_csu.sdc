@@ -51,7 +51,15 @@ set share [expr {$mode eq "shift" ? 4000 : 0}]
 # SoC's converter and range-processing clocks must lag clk at the corner
 # by that latency.
 set_input_delay {*}$core -max [expr {$share ? $share : 320}] [get_ports adc*]
-set_input_delay {*}$core -min 0 [get_ports adc*]
+# The flow pads the converter inputs for hold only in its FF stages, on
+# extracted wires: before routing the estimates overstated their need, and a
+# hold buffer costs about three times its FF delay in setup at SS, which
+# this window cannot spare. The flow's FF sessions take the data 10 ps
+# sooner, since the flow's extraction at FF reads hold on these inputs some
+# 9 ps better than sign-off's. Sign-off reads the budget itself.
+set adc_min 0
+if {$mode eq "flow"} { set adc_min [expr {$::grade::role eq "fast" ? -10 : 150}] }
+set_input_delay {*}$core -min $adc_min [get_ports adc*]
 set_output_delay {*}$core -max [expr {$share ? $share : 355}] [get_ports dac*]
 set_output_delay {*}$core -max [expr {$share ? $share : 390}] [get_ports sweep_*]
 set_output_delay {*}$core -min 0 [get_ports {dac* sweep_*}]
