@@ -23,9 +23,10 @@ set dbu [$block getDbUnitsPerMicron]
 # a west and an east arm of two runs each, and a middle arm that doubles
 # back along the west arm's first run. Each arm ends at a buffer between
 # the pins of its pair of partitions. The strip's registers are split into
-# three regions of about 225 um, one under each pair, and each region's
-# tree hangs on its arm beside the pair's buffer, behind the buffers that set
-# it level with the rest.
+# three regions of about 225 um, one under each pair. The outer regions'
+# trees hang on their arms beside the pair's buffer, the middle one's, which
+# holds the solver's deep gated trees, a run earlier at the root. Each sits
+# behind the buffers that set it level with the rest.
 #
 # The trunk keeps the narrow wire with double spacing. The kit's next width
 # (0.16 um) reads 440 ohms in 113 um in the router's extraction but 1,500
@@ -131,23 +132,34 @@ set region_x {}
 foreach {first second} $partition_pins region {west middle east} {
     dict set region_x $region [expr {([lindex $first 0] + [lindex $second 0]) / 2}]
 }
-set region_loads {west {} middle {} east {}}
+# The ADC capture registers of each region get a tree of their own, set
+# 15 ps ahead of the strip's mean (the port budgets' reference), within
+# sign-off's 30 ps for port registers. Their hold at FF then needs less
+# padding, and each ps of padding at FF costs some 3 ps of setup at SS.
+set adc_lead 15.0
+set groups {west middle east west_adc middle_adc east_adc}
+set region_loads [dict create {*}[concat {*}[lmap group $groups { list $group {} }]]]
 foreach pin $strip_loads {
-    lassign [center [[$block findInst [lindex [split $pin /] 0]] getBBox]] x y
+    set inst_name [lindex [split $pin /] 0]
+    lassign [center [[$block findInst $inst_name] getBBox]] x y
     if {$x < ([dict get $region_x west] + [dict get $region_x middle]) / 2} {
-        dict lappend region_loads west $pin
+        set region west
     } elseif {$x < ([dict get $region_x middle] + [dict get $region_x east]) / 2} {
-        dict lappend region_loads middle $pin
+        set region middle
     } else {
-        dict lappend region_loads east $pin
+        set region east
     }
+    if {[string match adc_capture* $inst_name]} { append region _adc }
+    dict lappend region_loads $region $pin
 }
 set region_heads {}
-foreach region {west middle east} {
-    set inst [insert_buffer -buffer_cell $trunk_cell -load_pins [dict get $region_loads $region] \
-        -location [list [dict get $region_x $region] $trunk_y] -buffer_name clk_strip_$region -net_name clk_strip_${region}_net]
+foreach group $groups {
+    if {![llength [dict get $region_loads $group]]} continue
+    set region [lindex [split $group _] 0]
+    set inst [insert_buffer -buffer_cell $trunk_cell -load_pins [dict get $region_loads $group] \
+        -location [list [dict get $region_x $region] $trunk_y] -buffer_name clk_strip_$group -net_name clk_strip_${group}_net]
     lappend trunk_cells [get_full_name $inst]
-    dict set region_heads $region [get_full_name $inst]
+    dict set region_heads $group [get_full_name $inst]
 }
 
 # The middle arm doubles back: its buffer stands beside the west arm's
@@ -164,12 +176,20 @@ join_net [get_full_name $inst]/A $west_second/A
 
 # trunk from the corner to the root, and the regions beside the pairs
 trunk_chain clk_trunk $port_x $root_x [list $west_head $east_head]
-foreach region {west middle east} {
-    join_net [dict get $region_heads $region]/A [dict get $pair_heads $region]
+dict for {group head} $region_heads {
+    switch [lindex [split $group _] 0] {
+        west { join_net $head/A [dict get $pair_heads west] }
+        east { join_net $head/A [dict get $pair_heads east] }
+        middle { join_net $head/A [lindex [split $west_head /] 0]/Y }
+    }
 }
 
+# New nets come as signal nets, which the estimates price at the signal
+# wire's 32 ohm/um and the trunk-layer rule leaves alone; these are clock
+# nets.
 foreach name $trunk_cells {
     set net [[[$block findInst $name] findITerm Y] getNet]
+    $net setSigType CLOCK
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
 puts [format "cts: trunk of %d buffers at y %.2f, root at x %.2f" [llength $trunk_cells] $trunk_y $root_x]
@@ -276,14 +296,16 @@ proc add_delay {name head} {
     set inst [insert_buffer -buffer_cell $balance_cell -load_pins [list $head] \
         -location [list [expr {$x / $::dbu}] $trunk_y] -buffer_name $name -net_name ${name}_net]
     lappend ::trunk_cells [get_full_name $inst]
+    [[[[ord::get_db_block] findInst [get_full_name $inst]] findITerm Y] getNet] setSigType CLOCK
     estimate_parasitics -placement
     return [get_full_name $inst]/A
 }
 set partitions_mean [expr {([pair_arrival west] + [pair_arrival middle] + [pair_arrival east]) / 3 + $inside}]
-foreach region {west middle east} {
-    set head [dict get $region_heads $region]/A
-    for {set k 0} {$k < 20 && [strip_mean $region] < $partitions_mean - 8} {incr k} {
-        set head [add_delay clk_${region}_delay_$k $head]
+dict for {group head} $region_heads {
+    set target [expr {[string match *_adc $group] ? $partitions_mean - $adc_lead : $partitions_mean}]
+    set head $head/A
+    for {set k 0} {$k < 20 && [strip_mean $group] < $target - 8} {incr k} {
+        set head [add_delay clk_${group}_delay_$k $head]
     }
 }
 set_dont_touch [get_cells $trunk_cells]
@@ -309,9 +331,9 @@ proc report_trunk {file} {
 }
 file mkdir $results/reports
 report_trunk $results/reports/9_cts_trunk_built.txt
-puts [format "cts: pairs at %.1f %.1f %.1f ps, partitions' registers at %.1f ps, strip regions at %.1f %.1f %.1f ps" \
-    [pair_arrival west] [pair_arrival middle] [pair_arrival east] $partitions_mean \
-    [strip_mean west] [strip_mean middle] [strip_mean east]]
+puts [format "cts: pairs at %.1f %.1f %.1f ps, partitions' registers at %.1f ps" \
+    [pair_arrival west] [pair_arrival middle] [pair_arrival east] $partitions_mean]
+dict for {group head} $region_heads { puts [format "cts: strip group %s at %.1f ps" $group [strip_mean $group]] }
 
 # Constraints again
 # The port budgets count from the registers' mean clock arrival, which the
