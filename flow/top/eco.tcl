@@ -16,10 +16,16 @@ report_check_types -max_slew -max_capacitance -violators >> $reports/13_eco_befo
 
 # Hold padding that setup cannot afford
 # Hold was repaired at FF with margin, and on some inputs the padding costs
-# more setup at SS than the path has, since a hold buffer is two to three
-# times slower at SS than at FF. On each failing setup path the hold
-# buffers come off, one at a time, while the endpoint keeps 10 ps of hold at
-# FF by the previous stage's figures.
+# more setup at SS than the path has, since a hold buffer is about three
+# times slower at SS than at FF. On each input path under 12 ps of setup the
+# hold buffers come off, one at a time, while the endpoint keeps its floor of
+# hold at FF by the previous stage's figures. Where no buffer can come off,
+# a hold buffer takes its faster twin (RVT to LVT to SLVT), a quarter of a
+# buffer's delay, which costs FF hold in the same proportion as it gains
+# setup at SS. The floor of 8 ps leaves room for the reroute after these
+# edits (up to 7 ps of FF hold) and for sign-off's extraction.
+set setup_target 12
+set hold_floor 8
 set hold_ff {}
 set pad_ff {}
 set handle [open $results/12_eco_hold_ff.txt]
@@ -30,38 +36,85 @@ foreach line [split [read $handle] \n] {
 }
 close $handle
 if {![dict size $pad_ff]} { error "eco: no hold buffers in $results/12_eco_hold_ff.txt" }
-set removed {}
-proc removable_pad {end} {
-    set name [get_full_name $end]
-    if {![dict exists $::hold_ff $name]} { return "" }
+
+# Hold buffers on the worst setup path to END, each with its delay at SS.
+# A removal takes the net's wires off, after which the timer reads that
+# net without them, so the gain of each edit is counted from these delays
+# and not read again.
+proc path_pads {end} {
+    set pads {}
     set points [get_property [lindex [find_timing_paths -to $end -path_delay max] 0] points]
-    foreach point [lrange $points 1 end] {
-        set pin [get_property $point pin]
+    for {set index 1} {$index < [llength $points]} {incr index} {
+        set pin [get_property [lindex $points $index] pin]
         if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
         set pad [get_full_name [get_cells -of_objects $pin]]
         if {![dict exists $::pad_ff $pad]} continue
-        if {[dict get $::hold_ff $name] - [dict get $::pad_ff $pad] >= 10} {
-            dict set ::hold_ff $name [expr {[dict get $::hold_ff $name] - [dict get $::pad_ff $pad]}]
-            return $pad
-        }
+        lappend pads $pad [expr {[get_property [lindex $points $index] arrival] - [get_property [lindex $points $index-1] arrival]}]
     }
-    return ""
+    return $pads
 }
-set ends [lmap path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 8] {
-    get_property $path endpoint
-}]
+# Swaps PAD to its faster twin; returns the SS delay gained, or 0.
+proc swap_gain {pad} {
+    set inst [[ord::get_db_block] findInst $pad]
+    if {![regexp {^(.*)_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] -> base flavor]} { return 0 }
+    set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_[dict get {R L L SL} $flavor]]
+    if {$twin eq "NULL"} { return 0 }
+    set output [get_pins -of_objects [get_cells $pad] -filter "direction == output"]
+    set input [get_pins -of_objects [get_cells $pad] -filter "direction == input"]
+    set before [expr {[get_property $output arrival_max_fall] - [get_property $input arrival_max_fall]}]
+    set old [$inst getMaster]
+    $inst swapMaster $twin
+    set after [expr {[get_property $output arrival_max_fall] - [get_property $input arrival_max_fall]}]
+    if {$after >= $before} {
+        $inst swapMaster $old
+        return 0
+    }
+    return [list [expr {$before - $after}] $before $old]
+}
+set removed {}
+set swapped 0
+set ends [lmap path [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
+    -slack_max $setup_target] { get_property $path endpoint }]
 foreach end $ends {
-    while {[get_property $end slack_max] < 8} {
-        set pad [removable_pad $end]
-        if {$pad eq ""} break
+    set name [get_full_name $end]
+    if {![dict exists $hold_ff $name]} continue
+    set slack [get_property $end slack_max]
+    set pads [path_pads $end]
+    foreach {pad delay} $pads {
+        if {$slack >= $setup_target} break
+        if {[dict get $hold_ff $name] - [dict get $pad_ff $pad] < $hold_floor} continue
+        dict set hold_ff $name [expr {[dict get $hold_ff $name] - [dict get $pad_ff $pad]}]
+        set slack [expr {$slack + $delay}]
         remove_buffers [get_cells $pad]
         lappend removed $pad
+        dict unset pad_ff $pad
+    }
+    foreach {pad delay} $pads {
+        if {$slack >= $setup_target} break
+        if {![dict exists $pad_ff $pad]} continue
+        set result [swap_gain $pad]
+        if {$result eq 0} continue
+        lassign $result gain before old
+        set loss [expr {[dict get $pad_ff $pad] * $gain / $before}]
+        if {[dict get $hold_ff $name] - $loss < $hold_floor} {
+            [[ord::get_db_block] findInst $pad] swapMaster $old
+            continue
+        }
+        dict set hold_ff $name [expr {[dict get $hold_ff $name] - $loss}]
+        set slack [expr {$slack + $gain}]
+        incr swapped
     }
 }
-puts "eco: [llength $removed] hold buffers taken off failing setup paths"
+puts "eco: [llength $removed] hold buffers taken off and $swapped swapped to a faster twin on input paths"
 
+# The setup repair must not speed the hold buffers and port buffers up
+# again: a BUFx2 made an SLVT BUFx6f loses two thirds of its delay at FF
+# too, which this SS session does not see. Those paths were settled above.
+set kept [get_cells {hold* input*}]
+set_dont_touch $kept
 source $::env(FLOW_HOOKS)/routed_repair.tcl
 routed_repair all 4 $platform/rcx_patterns.rules 8
+unset_dont_touch $kept
 detailed_route -check_only -output_drc $reports/13_eco_drc.rpt
 save_stage 13_eco
 
