@@ -288,6 +288,10 @@ foreach half {south north} rows_of_half {{0 1} {2 3}} {
         set buffer [new_cell $column_cell clk_trunk_${half}_$column]
         set column_x $middle_x
         set column_y [expr {$half eq "south" ? $core_bottom + $region_height : $core_bottom + $spine_reach + $north_reach}]
+        # The two column buffers of a half stand ten rows apart: side by
+        # side on one pair of rails they drew 0.63% of static drop there,
+        # over the partition's 0.5%.
+        set column_y [expr {$column_y + ($column eq "west" ? -1.35 : 1.35)}]
         put $buffer $column_x $column_y
         foreach iterm $inputs {
             set tap [$iterm getInst]
