@@ -48,6 +48,8 @@ body_end = text.index("endmodule", head_end)
 body = re.sub(r"^(\s*)output(\s[^;]*\bscan_out\s*;)", r"\1wire\2", text[head_end:body_end], flags=re.M)
 open(target, "w").write(text[:start] + head + body + text[body_end:])
 PY
+    # copies of a clock gate go back into one gate
+    python3 tools/equiv/merge_gate_copies.py "$level" "$work/in/net.v" "$work/in/net.v"
 else
     cp "$netlist" "$work/in/net.v"
 fi
@@ -83,9 +85,6 @@ cp -r "$folder/synth/stages" "$work/in/stages"
             held="$held, scan_in: 0"
         fi
         echo "constants: {$held}"
-        # The partition's clock tree copies clock gates until each copy
-        # drives at most eight flops; every copy takes its gate's enable.
-        echo "cloned_gates: allow"
     fi
     echo "budget_wall_s: 1800"
     echo "threads: ${EQUIV_THREADS:-8}"
