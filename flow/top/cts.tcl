@@ -122,9 +122,11 @@ foreach {first second} $partition_pins pair {west middle east} {
     lappend trunk_cells [get_full_name $inst]
     dict set pair_heads $pair [get_full_name $inst]/A
 }
-set west_head [trunk_chain clk_arm_west $root_x [expr {([lindex $partition_pins 0 0] + [lindex $partition_pins 1 0]) / 2}] \
+# The cells at the root stand a few um apart: packed into one row there
+# they drew 2.6% of static drop, over the top's 2.5%.
+set west_head [trunk_chain clk_arm_west [expr {$root_x - 4}] [expr {([lindex $partition_pins 0 0] + [lindex $partition_pins 1 0]) / 2}] \
     [list [dict get $pair_heads west]]]
-set east_head [trunk_chain clk_arm_east $root_x [expr {([lindex $partition_pins 4 0] + [lindex $partition_pins 5 0]) / 2}] \
+set east_head [trunk_chain clk_arm_east [expr {$root_x + 4}] [expr {([lindex $partition_pins 4 0] + [lindex $partition_pins 5 0]) / 2}] \
     [list [dict get $pair_heads east]]]
 
 # strip regions, split halfway between the pairs
@@ -156,8 +158,10 @@ set region_heads {}
 foreach group $groups {
     if {![llength [dict get $region_loads $group]]} continue
     set region [lindex [split $group _] 0]
+    set x [dict get $region_x $region]
+    if {$region eq "middle"} { set x [expr {$x + ([string match *_adc $group] ? -8 : 8)}] }
     set inst [insert_buffer -buffer_cell $trunk_cell -load_pins [dict get $region_loads $group] \
-        -location [list [dict get $region_x $region] $trunk_y] -buffer_name clk_strip_$group -net_name clk_strip_${group}_net]
+        -location [list $x $trunk_y] -buffer_name clk_strip_$group -net_name clk_strip_${group}_net]
     lappend trunk_cells [get_full_name $inst]
     dict set region_heads $group [get_full_name $inst]
 }

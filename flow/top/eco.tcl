@@ -22,10 +22,10 @@ report_check_types -max_slew -max_capacitance -violators >> $reports/13_eco_befo
 # hold at FF by the previous stage's figures. Where no buffer can come off,
 # a hold buffer takes its faster twin (RVT to LVT to SLVT), a quarter of a
 # buffer's delay, which costs FF hold in the same proportion as it gains
-# setup at SS. The floor of 8 ps leaves room for the reroute after these
+# setup at SS. The floor of 10 ps leaves room for the reroute after these
 # edits (up to 7 ps of FF hold) and for sign-off's extraction.
 set setup_target 12
-set hold_floor 8
+set hold_floor 10
 set hold_ff {}
 set pad_ff {}
 set handle [open $results/12_eco_hold_ff.txt]
