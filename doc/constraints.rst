@@ -97,14 +97,48 @@ Clock latency published to the SoC
 Because the converter and sweep budgets count from the clock at our
 registers, the SoC must clock its DACs, ADCs and range processing with
 ``clk`` delayed by the same latency, the mean insertion delay from the
-southwest corner to the top's registers. Our estimate is about 560 ps at SS
-with the grade's derates. It rests on the plan's trunk of about 330 ps to a
-partition pin and 280 ps inside, with the far flops at about 610 ps, and on
-no clock tree yet. The latency is measured as ``mean_clock_arrival clk`` in
-the timing session of each corner of the routed top, with the SDC read and
-clocks propagated, which is the same mean that ``at_mean_arrival``
-references. That report replaces this estimate, at every corner, once the
-clock tree has been built.
+southwest corner to the top's registers. The latency is measured as
+``mean_clock_arrival clk`` in the timing session of each corner of the
+routed top, with the SDC read and clocks propagated, which is the same mean
+that ``at_mean_arrival`` references. On the routed top of run 40 (make
+signoff at ce42088) sign-off reads 456.8 ps at SS and 298.4 ps at FF,
+with the grade.
+
+Converter window
+----------------
+
+The ADC inputs have 320 ps of the 709 ps period and a minimum of 0. The
+reference of the budget is the register nearest the mean clock arrival,
+and the timer gives an input no credit for the clock path that this
+register shares with the capture register (the sign-off reports show a
+clock reconvergence pessimism of 0 on these paths). So the derates fall on
+the whole insertion of both registers. With a reference latency R and a
+capture latency C at SS, and R' and C' at FF:
+
+::
+
+   setup (SS) = 709 - 320 - 21 - t_setup - d_max(SS) + (0.95 C - 1.12 R)
+   hold  (FF) = d_min(FF) - 8 - t_hold - (1.05 C' - 0.91 R')
+
+where 21 and 8 ps are the clock uncertainties, 5% OCV and the 7% late
+aging at SS or 4% early aging at FF make the derates on cells (5% on nets),
+and t_setup and t_hold are the capture flop's own (about 18 ps and 5 ps).
+With R = C = 560 ps, as the stock tree gave, the derates alone took about
+95 ps of setup at SS and 45 ps of hold at FF. The hold padding that closes
+the FF side costs about three times its FF delay at SS, which left a window
+of a few ps (runs 17 and 18). The designed tree brings the strip's
+registers to about 490 ps, and the ADC capture registers are clocked 15 ps
+ahead of the mean (C = R - 15), which takes 16 ps off the hold need at FF
+and about 48 ps of padding off setup at SS for 14 ps of clock. Sign-off
+still measures only a few ps on either side of some bits (see the
+README); the pad granularity of one hold buffer (11 ps at FF, 33 ps at SS)
+is the limit there.
+
+The flow pads these inputs for hold only in its FF stages, on extracted
+wires, with the data taken 10 ps sooner than the budget says: the flow's
+extraction reads their hold at FF some 9 ps better than sign-off's. Before
+routing, estimates overstated their need, and every surplus buffer costs
+33 ps of setup at SS.
 
 Partition budgets
 -----------------

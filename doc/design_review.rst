@@ -87,9 +87,9 @@ First round
      - Strongest low-Vt trunk buffers, one gate level on far leaves, about
        330 ps to a partition pin and 280 ps inside.
      - ``make check-clock-insertion`` on the sign-off parasitics of both
-       levels: 656.9 ps at the latest register, 11 ps over the 646 ps (in
-       signoff/pending), skew 47.2 ps; the partition adds 274 to 288 ps and
-       the top about 330 to 370 ps to the partition pins (run 17 in runs/)
+       levels: 522.4 ps at the latest register against 646 ps, skew 38.8 ps
+       (run 40, make signoff at ce42088), with trees laid out from the
+       floorplan at both levels (doc/plan.rst, Clocks; runs 27 and 28 to 40)
    * - B2
      - The locked sizes allowed three times the plan.
      - high

@@ -429,10 +429,79 @@ slot 0.
 Clocks, resets and test
 -----------------------
 
-``clk`` enters at the southwest corner. The top's trunk runs on M6 and M7 along
-the strip to a root at the middle and branches there to the six partition
-clock pins and the strip's own sub-trees. Inside a partition the trunk runs
-on M5 and M6 from the pin. Only leaf nets go lower.
+``clk`` enters at the southwest corner. Its insertion delay to any register
+of either level must be at most 646 ps at SS with the grade, and the skew
+over all registers at most 120 ps. We aim at 636 ps on sign-off parasitics.
+Both trees are laid out by script (flow/top/cts.tcl, flow/channel/cts.tcl)
+from the floorplan, and the tree builder only fills in the strip's local
+sub-trees.
+
+The budget at SS with the grade, late arrivals:
+
+==========================================  ===========  =====================
+part                                        budget (ps)  measured (ps)
+==========================================  ===========  =====================
+corner to a partition's clk pin             300          276 to 296 (run 33)
+partition pin to its latest register        250          191 to 214 (run 27)
+corner to the latest register, flat         636          522.4 (run 40)
+skew over all registers, flat               120          38.8 (run 40)
+==========================================  ===========  =====================
+
+Top trunk. The trunk runs from the clk pin along the strip to a root midway
+between the outer partition pins (x = 340.6 um). There it splits into a
+west and an east arm of two runs each, which end at a buffer between the
+two pins of each outer pair of partitions, and a middle arm that doubles
+back along the west arm's first run, so that all three pairs sit behind
+the same cells and lengths of wire and are level at every corner without
+tuned delays. The trunk runs on M6 in the halo between the strip's top row
+and the partitions. Inside the strip the grid's vias from M2 to the M7
+straps stand in every row at every strap, and a wire along the strip must
+jog round them at each strap.
+
+A run of narrow M6 with double spacing reads about 13 ohm/um and 0.13 fF/um
+in sign-off's extraction. Sign-off extracts the kit's next width (0.16 um)
+at the same resistance, so a wider trunk gains nothing there, and the
+flow's own extraction, which does take the width, then reads the clock
+45 ps earlier at FF than sign-off. A BUFx24 driving such a run of L um
+takes about 28 ps plus 0.38 r c L^2, and the transition at its end grows
+as r c L^2. At 113 um the run costs about 45 ps a level and ends at 40 to
+55 ps of transition at SS; at 85 um it ends near 35 ps, but the far pin
+needs two more levels, some 60 ps. The trunk therefore takes 113 um runs:
+three from the corner to the root and two in each arm, six levels to the
+far pin.
+
+The trunk cells are SLVT BUFx24, the fastest buffer that drives such a run.
+There are 17 of them, so their part of the 28% SLVT share is negligible. The strip's sub-trees and the partitions' leaf
+levels use LVT, whose cells come out level with the SLVT gates.
+
+Strip. The strip's registers are split into three regions of about 225 um,
+one under each pair of partitions. The outer regions' trees hang on their
+arms beside the pair buffer, the middle one's, which holds the solver's
+deep gated trees, a run earlier at the root. Each region's tree is built
+by the tree builder below its own head buffer, each clock gate's tree
+first, and the region then takes delay buffers ahead of its tree until its
+mean register arrival is level with the partitions' registers, so that
+every register of a region shares that delay. The ADC capture registers of
+each region have a tree of their own, set 15 ps ahead of the strip's mean
+(see the converter window in the constraints notes). ``reg_clk`` has its
+own small tree at the west end.
+
+Partition. From the pin in the middle of the south edge a spine runs up M5
+for 75 um, where a repeater goes on to each half. In each half one column
+buffer per column drives the taps of its two regions of about 53 um, and
+taps, mids and leaf cells follow, six levels in all. Every clock gate
+drives its flops without a buffer: a gate is grown to ICGx4 and copied
+until each copy drives at most eight flops within 12 um. The SRAMs' gates
+get a buffer beside the SRAM's clock pin, so each SRAM is clocked with the
+flops around it. The pin buffer, spine and column buffers are SLVT BUFx16f
+and BUFx24, the leaves LVT; a balance pass then gives an early cell its
+LVT or RVT twin. The tree is recorded in runs/ (run 27).
+
+Trunk nets keep to M5 and M6 in a partition and M6 and M7 at the top; only
+nets that drive registers go lower (``make check-clock-layers``). The
+tree stage's own figures are checked flat against the routed partition
+(``make check-clock-insertion-tree``), in the same form as the sign-off
+figure (``make check-clock-insertion``).
 
 Resets are given in the interface specification. In short, ``rst_n`` is
 synchronized into ``clk`` by plain flops and asserts the core reset 64 cycles

@@ -37,6 +37,19 @@ run  level        RTL, flow          stage         WNS (ps)   TNS (ns)    hold  
 25   csu_channel  641ae3d            sign-off      +12.6      0.00        +13.0 FF  0         0      7,970        `007_channel_clock_tree`_ [8]_
 26   csu_channel  641ae3d            sign-off      +14.5      0.00        +11.1 FF  0         0      7,986        `007_channel_clock_tree`_ [8]_
 27   csu_channel  641ae3d            sign-off      +19.6      0.00        +12.2 FF  0         0      7,986        `007_channel_clock_tree`_ [8]_
+28   csu_channel  641ae3d, 8cfe17e   sign-off      +20.4      0.00        +14.0 FF  0         0      \-           `008_top_clock_tree`_ [8]_
+29   shendi_csu   641ae3d            sign-off      +2.9       0.00        +3.7 FF   0         0      \-           `008_top_clock_tree`_ [9]_
+30   shendi_csu   641ae3d            sign-off      \-         \-          -10.3 FF  0         0      \-           `008_top_clock_tree`_ [9]_
+31   shendi_csu   641ae3d            sign-off      +8.2       0.00        +4.6 FF   0         0      \-           `008_top_clock_tree`_ [9]_
+32   shendi_csu   641ae3d            sign-off      +7.8       0.00        +7.1 FF   0         0      \-           `008_top_clock_tree`_ [9]_
+33   shendi_csu   641ae3d            sign-off      +10.7      0.00        -2.4 FF   0         0      \-           `008_top_clock_tree`_ [9]_
+34   shendi_csu   641ae3d            sign-off      +41.6      0.00        -12.2 FF  0         0      \-           `008_top_clock_tree`_ [9]_
+35   shendi_csu   641ae3d            sign-off      -46.6      -0.64       +8.3 FF   0         0      \-           `008_top_clock_tree`_ [9]_
+36   shendi_csu   641ae3d            sign-off      -27.2      -0.15       +0.1 FF   0         0      \-           `008_top_clock_tree`_ [9]_
+37   shendi_csu   641ae3d, f6c315f   sign-off      +5.5       0.00        +0.9 FF   0         0      \-           `008_top_clock_tree`_ [9]_
+38   both         641ae3d, 8cfe17e   make signoff  \-         \-          \-          0         0      \-           `008_top_clock_tree`_ [10]_
+39   shendi_csu   641ae3d, ce42088   sign-off      +3.7       0.00        +0.2 FF   0         0      \-           `008_top_clock_tree`_ [9]_
+40   both         641ae3d, ce42088   make signoff  +3.7       0.00        +0.2 FF   0         0      \-           `008_top_clock_tree`_ [10]_
 ===  ===========  =================  ============  =========  ==========  ========  ========  =====  ===========  ==========================
 
 .. [1] synthesized cell area, SRAMs included
@@ -46,7 +59,9 @@ run  level        RTL, flow          stage         WNS (ps)   TNS (ns)    hold  
 .. [5] the strip's cell area; the partitions are their routed views
 .. [6] hold in shift mode, from scan_in[24]; setup and hold in func met
 .. [7] func setup from scan_in into the partitions with the scan ports' false paths taken out; stopped there
-.. [8] sign-off's slack and electrical checks alone (run 27: and equiv); area from the final report, SRAMs left out
+.. [8] sign-off's slack and electrical checks alone (run 27: and equiv; run 28: and ir, routing); area from the final report, SRAMs left out
+.. [9] sign-off's slack and electrical checks of the top alone, on the partition's view of that run
+.. [10] the whole sign-off of both levels from a clean checkout; the top's setup and hold of the top level
 
 .. _001_channel_first_place: 001_channel_first_place.rst
 .. _002_lanes_choice: 002_lanes_choice.rst
@@ -55,3 +70,4 @@ run  level        RTL, flow          stage         WNS (ps)   TNS (ns)    hold  
 .. _005_channel_routed: 005_channel_routed.rst
 .. _006_top_routed: 006_top_routed.rst
 .. _007_channel_clock_tree: 007_channel_clock_tree.rst
+.. _008_top_clock_tree: 008_top_clock_tree.rst

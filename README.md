@@ -21,52 +21,60 @@ other edges.*
 *The routed partition (105.84 x 211.68 um): record SRAMs along the west
 edge, waveform SRAMs along the east edge.*
 
-**Status.** Both levels are routed to GDS and have run the whole sign-off.
-The partition is signed off (SIGNOFF PASS). The top passed the whole sign-off too (SIGNOFF PASS, run 17) on the layout
-that the flow of a612995 builds. The committed flow, whose synthesis sees
-the false paths on the scan ports, rebuilds a top that misses by 1.6 ps of
-setup and 1.2 ps of hold on the ADC inputs (run 18, signoff/pending). One
-target of the plan is missed: the clock insertion, 11 ps over. The RTL is
+**Status.** Closed: `make signoff` on a clean checkout of ce42088 rebuilt
+both levels to GDS, gave SIGNOFF PASS for the partition and for the top in
+one tree, and every own check passed (run 40, runs/make_signoff.txt). Both
+clock trees are laid out from the floorplan (doc/plan.rst, Clocks). The
+clock insertion is 522.4 ps against 646 ps. Open: the margin on a few ADC
+inputs is under the 5 ps aimed at, and the project's own equivalence check
+of the routed partition ends without an answer (see Open items). The RTL is
 frozen at 641ae3d (doc/plan.rst, RTL freeze).
 
 ## Targets and measured results
 
-RTL at 641ae3d. Partition figures are from `signoff run
-signoff/csu_channel.toml --record` on the layout of 3f3acb3 (runs/ run 8);
-top figures from the sign-off run on the layout of ef7d43d (run 17);
-flat figures from `make checks` on both sign-off runs. Timing is at SS with
-the grade (5% OCV, 7% aging late, 21 ps uncertainty), hold at FF too.
+RTL at 641ae3d. Figures are from `make signoff` on a clean checkout of
+ce42088 (run 40): `signoff run signoff/csu_channel.toml --record`, then
+`signoff run signoff/shendi_csu.toml --record`, then `make checks` on both.
+Timing is at SS with the grade (5% OCV, 7% aging late, 21 ps uncertainty),
+hold at FF too.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, partition | 709 ps | setup +20.3 ps (SS), hold +7.5 ps (FF), every corner and mode | run 8, sign-off |
-| core clock, top | 709 ps | setup +0.3 ps (SS), hold +5.6 ps (FF), every corner and mode; clock latency 578 ps, skew 25 ps among the top's own registers | run 17, sign-off |
-| flat timing across both levels | 709 ps | setup +0.9 ps, hold +16.7 ps (SS) and +4.8 ps (FF), both modes | `make check-flat-timing` |
-| clock insertion | 646 ps from the southwest corner | 656.9 ps, 11 ps over (in signoff/pending) | `make check-clock-insertion` |
-| clock skew | 120 ps over all registers | 47.2 ps | `make check-clock-insertion` |
+| core clock, partition | 709 ps | setup +20.4 ps (SS), hold +14.0 ps (FF), every corner and mode; clock latency 190 ps, skew 21.6 ps | sign-off |
+| core clock, top | 709 ps | setup +3.7 ps (SS), hold +0.2 ps (FF), every corner and mode; clock latency 457 ps, skew 37.6 ps among the top's own registers | sign-off |
+| flat timing across both levels | 709 ps | setup +4.7 ps, hold +24.7 ps (SS) and +0.1 ps (FF), both modes; across a partition boundary +20.3, +30.2 and +14.0 ps | `make check-flat-timing` |
+| clock insertion | 646 ps from the southwest corner | 522.4 ps | `make check-clock-insertion` |
+| clock skew | 120 ps over all registers | 38.8 ps | `make check-clock-insertion` |
+| clock transition | 45 ps | 18.5 ps (partition) and 23.0 ps (top) at the registers' clock pins (sign-off's clock_slew); inside the top's trunk up to 55 ps at SS (see Open items) | sign-off |
 | update length | at most 1,128 cycles | 1,060 (partition), 1,059 (top) | bench workload |
 | cross-channel latency | at most 20 cycles | 19 | top bench workload |
-| partition utilization | 63% | 62.8% | `make check-utilization` |
-| plain top channels | at most 12 um | 6.48 um between partitions, bands 5.4 to 6.9 um | `make check-top-channels` |
-| SLVT share | at most 28% of cells | 14.5% (partition), 6.7% (top), 13.5% over the chip | `make check-slvt` |
-| static IR drop | 3% (0.5% partition, 2.5% top) | 0.47% + 2.25% = 2.72% | `make check-ir-drop` |
-| size | 322,000 placed cells | 50,641 a partition (LANES = 2) and 47,885 at the top, 351,737 in all, 9% over the estimate | runs 8 and 17 |
-| coverage | 90% of lines and branches | partition 100% and 100%, top 100% and 99.9% | `signoff --only coverage` |
-| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels (top: the layout of a612995); the committed flow's top rebuild is open by 1.6 ps | runs 8, 17 and 18 |
+| partition utilization | 63% | 63.5% | `make check-utilization` |
+| plain top channels | at most 12 um | 6.48 um between partitions | `make check-top-channels` |
+| SLVT share | at most 28% of cells | 13.2% (partition), 9.5% (top), 12.7% over the chip | `make check-slvt` |
+| static IR drop | 3% (0.5% partition, 2.5% top) | 0.30% + 2.31% = 2.62% | `make check-ir-drop` |
+| size | 322,000 placed cells | 57,392 a partition and 48,522 at the top (fill included); 392,874 in all by the SLVT count | sign-off, `make check-slvt` |
+| coverage | 90% of lines and branches | partition 100% and 100%, top 100% and 99.9% | sign-off |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, 28 and 29 checks | run 40 |
 
 ## Open items
 
-- `clock_insertion` (signoff/pending): 656.9 ps from the southwest corner
-  to the latest register, in the far partition, against the plan's 646 ps.
-  The top's trunk takes about 370 ps to that partition's pin, 40 ps over
-  its budget.
-- The ADC inputs at the top: their 320 ps budget against OCV on some
-  600 ps of insertion leaves a window of a few ps between setup at SS and
-  hold at FF. Run 17 met both (0.3 ps and 5.6 ps); the committed flow's
-  rebuild misses by 1.6 ps and 1.2 ps (signoff/pending, run 18).
+- ADC window: sign-off passes every ADC input, but some bits keep less
+  than 5 ps: setup +3.7 ps on the worst, hold +0.2 ps at FF on another. A
+  hold buffer on these inputs costs 11 ps at FF and 33 ps at SS, and the
+  flow's FF reading of them differs from sign-off's by up to 10 ps from bit
+  to bit (doc/constraints.rst, Converter window; runs/008).
+- `make equiv-final-channel` (CI) ends INCONCLUSIVE on the routed
+  partition, with 1,359 registers without partner, since its clock tree
+  copies clock gates; the copies are folded back before the check
+  (tools/equiv/merge_gate_copies.py) but that is not enough. Sign-off's
+  equiv check passes on the same netlist.
+- Inside the top's trunk the transition at the end of a 113 um run reaches
+  45 to 55 ps at SS; sign-off holds those pins to 70 ps. Runs of 85 um
+  would keep it near 35 ps for two more levels (about 60 ps) of insertion.
 - The partition's planted-fault runs leave six survivors that we judge
   equivalent, and the top's one (`run_abandoned`, redundant with the lanes'
   own kill); see doc/design_review.rst.
+- The top's layout picture shows the partitions as one block.
 
 ## Layout of the repository
 
@@ -101,9 +109,13 @@ timing checks on the routed partition, the equivalence of its placed and
 routed netlists with the RTL and a scan shift through every chain; then
 the top the same way on the partition's routed views, with the check of the
 bump plan and the equivalence of its synthesized, placed and routed
-netlists. The whole sign-off of each level is `signoff run
-signoff/csu_channel.toml`, then `signoff run signoff/shendi_csu.toml` (about
-25 and 60 minutes), and `make checks` runs the own checks on their results.
+netlists.
+
+The whole sign-off is `make signoff`: it rebuilds both levels to GDS, runs
+`signoff run signoff/csu_channel.toml --record` and then `signoff run
+signoff/shendi_csu.toml --record` in the same tree, then `make checks`,
+and stops at the first failure with a plain message. It writes what it saw,
+with the commit, to build/signoff/summary.txt (30 minutes on 15 cores).
 
 Make targets by stage: `place-channel`, `cts-channel`, `route-channel`,
 `finish-channel`, `gds-channel`, `views` for the partition; `place-top`,
