@@ -48,8 +48,8 @@ body_end = text.index("endmodule", head_end)
 body = re.sub(r"^(\s*)output(\s[^;]*\bscan_out\s*;)", r"\1wire\2", text[head_end:body_end], flags=re.M)
 open(target, "w").write(text[:start] + head + body + text[body_end:])
 PY
-    # copies of a clock gate go back into one gate
-    python3 tools/equiv/merge_gate_copies.py "$level" "$work/in/net.v" "$work/in/net.v"
+    # copies of a clock gate go back into one gate, where their cones agree
+    python3 tools/equiv/merge_gate_copies.py "$level" "$work/in/net.v" "$work/in/net.v" "${libs[@]}"
 else
     cp "$netlist" "$work/in/net.v"
 fi
