@@ -183,7 +183,17 @@ equiv-final-top: $(TOP)/final.odb
 	BLOCK_LIB=$(CHANNEL_LIB) EQUIV_THREADS=$(THREADS) $(EQUIVALENCE) shendi_csu $(TOP_FILES) $(TOP) $(TOP)/final.v 2>&1 \
 	    | tee $(TOP)/logs/equiv_final.log
 
-.PHONY: equiv-place-channel equiv-final-channel equiv-final-top ci
+# A bad input from tests/cases, which the check must fail: one copy of a
+# clock gate takes another gate's enable.
+equiv-final-channel-fault: $(CHANNEL)/final.odb
+	python3 tests/cases/gate_copy_moved_enable.py $(CHANNEL)/final.v $(CHANNEL)/final_moved_enable.v
+	@if $(EQUIVALENCE) csu_channel $(CHANNEL_FILES) $(CHANNEL) $(CHANNEL)/final_moved_enable.v \
+	        > $(CHANNEL)/logs/equiv_fault.log 2>&1; then \
+	    echo "equiv-final-channel-fault: FAIL  the moved enable was proved equivalent"; exit 1; fi; \
+	grep -h 'merge_gate_copies\|Verdict' $(CHANNEL)/logs/equiv_fault.log; \
+	echo "equiv-final-channel-fault: pass  the moved enable is not proved"
+
+.PHONY: equiv-place-channel equiv-final-channel equiv-final-top equiv-final-channel-fault ci
 
 # ---------------------------------------------------------------- scan shift and the top's equivalence
 

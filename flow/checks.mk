@@ -94,6 +94,21 @@ clock-layers-%: $(GRADE)
 	$(call layout_check,clock_layers_$*,flow/checks/clock_layers.tcl,\
 	    CHECK_DB=$(if $(filter csu_channel,$*),$(CHECK_CHANNEL),$(CHECK_TOP))/final.odb)
 
+# A bad input from tests/cases, which the check must fail: a copy of the
+# routed partition whose longest trunk net runs 20 um on M4.
+check-clock-layers-fault: $(GRADE)
+	@mkdir -p $(CHECKS)
+	CASE_DB=$(CHECK_CHANNEL)/final.odb CASE_OUT=$(CHECKS)/clock_trunk_on_m4.odb \
+	    $(LAYOUT) tests/cases/clock_trunk_on_m4.tcl > $(CHECKS)/clock_trunk_on_m4.log 2>&1
+	@if CHECK_DB=$(CHECKS)/clock_trunk_on_m4.odb CHECK_REPORT=$(CHECKS)/clock_layers_fault.txt \
+	        $(LAYOUT) flow/checks/clock_layers.tcl > $(CHECKS)/clock_layers_fault.log 2>&1; then \
+	    echo "check-clock-layers-fault: FAIL  the trunk on M4 passed"; exit 1; fi
+	@cat $(CHECKS)/clock_layers_fault.txt
+	@grep -q 'clock_layers: FAIL' $(CHECKS)/clock_layers_fault.txt
+	@echo "check-clock-layers-fault: pass  the trunk on M4 fails the report"
+
+.PHONY: check-clock-layers-fault
+
 # The same figures at the tree stage: the top's netlist and estimated wires
 # from 9_cts with the routed partition's own netlist and extraction, so that
 # a tree is judged before routing.
