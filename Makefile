@@ -142,15 +142,17 @@ $(CHANNEL)/views/csu_channel_%.lib: flow/channel/views.tcl $(CHANNEL_SETUP) $(CH
 views-placed: $(PLACED_VIEWS)
 
 # Routed hand-off views, from final.odb, one corner a session, which the top
-# takes by default.
+# takes by default. The slow session also writes the SDC of each sign-off mode.
+CORNERS := SS TT FF
 ROUTED := $(CHANNEL)/views/routed
-ROUTED_VIEWS := $(ROUTED)/csu_channel.lef $(ROUTED)/csu_channel_SS.lib $(ROUTED)/csu_channel_TT.lib \
-                $(ROUTED)/csu_channel_FF.lib
+ROUTED_VIEWS := $(ROUTED)/csu_channel.lef $(ROUTED)/csu_channel_func.sdc $(ROUTED)/csu_channel_shift.sdc \
+                $(foreach corner,$(CORNERS),$(ROUTED)/csu_channel_$(corner).lib $(ROUTED)/csu_channel_$(corner).spef)
 
-$(ROUTED)/csu_channel.lef $(ROUTED)/csu_channel_SS.lib &: flow/channel/views_routed.tcl $(CHANNEL_SETUP) $(CHANNEL)/final.odb
+$(ROUTED)/csu_channel.lef $(ROUTED)/csu_channel_SS.lib $(ROUTED)/csu_channel_SS.spef $(ROUTED)/csu_channel_func.sdc \
+$(ROUTED)/csu_channel_shift.sdc &: flow/channel/views_routed.tcl $(CHANNEL_SETUP) $(CHANNEL)/final.odb
 	FLOW_CORNER=SS CONSTRAINTS_NO_DRIVERS=1 $(LAYOUT) flow/channel/views_routed.tcl 2>&1 | tee $(CHANNEL)/logs/views_routed_SS.log
 
-$(ROUTED)/csu_channel_%.lib: flow/channel/views_routed.tcl $(CHANNEL_SETUP) $(CHANNEL)/final.odb
+$(ROUTED)/csu_channel_%.lib $(ROUTED)/csu_channel_%.spef: flow/channel/views_routed.tcl $(CHANNEL_SETUP) $(CHANNEL)/final.odb
 	FLOW_CORNER=$* CONSTRAINTS_NO_DRIVERS=1 $(LAYOUT) flow/channel/views_routed.tcl 2>&1 | tee $(CHANNEL)/logs/views_routed_$*.log
 
 views: $(ROUTED_VIEWS) $(CHANNEL)/final.gds
@@ -158,6 +160,54 @@ views: $(ROUTED_VIEWS) $(CHANNEL)/final.gds
 # ---------------------------------------------------------------- top layout
 
 include flow/top.mk
+
+# ---------------------------------------------------------------- hand-off of both levels
+
+# Each level's folder holds its GDS, abstract, netlist, the timing view and
+# SPEF of every corner and the SDC of each sign-off mode. The grade set-up,
+# which the SDCs source, and a manifest go beside them.
+HANDOFF := $(BUILD)/handoff
+handoff_files = $(addprefix $(HANDOFF)/$(1)/,$(1).gds $(1).lef $(1).v $(1)_func.sdc $(1)_shift.sdc \
+    $(foreach corner,$(CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef))
+HANDOFF_FILES := $(call handoff_files,csu_channel) $(call handoff_files,shendi_csu) $(HANDOFF)/grade.tcl
+
+# copy of a built file: SOURCE
+define handoff_copy
+	@test -s $(1) || { echo "make handoff: $(1) is missing or empty"; exit 1; }
+	@mkdir -p $(@D)
+	cp $(1) $@
+endef
+
+$(HANDOFF)/csu_channel/%: $(ROUTED)/%
+	$(call handoff_copy,$<)
+
+$(HANDOFF)/csu_channel/csu_channel.gds: $(CHANNEL)/final.gds
+	$(call handoff_copy,$<)
+
+$(HANDOFF)/csu_channel/csu_channel.v: $(CHANNEL)/final.odb
+	$(call handoff_copy,$(CHANNEL)/final.v)
+
+$(HANDOFF)/shendi_csu/%: $(TOP_VIEWS)/%
+	$(call handoff_copy,$<)
+
+$(HANDOFF)/shendi_csu/shendi_csu.gds: $(TOP)/final.gds
+	$(call handoff_copy,$<)
+
+$(HANDOFF)/shendi_csu/shendi_csu.v: $(TOP)/final.odb
+	$(call handoff_copy,$(TOP)/final.v)
+
+$(HANDOFF)/grade.tcl: $(GRADE)
+	$(call handoff_copy,$<)
+
+handoff: $(HANDOFF_FILES)
+	@for file in $^; do test -s $$file || { echo "make handoff: $$file is missing or empty"; exit 1; }; done
+	@commit="$$(git rev-parse HEAD)$$(git diff --quiet HEAD -- || echo ' with uncommitted changes')"; \
+	cd $(HANDOFF) && { echo "hand-off of csu_channel and shendi_csu at $$commit"; echo "bytes sha256 file"; \
+	    for file in $(HANDOFF_FILES:$(HANDOFF)/%=%); do \
+	        echo "$$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1) $$file"; done; } > MANIFEST.txt
+	@echo "make handoff: $(words $(HANDOFF_FILES)) files and MANIFEST.txt in $(HANDOFF)"
+
+.PHONY: handoff
 
 # ---------------------------------------------------------------- own sign-off checks
 

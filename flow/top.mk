@@ -15,7 +15,7 @@ export TOP_RESULTS TOP_NETLIST TOP_SDC CHANNEL_LEF CHANNEL_LIB
 
 TOP_SETUP := flow/top/setup.tcl flow/cells.tcl $(TOP_SDC) $(TOP_GRADE)
 
-.PHONY: floorplan-top place-top cts-top route-top finish-top gds-top check-floorplan-top check-scan-top early-top
+.PHONY: floorplan-top place-top cts-top route-top finish-top gds-top views-top check-floorplan-top check-scan-top early-top
 
 floorplan-top: $(TOP_RESULTS)/4_grid.odb
 
@@ -67,6 +67,26 @@ $(TOP_RESULTS)/final.gds: flow/stream_gds.py $(TOP_RESULTS)/final.odb $(CHANNEL_
 	    -rd out=$@ -rd lefs=$(TOP_GDS_LEFS) -rd cells=$(TOP_GDS_CELLS) -rd blocks=$(abspath $(CHANNEL_GDS)) \
 	    -rd empty='$(TOP_GDS_EMPTY)' \
 	    > $(TOP_RESULTS)/logs/gds.log 2>&1 || { tail -20 $(TOP_RESULTS)/logs/gds.log; exit 1; }
+
+# Hand-off views of the routed top, one corner a session, from the SDC
+# without its driving cells, with the partitions' routed views of the same
+# corner. The slow session also writes the abstract and the SDC of each
+# sign-off mode.
+TOP_VIEWS := $(TOP_RESULTS)/views
+TOP_VIEW_FILES := $(TOP_VIEWS)/shendi_csu.lef $(TOP_VIEWS)/shendi_csu_func.sdc $(TOP_VIEWS)/shendi_csu_shift.sdc \
+    $(foreach corner,SS TT FF,$(TOP_VIEWS)/shendi_csu_$(corner).lib $(TOP_VIEWS)/shendi_csu_$(corner).spef)
+
+$(TOP_VIEWS)/shendi_csu.lef $(TOP_VIEWS)/shendi_csu_SS.lib $(TOP_VIEWS)/shendi_csu_SS.spef $(TOP_VIEWS)/shendi_csu_func.sdc \
+$(TOP_VIEWS)/shendi_csu_shift.sdc &: flow/top/views.tcl $(TOP_SETUP) $(TOP_RESULTS)/final.odb $(CHANNEL_LEF) $(CHANNEL_LIB)
+	FLOW_CORNER=SS CONSTRAINTS_NO_DRIVERS=1 $(LAYOUT) flow/top/views.tcl > $(TOP_RESULTS)/logs/views_SS.log 2>&1 \
+	    || { tail -20 $(TOP_RESULTS)/logs/views_SS.log; exit 1; }
+
+$(TOP_VIEWS)/shendi_csu_%.lib $(TOP_VIEWS)/shendi_csu_%.spef: flow/top/views.tcl $(TOP_SETUP) $(TOP_RESULTS)/final.odb \
+        $(CHANNEL_LEF) $(CHANNEL_VIEWS)/csu_channel_%.lib
+	FLOW_CORNER=$* CONSTRAINTS_NO_DRIVERS=1 $(LAYOUT) flow/top/views.tcl > $(TOP_RESULTS)/logs/views_$*.log 2>&1 \
+	    || { tail -20 $(TOP_RESULTS)/logs/views_$*.log; exit 1; }
+
+views-top: $(TOP_VIEW_FILES)
 
 check-floorplan-top: $(TOP_RESULTS)/8_place.odb flow/check_top_floorplan.tcl
 	CHECK_STAGE=8_place $(LAYOUT) flow/check_top_floorplan.tcl 2>&1 | tee $(TOP_RESULTS)/logs/check_floorplan.log

@@ -1,4 +1,4 @@
-# Hand-off views of the routed partition: one corner's timing view, and at SS the abstract and SDC
+# Hand-off views of the routed partition: one corner's timing view and extraction, and at SS the abstract and SDCs
 # Run once for each corner (FLOW_CORNER), with CONSTRAINTS_NO_DRIVERS set.
 source flow/channel/setup.tcl
 if {![info exists ::env(CONSTRAINTS_NO_DRIVERS)]} {
@@ -9,6 +9,9 @@ set views $results/views/routed
 file mkdir $views
 set ::clock_tree_built 1
 read_sdc constraints/$design.sdc
+
+# The kit has one RC corner (rcx_patterns.rules), so the SPEF of every
+# corner holds the same parasitics.
 refresh_constraints [list extracted_wires $views/csu_channel_$corner.spef]
 
 write_timing_model -library_name csu_channel_$corner -cell_name csu_channel $views/csu_channel_$corner.lib
@@ -19,4 +22,16 @@ write_timing_model -library_name csu_channel_$corner -cell_name csu_channel $vie
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $views/csu_channel.lef
     write_sdc $views/csu_channel.sdc
+
+    # sign-off modes
+    # Each mode is read with the driving cells, as sign-off reads it, and
+    # keeps the SS derates and port budgets. set_mode drops the flow mode's
+    # constraints, which would otherwise stay under the mode's own (the
+    # scan_en multicycle among them).
+    unset ::env(CONSTRAINTS_NO_DRIVERS)
+    foreach ::SIGNOFF_MODE {func shift} {
+        set_mode $::SIGNOFF_MODE
+        read_sdc constraints/$design.sdc
+        write_sdc $views/csu_channel_$::SIGNOFF_MODE.sdc
+    }
 }

@@ -119,5 +119,12 @@ with the commit, to build/signoff/summary.txt (30 minutes on 15 cores).
 
 Make targets by stage: `place-channel`, `cts-channel`, `route-channel`,
 `finish-channel`, `gds-channel`, `views` for the partition; `place-top`,
-`cts-top`, `route-top`, `finish-top`, `gds-top` for the top; `scan-channel`,
-`scan-top`, `equiv-final-channel`, `equiv-final-top`, `checks`.
+`cts-top`, `route-top`, `finish-top`, `gds-top`, `views-top` for the top;
+`scan-channel`, `scan-top`, `equiv-final-channel`, `equiv-final-top`,
+`checks`.
+
+`make handoff` gathers what the SoC takes of both levels in build/handoff:
+for each level its GDS, abstract and routed netlist, a Liberty view and a
+SPEF at SS, TT and FF, and the SDC of the func and shift modes, with the
+grade set-up that the SDCs source. build/handoff/MANIFEST.txt gives the
+size and SHA-256 of every file and the commit they were built at.
