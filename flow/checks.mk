@@ -109,6 +109,19 @@ check-clock-layers-fault: $(GRADE)
 
 .PHONY: check-clock-layers-fault
 
+# Clock arrival at the port registers at each corner, for the latency that
+# the integration notes publish. A report, not part of checks.
+PORT_LATENCY_CORNERS := SS TT FF
+
+port-latency: $(GRADE)
+	@status=0; for corner in $(PORT_LATENCY_CORNERS); do \
+	    $(MAKE) --no-print-directory port-latency-$$corner || status=1; done; exit $$status
+
+port-latency-%: $(GRADE)
+	$(call layout_check,port_latency_$*,flow/checks/port_latency.tcl,CHECK_MODE=func CHECK_CORNER=$* $(call flat_inputs,$*))
+
+.PHONY: port-latency
+
 # The same figures at the tree stage: the top's netlist and estimated wires
 # from 9_cts with the routed partition's own netlist and extraction, so that
 # a tree is judged before routing.
