@@ -16,60 +16,50 @@ report_check_types -max_slew -max_capacitance -violators >> $reports/13_eco_befo
 
 # Hold padding that setup cannot afford
 # Hold was repaired at FF with margin, and on some inputs the padding costs
-# more setup at SS than the path has, since a hold buffer is about three
-# times slower at SS than at FF. On each input path under 12 ps of setup the
-# hold buffers come off, one at a time, while the endpoint keeps its floor of
-# hold at FF by the previous stage's figures. Where no buffer can come off,
-# a hold buffer takes its faster twin (RVT to LVT to SLVT), a quarter of a
-# buffer's delay, which costs FF hold in the same proportion as it gains
-# setup at SS. The floor of 10 ps leaves room for the reroute after these
-# edits (up to 7 ps of FF hold) and for sign-off's extraction.
+# more setup at SS than the path has. On each input path under 12 ps of
+# setup the hold buffers first take their faster twins (RVT to LVT to
+# SLVT), one step at a time, and then come off, one at a time, while the
+# endpoint keeps its floor of hold at FF by the previous stage's figures.
+# A twin costs less hold for each ps of setup than a removal (a BUFx4 from
+# RVT to LVT gains about 11 ps at SS for 2.5 ps at FF, a removal about 43
+# for 16), so the twins come first. The floor of 10 ps leaves room for the
+# reroute after these edits (up to 7 ps of FF hold) and for sign-off's
+# extraction.
 set setup_target 12
 set hold_floor 10
 set hold_ff {}
 set pad_ff {}
+set twin_ff {}
 set handle [open $results/12_eco_hold_ff.txt]
 foreach line [split [read $handle] \n] {
-    if {[llength $line] != 3} continue
-    lassign $line kind name value
-    dict set [expr {$kind eq "end" ? "hold_ff" : "pad_ff"}] $name $value
+    switch [lindex $line 0] {
+        end { dict set hold_ff [lindex $line 1] [lindex $line 2] }
+        pad { dict set pad_ff [lindex $line 1] [lindex $line 2] }
+        twin { dict set twin_ff [lindex $line 1] [lindex $line 2] [lindex $line 3] }
+    }
 }
 close $handle
 if {![dict size $pad_ff]} { error "eco: no hold buffers in $results/12_eco_hold_ff.txt" }
 
-# Hold buffers on the worst setup path to END, each with its delay at SS.
-# A removal takes the net's wires off, after which the timer reads that
-# net without them, so the gain of each edit is counted from these delays
-# and not read again.
+# Hold buffers on the worst setup path to END.
 proc path_pads {end} {
     set pads {}
-    set points [get_property [lindex [find_timing_paths -to $end -path_delay max] 0] points]
-    for {set index 1} {$index < [llength $points]} {incr index} {
-        set pin [get_property [lindex $points $index] pin]
+    foreach point [get_property [lindex [find_timing_paths -to $end -path_delay max] 0] points] {
+        set pin [get_property $point pin]
         if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
         set pad [get_full_name [get_cells -of_objects $pin]]
-        if {![dict exists $::pad_ff $pad]} continue
-        lappend pads $pad [expr {[get_property [lindex $points $index] arrival] - [get_property [lindex $points $index-1] arrival]}]
+        if {[dict exists $::pad_ff $pad]} { lappend pads $pad }
     }
     return $pads
 }
-# Swaps PAD to its faster twin; returns the SS delay gained, or 0.
-proc swap_gain {pad} {
-    set inst [[ord::get_db_block] findInst $pad]
-    if {![regexp {^(.*)_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] -> base flavor]} { return 0 }
-    set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_[dict get {R L L SL} $flavor]]
-    if {$twin eq "NULL"} { return 0 }
+# A buffer's delay at SS. A removal takes the net's wires off, after which
+# the timer reads that net without them, so the gain of each edit is
+# counted from these delays and not read again.
+proc delay_ss {pad} {
     set output [get_pins -of_objects [get_cells $pad] -filter "direction == output"]
     set input [get_pins -of_objects [get_cells $pad] -filter "direction == input"]
-    set before [expr {[get_property $output arrival_max_fall] - [get_property $input arrival_max_fall]}]
-    set old [$inst getMaster]
-    $inst swapMaster $twin
-    set after [expr {[get_property $output arrival_max_fall] - [get_property $input arrival_max_fall]}]
-    if {$after >= $before} {
-        $inst swapMaster $old
-        return 0
-    }
-    return [list [expr {$before - $after}] $before $old]
+    return [expr {max([get_property $output arrival_max_fall] - [get_property $input arrival_max_fall],
+                      [get_property $output arrival_max_rise] - [get_property $input arrival_max_rise])}]
 }
 set removed {}
 set swapped 0
@@ -80,32 +70,38 @@ foreach end $ends {
     if {![dict exists $hold_ff $name]} continue
     set slack [get_property $end slack_max]
     set pads [path_pads $end]
-    foreach {pad delay} $pads {
+    foreach pad $pads {
+        set inst [[ord::get_db_block] findInst $pad]
+        while {$slack < $setup_target && [regexp {^(.*)_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] -> base flavor]} {
+            set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_[dict get {R L L SL} $flavor]]
+            if {$twin eq "NULL" || ![dict exists $twin_ff $pad [$twin getName]]} break
+            set loss [expr {[dict get $pad_ff $pad] - [dict get $twin_ff $pad [$twin getName]]}]
+            if {[dict get $hold_ff $name] - $loss < $hold_floor} break
+            set before [delay_ss $pad]
+            set old [$inst getMaster]
+            $inst swapMaster $twin
+            set gain [expr {$before - [delay_ss $pad]}]
+            if {$gain <= 0} {
+                $inst swapMaster $old
+                break
+            }
+            dict set hold_ff $name [expr {[dict get $hold_ff $name] - $loss}]
+            dict set pad_ff $pad [dict get $twin_ff $pad [$twin getName]]
+            set slack [expr {$slack + $gain}]
+            incr swapped
+        }
+    }
+    foreach pad $pads {
         if {$slack >= $setup_target} break
         if {[dict get $hold_ff $name] - [dict get $pad_ff $pad] < $hold_floor} continue
         dict set hold_ff $name [expr {[dict get $hold_ff $name] - [dict get $pad_ff $pad]}]
-        set slack [expr {$slack + $delay}]
+        set slack [expr {$slack + [delay_ss $pad]}]
         remove_buffers [get_cells $pad]
         lappend removed $pad
         dict unset pad_ff $pad
     }
-    foreach {pad delay} $pads {
-        if {$slack >= $setup_target} break
-        if {![dict exists $pad_ff $pad]} continue
-        set result [swap_gain $pad]
-        if {$result eq 0} continue
-        lassign $result gain before old
-        set loss [expr {[dict get $pad_ff $pad] * $gain / $before}]
-        if {[dict get $hold_ff $name] - $loss < $hold_floor} {
-            [[ord::get_db_block] findInst $pad] swapMaster $old
-            continue
-        }
-        dict set hold_ff $name [expr {[dict get $hold_ff $name] - $loss}]
-        set slack [expr {$slack + $gain}]
-        incr swapped
-    }
 }
-puts "eco: [llength $removed] hold buffers taken off and $swapped swapped to a faster twin on input paths"
+puts "eco: $swapped hold buffers swapped to a faster twin and [llength $removed] taken off on input paths"
 
 # The setup repair must not speed the hold buffers and port buffers up
 # again: a BUFx2 made an SLVT BUFx6f loses two thirds of its delay at FF

@@ -38,4 +38,34 @@ foreach cell [get_cells hold*] {
     }
     puts $out [format "pad %s %.2f" [get_full_name $cell] $delay]
 }
+
+# The SS stage may give a hold buffer of an input path its faster twin.
+# What that costs at FF is measured here, twin by twin, and put back.
+proc pad_delay {cell} {
+    set input [get_pins -of_objects $cell -filter "direction == input"]
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    set delay 1e9
+    foreach edge {rise fall} {
+        set delay [expr {min($delay, [get_property $output arrival_min_$edge] - [get_property $input arrival_min_$edge])}]
+    }
+    return $delay
+}
+set input_pads {}
+foreach path [find_timing_paths -from [all_inputs] -path_delay min -group_path_count 100000 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+        set cell [get_cells -quiet -of_objects [get_property $point pin]]
+        if {$cell ne "" && [string match hold* [get_full_name $cell]]} { dict set input_pads [get_full_name $cell] 1 }
+    }
+}
+foreach name [dict keys $input_pads] {
+    set inst [[ord::get_db_block] findInst $name]
+    set original [$inst getMaster]
+    while {[regexp {^(.*)_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] -> base flavor]} {
+        set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_[dict get {R L L SL} $flavor]]
+        if {$twin eq "NULL"} break
+        $inst swapMaster $twin
+        puts $out [format "twin %s %s %.2f" $name [$twin getName] [pad_delay [get_cells $name]]]
+    }
+    $inst swapMaster $original
+}
 close $out

@@ -188,6 +188,8 @@ proc report_insertion {file} {
 # pins, so a routed layout stands. The repair's own vt_swap may also trade
 # a cell for one of another size (BUFx4f for BUFx5), which opens its
 # routes. Paths that miss by more are a fault to mend, not to cover.
+# Paths from input ports are left alone: the ECO settled them against their
+# hold at FF, which a swap here would spend unseen.
 proc swap_failing_paths {margin reach rounds} {
     global dont_use_cells
     set db [ord::get_db]
@@ -198,6 +200,7 @@ proc swap_failing_paths {margin reach rounds} {
         set done {}
         foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
                 -slack_max $margin -slack_min [expr {-$reach}]] {
+            if {[get_property [get_property $path startpoint] is_port]} continue
             foreach point [get_property $path points] {
                 set pin [get_property $point pin]
                 if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
