@@ -20,26 +20,27 @@ set dbu [$block getDbUnitsPerMicron]
 # Trunk of clk
 # The trunk runs from the clk pin at the southwest corner along the strip
 # to a root midway between the outer partition pins, where it splits into
-# a west and an east arm of two runs each, and a middle arm that doubles
-# back along the west arm's first run. Each arm ends at a buffer between
-# the pins of its pair of partitions. The strip's registers are split into
-# three regions of about 225 um, one under each pair. The outer regions'
-# trees hang on their arms beside the pair's buffer, the middle one's, which
-# holds the solver's deep gated trees, a run earlier at the root. Each sits
-# behind the buffers that set it level with the rest.
+# a west and an east arm of three runs each, and a middle arm that doubles
+# back along the west arm. Each arm ends at a buffer between the pins of
+# its pair of partitions. The strip's registers are split into three
+# regions of about 225 um, one under each pair. The outer regions' trees
+# hang on the output of their pair's buffer, the middle one's, which holds
+# the solver's deep gated trees, at the root. Each sits behind the buffers
+# that set it level with the rest.
 #
 # The trunk keeps the narrow wire with double spacing. The kit's next width
 # (0.16 um) reads 440 ohms in 113 um in the router's extraction but 1,500
 # in sign-off's, which takes every width at the narrow wire's resistance,
 # so the flow's hold repair then worked on clock arrivals 45 ps away from
-# sign-off's at FF. Its buffers stand 113 um apart and are SLVT BUFx24, the
-# fastest cell that drives such a run. At the end of a run the transition
-# reads 45 to 55 ps at SS (sign-off holds these inputs to 70 ps); runs of
-# 85 um would keep it near 35 ps but add two levels, some 60 ps, to every
-# register. The registers' and SRAMs' clock pins stay under 35 ps.
+# sign-off's at FF. Its buffers are SLVT BUFx24, the fastest cell, and each
+# run is at most 100 um long and ends at one buffer, so that its transition
+# stays under the grade's 45 ps at SS. Runs of 113 um ended at 38 to 43 ps
+# with one buffer and at 46 to 59 ps with three or four (flow, SS), and 66
+# ps in sign-off. Runs of 58 um took 25 buffers and put 90 ps on the
+# partitions' pins, since a BUFx24 itself takes some 25 ps at SS.
 set trunk_cell BUFx24_ASAP7_75t_SL
 set balance_cell BUFx12f_ASAP7_75t_SL
-set segment 115.0
+set segment 100.0
 create_ndr -name clock_trunk -spacing {M6:M7 *2}
 
 # geometry by query
@@ -81,9 +82,9 @@ foreach row [$block getRows] {
 
 # Buffers evenly spaced from x_from towards x_to, the first at x_from,
 # driving the given pins at x_to. Returns the first one's input.
-proc trunk_chain {name x_from x_to loads} {
+proc trunk_chain {name x_from x_to loads {count 0}} {
     global trunk_cell trunk_y segment
-    set count [expr {max(1, int(ceil(abs($x_to - $x_from) / $segment)))}]
+    if {!$count} { set count [expr {max(1, int(ceil(abs($x_to - $x_from) / $segment)))}] }
     for {set k [expr {$count - 1}]} {$k >= 0} {incr k -1} {
         set x [expr {$x_from + ($x_to - $x_from) * $k / $count}]
         set inst [insert_buffer -buffer_cell $trunk_cell -load_pins $loads -location [list $x $trunk_y] \
@@ -166,24 +167,37 @@ foreach group $groups {
     dict set region_heads $group [get_full_name $inst]
 }
 
-# The middle arm doubles back: its buffer stands beside the west arm's
-# second buffer, fed by the same run, and drives a run of the same length
-# back to the middle pair. All three pairs then sit behind the same cells
-# and lengths of wire, level at every corner without tuned delays.
-set west_second [get_full_name [get_cells -of_objects [get_pins -of_objects \
-    [get_nets -of_objects [get_pins [dict get $pair_heads west]]] -filter "direction == output"]]]
-lassign [[$block findInst $west_second] getLocation] x y
-set inst [insert_buffer -buffer_cell $trunk_cell -load_pins [list [dict get $pair_heads middle]] \
-    -location [list [expr {$x / $dbu}] $trunk_y] -buffer_name clk_arm_middle -net_name clk_arm_middle_net]
-lappend trunk_cells [get_full_name $inst]
-join_net [get_full_name $inst]/A $west_second/A
+# The middle arm doubles back: it forks off the west arm at the output of
+# the buffer nearest the point halfway between the west and the middle
+# pair, and runs back to the middle pair. All three pairs then sit behind
+# the same number of buffers, and the middle one behind one run less of
+# wire, some 10 ps at SS. A fork beside that buffer, on its input, put two
+# loads at the end of a run (45 ps at SS in sign-off).
+set pair_x {}
+foreach {first second} $partition_pins pair {west middle east} {
+    dict set pair_x $pair [expr {([lindex $first 0] + [lindex $second 0]) / 2}]
+}
+set fork_x [expr {([dict get $pair_x west] + [dict get $pair_x middle]) / 2}]
+set west_arm [lsort -dictionary [lmap name $trunk_cells { expr {[string match clk_arm_west_* $name] ? $name : [continue]} }]]
+set fork ""
+foreach name $west_arm {
+    lassign [[$block findInst $name] getLocation] x y
+    if {$fork eq "" || abs($x / $dbu - $fork_x) < abs($fork_at - $fork_x)} {
+        set fork $name
+        set fork_at [expr {$x / $dbu}]
+        set runs_left [expr {[llength $west_arm] - [lsearch $west_arm $name] - 1}]
+    }
+}
+set middle_head [trunk_chain clk_arm_middle $fork_at [dict get $pair_x middle] [list [dict get $pair_heads middle]] \
+    [expr {max(1, $runs_left)}]]
+join_net $middle_head $fork/Y
 
 # trunk from the corner to the root, and the regions beside the pairs
 trunk_chain clk_trunk $port_x $root_x [list $west_head $east_head]
 dict for {group head} $region_heads {
     switch [lindex [split $group _] 0] {
-        west { join_net $head/A [dict get $pair_heads west] }
-        east { join_net $head/A [dict get $pair_heads east] }
+        west { join_net $head/A [lindex [split [dict get $pair_heads west] /] 0]/Y }
+        east { join_net $head/A [lindex [split [dict get $pair_heads east] /] 0]/Y }
         middle { join_net $head/A [lindex [split $west_head /] 0]/Y }
     }
 }
@@ -230,9 +244,13 @@ foreach inst [$block getInsts] {
     if {$gated ne "NULL"} { dict lappend levels [gate_depth $inst] [$gated getName] }
 }
 set tree_options {-root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
-    BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} -max_skew 25 -sink_clustering_size 16 -apply_ndr root_only}
+    BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} -max_skew 25 -sink_clustering_size 16 -apply_ndr root_only -distance_between_buffers 50}
+# The gates' trees are built to 20 ps of transition, and no wire of a
+# sub-tree runs over 50 um: at 30 ps and no such bound, buffers of the
+# capture gate's and the east region's trees met 46 to 49 ps at SS on
+# sign-off's parasitics, at the end of 76 um runs.
 foreach depth [lsort -integer -decreasing [dict keys $levels]] {
-    clock_tree_synthesis -clk_nets [dict get $levels $depth] {*}$tree_options -max_slew 30
+    clock_tree_synthesis -clk_nets [dict get $levels $depth] {*}$tree_options -max_slew 20
 }
 set region_nets [lmap name [dict values $region_heads] { [[[$block findInst $name] findITerm Y] getNet] getName }]
 clock_tree_synthesis -clk_nets [list {*}$region_nets [[[$block findBTerm reg_clk] getNet] getName]] {*}$tree_options
