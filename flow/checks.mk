@@ -40,10 +40,10 @@ endef
 # Each check writes $(CHECKS)/NAME.txt and fails on a miss or on an input
 # that it can't read. `make -k checks` runs them all.
 .PHONY: checks check-flat-timing check-scan-ports check-clock-insertion check-utilization check-top-channels \
-        check-slvt check-ir-drop check-clock-layers
+        check-slvt check-ir-drop check-clock-layers check-clock-transition
 
 checks: check-flat-timing check-scan-ports check-clock-insertion check-utilization check-top-channels \
-        check-slvt check-ir-drop check-clock-layers
+        check-slvt check-ir-drop check-clock-layers check-clock-transition
 
 # Setup at SS, hold at SS and FF, a session for each mode and corner. All
 # four run, and the target fails after them if any missed.
@@ -93,6 +93,27 @@ check-clock-layers: $(GRADE)
 clock-layers-%: $(GRADE)
 	$(call layout_check,clock_layers_$*,flow/checks/clock_layers.tcl,\
 	    CHECK_DB=$(if $(filter csu_channel,$*),$(CHECK_CHANNEL),$(CHECK_TOP))/final.odb)
+
+# The grade's 45 ps at every pin of the clock network, each level at each
+# corner on sign-off's parasitics. Sign-off judges the registers' clock
+# pins at TT and holds the tree's own pins to the data limit of 70 ps.
+TRANSITION_RUNS := $(foreach level,csu_channel shendi_csu,$(foreach corner,SS TT FF,$(level)_$(corner)))
+
+check-clock-transition: $(GRADE)
+	@status=0; for run in $(TRANSITION_RUNS); do $(MAKE) --no-print-directory clock-transition-$$run > /dev/null || status=1; done; \
+	for run in $(TRANSITION_RUNS); do \
+	    grep -h '^clock_transition: \(pass\|FAIL\)' $(CHECKS)/clock_transition_$$run.txt 2>/dev/null | sed "s/^clock_transition:/clock_transition: $$run/" \
+	        || echo "clock_transition: FAIL  $$run did not run, see $(CHECKS)/clock_transition_$$run.log"; \
+	done | tee $(CHECKS)/clock_transition.txt; exit $$status
+
+transition_level = $(firstword $(subst _SS, ,$(subst _TT, ,$(subst _FF, ,$(1)))))
+transition_corner = $(lastword $(subst _, ,$(1)))
+
+clock-transition-%: $(GRADE)
+	$(call layout_check,clock_transition_$*,flow/checks/clock_transition.tcl,CHECK_CORNER=$(call transition_corner,$*) \
+	    CHECK_DB=$(if $(filter csu_channel,$(call transition_level,$*)),$(CHECK_CHANNEL),$(CHECK_TOP))/final.odb \
+	    CHECK_SPEF=$(if $(filter csu_channel,$(call transition_level,$*)),$(SIGNOFF_CHANNEL),$(SIGNOFF_TOP))/parasitics/$(call transition_corner,$*).spef \
+	    CHECK_CHANNEL_VIEWS=$(CHANNEL_VIEWS))
 
 # A bad input from tests/cases, which the check must fail: a copy of the
 # routed partition whose longest trunk net runs 20 um on M4.
