@@ -278,11 +278,12 @@ equiv-place-top: $(TOP)/8_place.v
 
 # Rebuilds both levels to GDS, signs off the partition and then the top in
 # this tree (the top's levels check reads the partition's own run under
-# build/signoff), then runs the own checks. It stops at the first step that
+# build/signoff), then runs the own checks and writes the hand-off views. It stops at the first step that
 # fails, and writes what it saw, with the commit, to $(SIGNOFF_SUMMARY).
 SIGNOFF_SUMMARY ?= $(BUILD)/signoff/summary.txt
 SIGNOFF_CHECKS = $(addprefix $(CHECKS)/,flat_timing.txt scan_ports.txt clock_insertion.txt utilization.txt \
-    top_channels.txt slvt_share.txt ir_drop_sum.txt clock_layers_csu_channel.txt clock_layers_shendi_csu.txt)
+    top_channels.txt slvt_share.txt ir_drop_sum.txt clock_layers_csu_channel.txt clock_layers_shendi_csu.txt \
+    clock_transition.txt)
 
 define signoff_level
 	@echo "make signoff: sign-off of $(1)"
@@ -304,6 +305,9 @@ signoff:
 	@$(MAKE) --no-print-directory -k checks 2>&1 | tee $(BUILD)/signoff/checks.log; status=$${PIPESTATUS[0]}; \
 	grep -h ': \(pass\|FAIL\)' $(SIGNOFF_CHECKS) >> $(SIGNOFF_SUMMARY); \
 	if [ $$status -ne 0 ]; then echo "make signoff: an own check failed (build/checks)"; exit 1; fi
-	@echo "finished $$(date -u '+%Y-%m-%d %H:%M UTC'): both levels SIGNOFF PASS, own checks passed" | tee -a $(SIGNOFF_SUMMARY)
+	@$(MAKE) --no-print-directory handoff 2>&1 | tee $(BUILD)/signoff/handoff.log; status=$${PIPESTATUS[0]}; \
+	tail -1 $(BUILD)/signoff/handoff.log >> $(SIGNOFF_SUMMARY); \
+	if [ $$status -ne 0 ]; then echo "make signoff: the hand-off views failed"; exit 1; fi
+	@echo "finished $$(date -u '+%Y-%m-%d %H:%M UTC'): both levels SIGNOFF PASS, own checks passed, views written" | tee -a $(SIGNOFF_SUMMARY)
 
 .PHONY: signoff
