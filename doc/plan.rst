@@ -101,8 +101,8 @@ Channel data path
 
 Numbers are two's complement unless they are called unsigned. ``>>>`` is an
 arithmetic shift right (the result rounds toward minus infinity),
-``sat16(x)`` limits x to -32,768 .. 32,767, ``sat24`` to -2^23 .. 2^23 - 1 and
-``clamp16u`` to 0 .. 65,535. All sums are exact unless a width is given, in
+``sat16(x)`` limits x to -32,768 .. 32,767 and ``clamp16u`` to 0 ..
+65,535. All sums are exact unless a width is given, in
 which case they wrap at that width.
 
 The front end runs in every cycle. At ``sweep_start`` the NCO phase, the CIC,
@@ -281,11 +281,15 @@ de/dn = 2 a1 and the frequency slope error is d2e/dn2 = 8 a2. The outputs are
 scaled so that fit_offset has an LSB of 2^-16 record LSB per point and
 fit_rate an LSB of 2^-24 record LSB per point squared::
 
-    fit_offset = sat24( (S1 * 3258964 + 2^35) >>> 36 )
-    fit_rate   = sat24( (S2 * 3128169 + 2^45) >>> 46 )
+    fit_offset = (S1 * 3258964 + 2^35) >>> 36
+    fit_rate   = (S2 * 3128169 + 2^45) >>> 46
 
 3,258,964 = round(2^53 / sum(m^2)) and 3,128,169 = round(2^73 / sum(q^2)).
-S1 needs 40 bits and S2 51. The fit closes within 7 cycles of the last valid
+S1 needs 40 bits and S2 51. Since every record word lies in -32,768 ..
+32,767, whatever the register settings, |S1| is at most 67,117,277,040 and
+|S2| at most 69,715,851,985,920, so |fit_offset| is at most 3,182,981 and
+|fit_rate| at most 3,099,145. Both fit 24 bits with room to spare and are
+never limited. The testbenches' model checks every fit against 3,182,981. The fit closes within 7 cycles of the last valid
 point and pulses ``fit_valid`` for one cycle with both values. It then holds
 them until the next sweep's fit. In the RTL, ``fit_valid`` is high at the
 partition port exactly 7 cycles after point 2,035 enters the fit, in sweep
@@ -301,11 +305,15 @@ the number of enabled channels and R[c] = round(65536/c), which is 65,536,
 offset and the rate::
 
     mean     = (sum over enabled k of fit_k * R[c] + 2^15) >>> 16
-    delta_k  = sat16( (GAIN * (mean - fit_k)) >>> 24 )   for an enabled channel k
-    delta_k  = 0                                          for a disabled channel, or c = 0
+    delta_k  = (GAIN * (mean - fit_k)) >>> 24   for an enabled channel k
+    delta_k  = 0                                for a disabled channel, or c = 0
 
 GAIN is SOLVER_GAIN_OFFSET for the offset and SOLVER_GAIN_RATE for the rate,
-16-bit signed. The solver then sends ``delta_valid`` with both deltas to all
+16-bit signed. The mean takes in fit_k itself, so mean - fit_k is at most
+5/6 of the fits' span of 6,365,962, plus 583 for the rounding of R[c] and
+1 for the mean's own. With |GAIN| at most 32,768, |delta_k| is then at most
+10,363 for every setting, and the 16 bits of a delta are never limited.
+The testbenches' model checks every delta against 10,363. The solver then sends ``delta_valid`` with both deltas to all
 six channels. delta_offset is in DAC codes, and delta_rate in DAC codes at the
 ends of the sweep (see the lanes).
 
@@ -441,45 +449,51 @@ The budget at SS with the grade, late arrivals:
 ==========================================  ===========  =====================
 part                                        budget (ps)  measured (ps)
 ==========================================  ===========  =====================
-corner to a partition's clk pin             300          276 to 296 (run 33)
+corner to a partition's clk pin             330          310 to 321 (run 44)
 partition pin to its latest register        250          191 to 214 (run 27)
-corner to the latest register, flat         636          522.4 (run 40)
-skew over all registers, flat               120          38.8 (run 40)
+corner to the latest register, flat         636          573.0 (run 44)
+skew over all registers, flat               120          61.3 (run 44)
+clock transition, every clock pin           45           42.0 (run 44, SS)
 ==========================================  ===========  =====================
 
 Top trunk. The trunk runs from the clk pin along the strip to a root midway
 between the outer partition pins (x = 340.6 um). There it splits into a
-west and an east arm of two runs each, which end at a buffer between the
+west and an east arm of three runs each, which end at a buffer between the
 two pins of each outer pair of partitions, and a middle arm that doubles
-back along the west arm's first run, so that all three pairs sit behind
-the same cells and lengths of wire and are level at every corner without
-tuned delays. The trunk runs on M6 in the halo between the strip's top row
-and the partitions. Inside the strip the grid's vias from M2 to the M7
-straps stand in every row at every strap, and a wire along the strip must
-jog round them at each strap.
+back along the west arm. The middle arm starts at the output of the west
+arm's buffer nearest the point halfway between the west and the middle
+pair, and runs back to the middle pair, so all three pairs sit behind the
+same number of buffers. The middle pair sits behind one run less of wire,
+some 10 ps earlier at SS. The trunk runs on M6 in the halo between the
+strip's top row and the partitions. Inside the strip the grid's vias from
+M2 to the M7 straps stand in every row at every strap, and a wire along
+the strip must jog round them at each strap.
 
 A run of narrow M6 with double spacing reads about 13 ohm/um and 0.13 fF/um
 in sign-off's extraction. Sign-off extracts the kit's next width (0.16 um)
 at the same resistance, so a wider trunk gains nothing there, and the
 flow's own extraction, which does take the width, then reads the clock
 45 ps earlier at FF than sign-off. A BUFx24 driving such a run of L um
-takes about 28 ps plus 0.38 r c L^2, and the transition at its end grows
-as r c L^2. At 113 um the run costs about 45 ps a level and ends at 40 to
-55 ps of transition at SS; at 85 um it ends near 35 ps, but the far pin
-needs two more levels, some 60 ps. The trunk therefore takes 113 um runs:
-three from the corner to the root and two in each arm, six levels to the
-far pin.
+takes about 25 ps plus 0.38 r c L^2, and the transition at its end grows
+as r c L^2 and with every load hung at the end. Runs of 113 um ended at 38
+to 43 ps at SS with one buffer at their end and at 46 to 59 ps with three
+or four, which sign-off read as up to 66 ps (runs/009). Runs of 58 um kept
+well under that but doubled the buffers, 90 ps more to the partitions'
+pins. The trunk therefore takes runs of at most 100 um, each ending at a
+single buffer: four runs of 85 um from the corner to the root and three of
+74 um in each arm, seven levels to the far pin.
 
 The trunk cells are SLVT BUFx24, the fastest buffer that drives such a run.
-There are 17 of them, so their part of the 28% SLVT share is negligible. The strip's sub-trees and the partitions' leaf
+There are 20 of them, and 39 with the strip's delay buffers (run 44), so
+their part of the 28% SLVT share is negligible. The strip's sub-trees and the partitions' leaf
 levels use LVT, whose cells come out level with the SLVT gates.
 
 Strip. The strip's registers are split into three regions of about 225 um,
-one under each pair of partitions. The outer regions' trees hang on their
-arms beside the pair buffer, the middle one's, which holds the solver's
-deep gated trees, a run earlier at the root. Each region's tree is built
-by the tree builder below its own head buffer, each clock gate's tree
-first, and the region then takes delay buffers ahead of its tree until its
+one under each pair of partitions. The outer regions' trees hang on the
+output of their pair buffer, the middle one's, which holds the solver's
+deep gated trees, at the root. Each region's tree is built by the tree
+builder below its own head buffer, each clock gate's tree first, with no
+wire over 50 um, and the region then takes delay buffers ahead of its tree until its
 mean register arrival is level with the partitions' registers, so that
 every register of a region shares that delay. The ADC capture registers of
 each region have a tree of their own, set 15 ps ahead of the strip's mean

@@ -20,6 +20,8 @@ COMP_H = [341, -979, 194, 2576, -2562, -5028, 10386, 22906,
           10386, -5028, -2562, 2576, 194, -979, 341]
 CORDIC_A = [8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0]
 SOLVER_R = [0, 65536, 32768, 21845, 16384, 13107, 10923]
+# every 16-bit record keeps both fits within this (the design plan, Least-squares fit)
+FIT_BOUND = 3182981
 M32 = (1 << 32) - 1
 M48 = (1 << 48) - 1
 
@@ -148,7 +150,7 @@ def fit_exact(e):
         m = 2 * n - 2047
         s1 += m * e[n]
         s2 += (m * m - 1365525) * e[n]
-    return sat((s1 * 3258964 + (1 << 35)) >> 36, 24), sat((s2 * 3128169 + (1 << 45)) >> 46, 24)
+    return (s1 * 3258964 + (1 << 35)) >> 36, (s2 * 3128169 + (1 << 45)) >> 46
 
 
 def update_exact(e, old, loop_gain, a1, a2, a3, delta_rate, delta_offset):
@@ -174,8 +176,8 @@ def solver_exact(enable, gain_offset, gain_rate, fit_offset, fit_rate):
     deltas = []
     for k in range(6):
         if k in enabled:
-            deltas.append((sat((gain_offset * (mean_offset - fit_offset[k])) >> 24, 16),
-                           sat((gain_rate * (mean_rate - fit_rate[k])) >> 24, 16)))
+            deltas.append(((gain_offset * (mean_offset - fit_offset[k])) >> 24,
+                           (gain_rate * (mean_rate - fit_rate[k])) >> 24))
         else:
             deltas.append((0, 0))
     return deltas
@@ -327,8 +329,9 @@ def main():
         lines.extend(str(v) for v in old_code)
 
     fit_cases = [("fit_quadratic", quadratic_e), ("fit_linear", ramp_e),
-                 ("fit_saturated_pattern", [32767 if (2 * n - 2047) ** 2 > 1365525 else -32768
-                                            for n in range(POINTS)])]
+                 ("fit_extreme_rate", [32767 if (2 * n - 2047) ** 2 > 1365525 else -32768
+                                       for n in range(POINTS)]),
+                 ("fit_extreme_offset", [32767 if 2 * n > 2047 else -32768 for n in range(POINTS)])]
     for name, e in fit_cases:
         lines.append("FIT")
         lines.extend(str(v) for v in e)
@@ -339,9 +342,11 @@ def main():
 
     solver_cases = []
     for enable in (0x3F, 0x01, 0x00, 0x2A, 0x1F):
-        fit_offset = [int(v) for v in generator.integers(-(1 << 23), 1 << 23, 6)]
-        fit_rate = [int(v) for v in generator.integers(-(1 << 23), 1 << 23, 6)]
+        fit_offset = [int(v) for v in generator.integers(-FIT_BOUND, FIT_BOUND + 1, 6)]
+        fit_rate = [int(v) for v in generator.integers(-FIT_BOUND, FIT_BOUND + 1, 6)]
         solver_cases.append((enable, 32767, -32768, fit_offset, fit_rate))
+    # the fits' bound, one channel against five
+    solver_cases.append((0x3F, -32768, 32767, [FIT_BOUND] + [-FIT_BOUND] * 5, [-FIT_BOUND] + [FIT_BOUND] * 5))
     solver_cases.append((0x3F, 19661, 4915, [1000, 0, 0, 0, 0, 0], [-400000, 0, 0, 0, 0, 0]))
     for enable, gain_offset, gain_rate, fit_offset, fit_rate in solver_cases:
         lines.append(f"SOLVE {enable} {gain_offset} {gain_rate} "

@@ -38,12 +38,6 @@ package csu_model_pkg;
         return int'(value);
     endfunction
 
-    function automatic int sat24(longint value);
-        if (value > 8388607) return 8388607;
-        if (value < -8388608) return -8388608;
-        return int'(value);
-    endfunction
-
     function automatic int clamp16u(longint value);
         if (value > 65535) return 65535;
         if (value < 0) return 0;
@@ -270,13 +264,13 @@ package csu_model_pkg;
         rate_product = s2;
         rate_product = rate_product * RATE_SCALE + (128'sd1 <<< 45);
         rate_product = rate_product >>> 46;
-        fit_offset = sat24(offset_product);
-        if (rate_product > 128'sd8388607)
-            fit_rate = 8388607;
-        else if (rate_product < -128'sd8388608)
-            fit_rate = -8388608;
-        else
-            fit_rate = int'(rate_product);
+        // Every 16-bit record keeps both within +-3,182,981, inside 24 bits.
+        if (offset_product > 3182981 || offset_product < -3182981)
+            $error("csu_fit: fit_offset %0d outside the bound of 3,182,981", offset_product);
+        if (rate_product > 128'sd3182981 || rate_product < -128'sd3182981)
+            $error("csu_fit: fit_rate %0d outside the bound of 3,182,981", rate_product);
+        fit_offset = int'(offset_product);
+        fit_rate = int'(rate_product);
     endfunction
 
     // Cross-channel solver
@@ -306,8 +300,15 @@ package csu_model_pkg;
         mean_rate = (sum_rate + (64'sd1 <<< 15)) >>> 16;
         for (int k = 0; k < 6; k++) begin
             if (enable[k] && count != 0) begin
-                delta_offset[k] = shortint'(sat16((longint'(gain_offset) * (mean_offset - fit_offset[k])) >>> 24));
-                delta_rate[k] = shortint'(sat16((longint'(gain_rate) * (mean_rate - fit_rate[k])) >>> 24));
+                longint offset_step;
+                longint rate_step;
+                // With fits within +-3,182,981 both lie within +-10,363.
+                offset_step = (longint'(gain_offset) * (mean_offset - fit_offset[k])) >>> 24;
+                rate_step = (longint'(gain_rate) * (mean_rate - fit_rate[k])) >>> 24;
+                if (offset_step > 10363 || offset_step < -10363 || rate_step > 10363 || rate_step < -10363)
+                    $error("csu_solver: delta %0d, %0d outside the bound of 10,363", offset_step, rate_step);
+                delta_offset[k] = shortint'(offset_step);
+                delta_rate[k] = shortint'(rate_step);
             end else begin
                 delta_offset[k] = 16'sd0;
                 delta_rate[k] = 16'sd0;

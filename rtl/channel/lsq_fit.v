@@ -4,8 +4,8 @@
 // two sums kept in carry-save form. A product is made from its eight radix-4
 // rows in one stage and added to its sum in the next. The sums start at the
 // rounding constants, so after point 2035 the closing stages only resolve the
-// carries in 8-bit segments and limit the result, and only those cycles clock
-// the closing registers.
+// carries in 8-bit segments, and only those cycles clock the closing
+// registers.
 module lsq_fit (
     input  wire        clk,
     input  wire        rst_n,
@@ -430,9 +430,9 @@ module lsq_fit (
         end
     end
 
-    // Carries and the chosen segments, bits 61:36 and 71:46
-    reg  [25:0] offset_value;
-    reg  [25:0] rate_value;
+    // Carries and the chosen segments, bits 59:36 and 69:46
+    reg  [23:0] offset_value;
+    reg  [23:0] rate_value;
     reg  [61:32] offset_chosen;
     reg  [71:40] rate_chosen;
     reg          offset_carry_in;
@@ -461,32 +461,21 @@ module lsq_fit (
 
     always @(posedge close_clk) begin
         if (segments_last) begin
-            offset_value <= offset_chosen[61:36];
-            rate_value <= rate_chosen[71:46];
+            offset_value <= offset_chosen[59:36];
+            rate_value <= rate_chosen[69:46];
         end
     end
 
-    // Outputs, limited to 24 bits
-    function [23:0] limit24;
-        input [25:0] value;
-        begin
-            if (value[25:23] == 3'b000 || value[25:23] == 3'b111) begin
-                limit24 = value[23:0];
-            end else if (value[25]) begin
-                limit24 = 24'h800000;
-            end else begin
-                limit24 = 24'h7FFFFF;
-            end
-        end
-    endfunction
-
+    // Outputs
+    // With 16-bit record words both results lie within +-3,182,981, so
+    // their 24 bits need no limit (the design plan, Least-squares fit).
     always @(posedge close_clk) begin
         if (!rst_n) begin
             fit_offset <= 24'd0;
             fit_rate <= 24'd0;
         end else if (value_last) begin
-            fit_offset <= limit24(offset_value);
-            fit_rate <= limit24(rate_value);
+            fit_offset <= offset_value;
+            fit_rate <= rate_value;
         end
     end
 

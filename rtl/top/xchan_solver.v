@@ -243,9 +243,8 @@ module xchan_solver (
 
             // Cycle 6: (G * mean - G * fit_k) >>> 24
             // The mean takes in the channel's own fit, so the distance is at most 5/6
-            // of the fits' span (13,981,183 at six channels) and the result lies
-            // within +-27,307. The 16-bit saturation of the formula never acts and
-            // is left out.
+            // of the fits' span (the fits lie within +-3,182,981) and the result
+            // lies within +-10,363 (the design plan, Cross-channel solver).
             for (k = 0; k < 6; k = k + 1) begin : g_channel
                 wire [39:0]  gain_fit;
                 wire [40:0]  difference;
