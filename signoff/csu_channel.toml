@@ -57,11 +57,6 @@ load_ff = 6
 
 # coverage: code that no input reaches
 [[coverage.exclude]]
-module = "lsq_fit"
-text = ["end else if (value[25]) begin"]
-reason = "the 24-bit limit of the fit never acts: with |e| <= 32,767 over the valid points both scaled sums stay within about 3.2e6, below 2^23"
-
-[[coverage.exclude]]
 module = "channel_regs"
 text = ["if (lanes_busy) begin"]
 reason = "the lanes take every start that the registers give (start_update already requires them idle and no sweep_start), so busy is always high in RUN_WAIT"
