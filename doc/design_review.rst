@@ -181,6 +181,12 @@ RTL. At the top they left faults that the top bench did not catch, and each
 of those that can show at a port now has a test there. The RTL was right in
 every case.
 
+Seven faults survive both benches because no input that the interface
+allows can bring them to a port (M5 to M11). The sign-off command could not
+prove them equivalent within its time, so we give the argument from the RTL
+in each row. Two of them (M7 and M11) do show after a partition reset of a
+single cycle, which is shorter than the interface allows.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 30 8 30 26
@@ -222,3 +228,77 @@ every case.
        through sweeps and updates, and the register-map sweep runs with
        plant errors.
      - ``shendi_csu_tb`` record and regmap
+   * - M5
+     - In the partition, the player and lane terms of a waveform RAM's chip
+       enable stuck at 1, so the RAM reads in every cycle. Its write enable
+       is unchanged, so the contents stay the same, and only the read output
+       of idle cycles differs. The player's word register, the lanes'
+       active-buffer word and the register window each load the read output
+       only in the cycle after their own read of that RAM. The lanes' word
+       also loads while in reset, but group 0 of every update reloads both
+       active-buffer words before its first old code is taken.
+     - none
+     - No change. The fault only costs power.
+     - equivalent (argument)
+   * - M6
+     - The clock gate of the second RAM of waveform buffer A held open. The
+       macro then sees a clock edge in idle cycles and its read output is
+       unknown there. As for M5, no user loads the read output of a cycle
+       without its own read of that RAM.
+     - none
+     - No change. The fault only costs power.
+     - equivalent (argument)
+   * - M7
+     - The mixer's ``first_phase`` lost its reset. It then takes
+       ``first_input`` at the first reset edge, and is zero from the second
+       edge on, since ``first_input`` is reset too. Its only load,
+       ``first_table``, is reset at that second edge, so a reset of two or
+       more cycles hides the fault. A one-cycle reset right after
+       ``sweep_start`` would start a sweep in the front end and give a
+       ``fit_valid`` pulse with no sweep.
+     - none
+     - No change. The interface holds a partition's reset for at least 8
+       cycles and the core reset for at least 36.
+     - equivalent (argument)
+   * - M8
+     - In the Q decimator, segment 0 of ``delay4`` loads in every cycle
+       except that of ``step[3]``, instead of only in it. The segment is read
+       only in the cycle of ``step[3]``, which follows the write of
+       ``comb3``'s low segment by one cycle and the previous ``step[3]`` by
+       at least eight, since slot ends are eight cycles apart. The fault
+       takes ``comb3`` in the cycle before, which still holds the value that
+       the design stored at the previous ``step[3]``. A slot cut by a reset
+       is followed by the first slot of a sweep, whose delays read as zero.
+     - none
+     - No change.
+     - equivalent (argument)
+   * - M9
+     - The channel registers' ``run_abandoned`` never set. The flag is set
+       by a ``sweep_start`` that meets an update, and the same
+       ``sweep_start`` aborts the lanes, which clears their last write, or
+       comes after the lanes have already made it. No ``last_write`` follows
+       before the next start, which clears the flag, and a last write in the
+       cycle of ``sweep_start`` itself is refused by its own term. The flags
+       and UPDATE_CYCLES therefore come out the same.
+     - none
+     - No change. The flag is redundant with the abort.
+     - equivalent (argument)
+   * - M10
+     - The lanes' ``old_step`` without its terms ``token_valid[7]`` and
+       ``~is_init``. The comparison ``old_word == old_next`` can hold only
+       for a valid update group at depth 7. ``old_next`` is cleared by a
+       start, an abort and the reset, and ``old_word`` is never 0. In an
+       update it counts from 1 at group 0's read of word 0, and group 1,023
+       leaves it at 257, above any ``old_word``. An init never moves it from
+       0. So the signal itself never changes.
+     - none
+     - No change.
+     - equivalent (argument)
+   * - M11
+     - The fit's ``product_last`` lost its reset. As for M7, it can differ
+       only after the first reset edge, and its only load, ``sums_last``, is
+       reset at the second. A one-cycle reset six cycles before
+       ``fit_valid`` would let the pulse through.
+     - none
+     - No change. The reset lengths are as for M7.
+     - equivalent (argument)
