@@ -243,12 +243,13 @@ foreach inst [$block getInsts] {
     set gated [[$inst findITerm GCLK] getNet]
     if {$gated ne "NULL"} { dict lappend levels [gate_depth $inst] [$gated getName] }
 }
-set tree_options {-root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
-    BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} -max_skew 25 -sink_clustering_size 16 -apply_ndr root_only -distance_between_buffers 50}
-# The gates' trees are built to 20 ps of transition, and no wire of a
-# sub-tree runs over 50 um: at 30 ps and no such bound, buffers of the
-# capture gate's and the east region's trees met 46 to 49 ps at SS on
-# sign-off's parasitics, at the end of 76 um runs.
+set tree_options {-root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+    -max_skew 25 -sink_clustering_size 16 -apply_ndr root_only -distance_between_buffers 50}
+# The gates' trees are built to 20 ps of transition, no wire of a sub-tree
+# runs over 50 um, and no cell is weaker than a BUFx12f. Without these,
+# buffers of the capture gate's and the regions' trees met 46 to 49 ps at
+# SS on sign-off's parasitics, at the end of 76 um runs or behind a BUFx8
+# that drove 19 fF over 80 um.
 foreach depth [lsort -integer -decreasing [dict keys $levels]] {
     clock_tree_synthesis -clk_nets [dict get $levels $depth] {*}$tree_options -max_slew 20
 }
@@ -256,6 +257,38 @@ set region_nets [lmap name [dict values $region_heads] { [[[$block findInst $nam
 clock_tree_synthesis -clk_nets [list {*}$region_nets [[[$block findBTerm reg_clk] getNet] getName]] {*}$tree_options
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Sub-tree drivers
+# A tree buffer or clock gate whose net ends at a pin over 35 ps of
+# estimated transition at SS takes the next size, and a BUFx24 its SLVT
+# twin. Sign-off's parasitics read such pins up to 18% slower than these
+# estimates, against the grade's 45 ps, and the tree builder left a few of
+# its own pins at 39 to 42 ps here (46.6 ps in sign-off), some behind a
+# BUFx24 with ten leaf buffers.
+set next_size {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+    BUFx24_ASAP7_75t_L BUFx24_ASAP7_75t_SL
+    ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L}
+for {set round 0} {$round < 3} {incr round} {
+    set grown 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![dict exists $next_size $master]} continue
+        set gate [string match ICG* $master]
+        if {!$gate && ![string match clkbuf_* [$inst getName]]} continue
+        set net [[$inst findITerm [expr {$gate ? "GCLK" : "Y"}]] getNet]
+        if {$net eq "NULL"} continue
+        set worst 0.0
+        foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+            set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        }
+        if {$worst <= 35.0} continue
+        $inst swapMaster [[ord::get_db] findMaster [dict get $next_size $master]]
+        incr grown
+    }
+    puts "cts: round $round, $grown tree buffers and gates took the next size"
+    if {!$grown} break
+    estimate_parasitics -placement
+}
 
 # Balance
 # Arrivals are late ones at SS with the grade. A partition's registers sit
