@@ -12,8 +12,14 @@ refresh_constraints [list extracted_wires $results/12_eco_hold_before.spef]
 report_worst_slack -min > $reports/12_eco_hold_before.txt
 report_tns -min >> $reports/12_eco_hold_before.txt
 
+# A hold buffer between a port buffer and its output port would drive the
+# board's load (a BUFx2 there gave 80 ps at SS), so the port nets are held
+# and the padding goes ahead of the port buffer.
+set port_nets [get_nets -of_objects [get_ports -filter "direction == output"]]
+set_dont_touch $port_nets
 source $::env(FLOW_HOOKS)/routed_repair.tcl
 routed_repair hold 10 $platform/rcx_patterns.rules
+unset_dont_touch $port_nets
 detailed_route -check_only -output_drc $reports/12_eco_hold_drc.rpt
 save_stage 12_eco_hold
 
