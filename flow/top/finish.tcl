@@ -8,9 +8,11 @@ file mkdir $reports
 
 # Recovery on extracted wires
 # What setup lost from the global routes to the extracted wires is won back
-# by threshold swaps alone, which leave the routes as they are.
+# by threshold swaps alone, which leave the routes as they are. Paths under
+# 8 ps are swapped, for the 5 ps of setup that we keep in sign-off, whose
+# reading of a path differs from this one by a few ps.
 refresh_constraints [list extracted_wires $results/13_eco.spef]
-swap_failing_paths 2 20 4
+swap_failing_paths 8 20 4
 
 # Fill
 # The router wants each gap filled in the implant of the cells beside it,
