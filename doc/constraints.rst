@@ -127,12 +127,19 @@ With R = C = 560 ps, as the stock tree gave, the derates alone took about
 95 ps of setup at SS and 45 ps of hold at FF. The hold padding that closes
 the FF side costs about three times its FF delay at SS, which left a window
 of a few ps (runs 17 and 18). The designed tree brings the strip's
-registers to about 490 ps, and the ADC capture registers are clocked 15 ps
+registers to about 540 ps, and the ADC capture registers are clocked 15 ps
 ahead of the mean (C = R - 15), which takes 16 ps off the hold need at FF
-and about 48 ps of padding off setup at SS for 14 ps of clock. Sign-off
-still measures only a few ps on either side of some bits (see the
-README); the pad granularity of one hold buffer (11 ps at FF, 33 ps at SS)
-is the limit there.
+and about 48 ps of padding off setup at SS for 14 ps of clock.
+
+The rest is the kind of padding. A hold buffer's delay at SS is about three
+times its delay at FF in RVT, and less in the faster thresholds: from RVT
+to LVT a BUFx4 gains about 11 ps at SS for 2.5 ps at FF, where taking it
+off gains 43 ps for 16. The SS ECO therefore first moves the hold buffers
+of an input path under 12 ps of setup to their faster twins, with each
+twin's delay measured at FF in the hold stage, and only then takes buffers
+off, while the path keeps 10 ps of FF hold by those figures. No later step
+touches a path from an input port. Every ADC bit then keeps at least
+12.6 ps of setup at SS and 11.3 ps of hold at FF in sign-off (run 44).
 
 The flow pads these inputs for hold only in its FF stages, on extracted
 wires, with the data taken 10 ps sooner than the budget says: the flow's
