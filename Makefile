@@ -311,3 +311,16 @@ signoff:
 	@echo "finished $$(date -u '+%Y-%m-%d %H:%M UTC'): both levels SIGNOFF PASS, own checks passed, views written" | tee -a $(SIGNOFF_SUMMARY)
 
 .PHONY: signoff
+
+# ---------------------------------------------------------------- pictures
+
+# The README's pictures of both routed levels, each with its clock trunk
+PYTHON_EXE ?= python3
+
+pictures:
+	$(PYTHON_EXE) scripts/layout_picture.py $(TOP)/final.def doc/images/shendi_csu_routed.png --size 1400 520 \
+	    --block $(ROUTED)/csu_channel.lef --partitions 'u_channel\d+' --trunk '^clk$$|^clk_'
+	$(PYTHON_EXE) scripts/layout_picture.py $(CHANNEL)/final.def doc/images/csu_channel_routed.png --size 400 800 \
+	    --trunk '^clk$$|^clk_trunk_'
+
+.PHONY: pictures
