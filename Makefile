@@ -201,7 +201,7 @@ $(HANDOFF)/grade.tcl: $(GRADE)
 
 handoff: $(HANDOFF_FILES)
 	@for file in $^; do test -s $$file || { echo "make handoff: $$file is missing or empty"; exit 1; }; done
-	@commit="$$(git rev-parse HEAD)$$(git diff --quiet HEAD -- || echo ' with uncommitted changes')"; \
+	@commit="$$(git rev-parse HEAD)$$(git diff --quiet HEAD -- . ':!runs/signoff.csv' || echo ' with uncommitted changes')"; \
 	cd $(HANDOFF) && { echo "hand-off of csu_channel and shendi_csu at $$commit"; echo "bytes sha256 file"; \
 	    for file in $(HANDOFF_FILES:$(HANDOFF)/%=%); do \
 	        echo "$$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1) $$file"; done; } > MANIFEST.txt

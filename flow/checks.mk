@@ -102,8 +102,10 @@ TRANSITION_RUNS := $(foreach level,csu_channel shendi_csu,$(foreach corner,SS TT
 check-clock-transition: $(GRADE)
 	@status=0; for run in $(TRANSITION_RUNS); do $(MAKE) --no-print-directory clock-transition-$$run > /dev/null || status=1; done; \
 	for run in $(TRANSITION_RUNS); do \
-	    grep -h '^clock_transition: \(pass\|FAIL\)' $(CHECKS)/clock_transition_$$run.txt 2>/dev/null | sed "s/^clock_transition:/clock_transition: $$run/" \
-	        || echo "clock_transition: FAIL  $$run did not run, see $(CHECKS)/clock_transition_$$run.log"; \
+	    verdict=$$(grep -h -o '^clock_transition: \(pass\|FAIL.*\)' $(CHECKS)/clock_transition_$$run.txt 2>/dev/null); \
+	    worst=$$(sed -n 's/.*; worst \(.*\)/\1/p' $(CHECKS)/clock_transition_$$run.txt 2>/dev/null); \
+	    if [ -n "$$verdict" ]; then echo "$$verdict  $$run, worst $$worst"; \
+	    else echo "clock_transition: FAIL  $$run did not run, see $(CHECKS)/clock_transition_$$run.log"; fi; \
 	done | tee $(CHECKS)/clock_transition.txt; exit $$status
 
 transition_level = $(firstword $(subst _SS, ,$(subst _TT, ,$(subst _FF, ,$(1)))))
