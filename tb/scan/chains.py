@@ -232,7 +232,11 @@ class Netlist:
                 return dict(length=length, inverters=inverters, flops=order, segments=segments,
                             end=f"a fan-out to {len(following)} scan inputs after {net}")
             if not following:
-                ports = [end for end in ends if end[0] == "port"]
+                # The last flop can also drive a functional output (the scan
+                # output taps a register's QN): the chain's own scan output
+                # is taken first when the net reaches it.
+                ports = sorted((end for end in ends if end[0] == "port"),
+                               key=lambda end: end[1] != f"scan_out[{chain}]")
                 if ports:
                     inverters += ports[0][2]
                 end = ports[0][1] if ports else f"nothing after {net}"
