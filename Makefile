@@ -278,7 +278,8 @@ equiv-place-top: $(TOP)/8_place.v
 
 # Rebuilds both levels to GDS, signs off the partition and then the top in
 # this tree (the top's levels check reads the partition's own run under
-# build/signoff), then runs the own checks and writes the hand-off views. It stops at the first step that
+# build/signoff), then runs the own checks, shifts every scan chain of both
+# routed netlists and writes the hand-off views. It stops at the first step that
 # fails, and writes what it saw, with the commit, to $(SIGNOFF_SUMMARY).
 SIGNOFF_SUMMARY ?= $(BUILD)/signoff/summary.txt
 SIGNOFF_CHECKS = $(addprefix $(CHECKS)/,flat_timing.txt scan_ports.txt clock_insertion.txt utilization.txt \
@@ -305,10 +306,13 @@ signoff:
 	@$(MAKE) --no-print-directory -k checks 2>&1 | tee $(BUILD)/signoff/checks.log; status=$${PIPESTATUS[0]}; \
 	grep -h ': \(pass\|FAIL\)' $(SIGNOFF_CHECKS) >> $(SIGNOFF_SUMMARY); \
 	if [ $$status -ne 0 ]; then echo "make signoff: an own check failed (build/checks)"; exit 1; fi
+	@$(MAKE) --no-print-directory scan-channel scan-top 2>&1 | tee $(BUILD)/signoff/scan.log; status=$${PIPESTATUS[0]}; \
+	grep -h '^SCAN \(PASS\|FAIL\)' $(BUILD)/signoff/scan.log | sed 's/^/scan shift: /' >> $(SIGNOFF_SUMMARY); \
+	if [ $$status -ne 0 ]; then echo "make signoff: the scan shift of a level failed (build/scan)"; exit 1; fi
 	@$(MAKE) --no-print-directory handoff 2>&1 | tee $(BUILD)/signoff/handoff.log; status=$${PIPESTATUS[0]}; \
 	tail -1 $(BUILD)/signoff/handoff.log >> $(SIGNOFF_SUMMARY); \
 	if [ $$status -ne 0 ]; then echo "make signoff: the hand-off views failed"; exit 1; fi
-	@echo "finished $$(date -u '+%Y-%m-%d %H:%M UTC'): both levels SIGNOFF PASS, own checks passed, views written" | tee -a $(SIGNOFF_SUMMARY)
+	@echo "finished $$(date -u '+%Y-%m-%d %H:%M UTC'): both levels SIGNOFF PASS, own checks and scan shift passed, views written" | tee -a $(SIGNOFF_SUMMARY)
 
 .PHONY: signoff
 
