@@ -4,9 +4,13 @@
 #   hold  hold to MARGIN ps, and setup, which has room at a fast corner
 #   all   slew, capacitance and setup limits, setup to SETUP_MARGIN ps
 #         (default 0) and hold to MARGIN ps
+# Hold padding follows set_hold_padding (hold_repair.tcl).
+source [file join [file dirname [info script]] hold_repair.tcl]
 proc routed_repair {what hold_margin rules {setup_margin 0}} {
     set options [list -rounds 3 -hold_margin $hold_margin -setup_margin $setup_margin \
         -extract_args [list -ext_model_file $rules]]
+    set padding [hold_padding_options]
+    if {[llength $padding]} { lappend options -hold_args $padding }
     if {$what eq "hold"} {
         lappend options -skip_design
     } elseif {$what ne "all"} {
