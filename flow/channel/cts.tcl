@@ -387,7 +387,7 @@ refresh_constraints {estimate_parasitics -placement}
 # repair
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 5
+repair_hold 5
 limit_slvt 0.28 50
 detailed_placement
 check_placement -verbose

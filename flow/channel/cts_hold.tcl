@@ -12,7 +12,7 @@ file mkdir $reports
 report_worst_slack -min > $reports/8_hold_before.txt
 report_tns -min >> $reports/8_hold_before.txt
 
-repair_timing -hold -hold_margin 10
+repair_hold 10
 detailed_placement
 check_placement -verbose
 save_stage 8_hold

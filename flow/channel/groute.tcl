@@ -18,7 +18,7 @@ report_worst_slack -min >> $reports/9_groute_slack_before.txt
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 8
-repair_timing -hold -hold_margin 3
+repair_hold 3
 limit_slvt 0.28 50 {estimate_parasitics -global_routing}
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/9_groute_congestion_final.rpt

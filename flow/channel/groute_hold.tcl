@@ -13,7 +13,7 @@ report_worst_slack -min > $reports/9_hold_before.txt
 report_tns -min >> $reports/9_hold_before.txt
 
 global_route -start_incremental
-repair_timing -hold -hold_margin 12
+repair_hold 12
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/9_hold_congestion.rpt
 save_stage 9_hold

@@ -21,6 +21,11 @@ foreach tag {LVT RVT SLVT} {
 read_liberty $platform/lib/NLDM/fakeram_256x64.lib
 
 source flow/cells.tcl
+source $::env(FLOW_HOOKS)/hold_repair.tcl
+# Hold repair pads only the ends under its margin. Padding ends that meet
+# it narrowly put 1,240 buffers into the routed partition to lift hold from
+# 9.3 ps to 13.2 ps (the cell count record in runs/).
+set_hold_padding missed
 
 # Open the last stage's database, or the netlist for the first stage.
 proc open_stage {stage} {
