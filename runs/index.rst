@@ -50,6 +50,17 @@ run  level        RTL, flow          stage         WNS (ps)   TNS (ns)    hold  
 38   both         641ae3d, 8cfe17e   make signoff  \-         \-          \-          0         0      \-           `008_top_clock_tree`_ [10]_
 39   shendi_csu   641ae3d, ce42088   sign-off      +3.7       0.00        +0.2 FF   0         0      \-           `008_top_clock_tree`_ [9]_
 40   both         641ae3d, ce42088   make signoff  +3.7       0.00        +0.2 FF   0         0      \-           `008_top_clock_tree`_ [10]_
+41   shendi_csu   641ae3d, 442adbd   sign-off      +11.2      0.00        +11.5 FF  0         0      \-           `009_top_trunk_window`_ [9]_
+42   shendi_csu   641ae3d            route         -143.0     -0.29       +25.1     0         0      \-           `009_top_trunk_window`_ [11]_
+43   shendi_csu   641ae3d            sign-off      +13.1      0.00        +11.6 FF  0         0      \-           `009_top_trunk_window`_ [9]_
+44   shendi_csu   641ae3d, 7511e77   sign-off      +7.0       0.00        +11.3 FF  0         0      \-           `009_top_trunk_window`_ [9]_
+45   both         8dc536b            sign-off      +12.1      0.00        +11.1 FF  0         0      \-           `010_fit_limit_and_subtrees`_ [12]_
+46   shendi_csu   8dc536b            sign-off      +12.1      0.00        +11.4 FF  0         0      \-           `010_fit_limit_and_subtrees`_ [9]_
+47   shendi_csu   8dc536b            sign-off      +4.4       0.00        +11.7 FF  0         0      \-           `010_fit_limit_and_subtrees`_ [9]_
+48   shendi_csu   8dc536b            sign-off      +11.7      0.00        +11.7 FF  0         0      \-           `010_fit_limit_and_subtrees`_ [9]_
+49   shendi_csu   8dc536b, 3d5524d   sign-off      +13.1      0.00        +11.6 FF  0         0      \-           `010_fit_limit_and_subtrees`_ [9]_
+50   both         8dc536b, 62d5c10   make signoff  +13.1      0.00        +11.6 FF  0         0      \-           `010_fit_limit_and_subtrees`_ [10]_
+51   both         8dc536b, 62d5c10   release       +13.1      0.00        +11.6 FF  0         0      \-           `010_fit_limit_and_subtrees`_ [13]_
 ===  ===========  =================  ============  =========  ==========  ========  ========  =====  ===========  ==========================
 
 .. [1] synthesized cell area, SRAMs included
@@ -62,6 +73,9 @@ run  level        RTL, flow          stage         WNS (ps)   TNS (ns)    hold  
 .. [8] sign-off's slack and electrical checks alone (run 27: and equiv; run 28: and ir, routing); area from the final report, SRAMs left out
 .. [9] sign-off's slack and electrical checks of the top alone, on the partition's view of that run
 .. [10] the whole sign-off of both levels from a clean checkout; the top's setup and hold of the top level
+.. [11] the flow's own figures after routing, flow mode (its worst path is the scan_en path that sign-off holds constant); not signed off
+.. [12] both levels laid out from a clean clone; sign-off's slack and electrical checks of each, the top's figures given (the partition: +23.5 ps and +12.6 ps FF)
+.. [13] ``signoff run --release`` of both levels on the tree of run 50
 
 .. _001_channel_first_place: 001_channel_first_place.rst
 .. _002_lanes_choice: 002_lanes_choice.rst
@@ -71,3 +85,5 @@ run  level        RTL, flow          stage         WNS (ps)   TNS (ns)    hold  
 .. _006_top_routed: 006_top_routed.rst
 .. _007_channel_clock_tree: 007_channel_clock_tree.rst
 .. _008_top_clock_tree: 008_top_clock_tree.rst
+.. _009_top_trunk_window: 009_top_trunk_window.rst
+.. _010_fit_limit_and_subtrees: 010_fit_limit_and_subtrees.rst
