@@ -75,6 +75,30 @@ dict for {group names} $groups {
     set names [lsort $names]
     lappend lines "  $group: [llength $names] flops, [lindex $names 0] to [lindex $names end]"
 }
+
+# The clock ports as the SoC's clocks see them: the transition of the
+# rising edge at the port (sign-off's driving cell into the port's load)
+# and that load, each as the timer's early and late values.
+file mkdir [file dirname $report_file]
+foreach port {clk reg_clk} {
+    set net_report [file rootname $report_file]_$port.net
+    report_net -digits 2 [get_full_name [get_nets -of_objects [get_ports $port]]] > $net_report
+    set load ""
+    set in [open $net_report]
+    foreach line [split [read $in] \n] {
+        if {[regexp {^\s*Total capacitance:\s*(\S+)} $line - load]} break
+    }
+    close $in
+    file delete $net_report
+    if {$load eq ""} {
+        lappend lines "port_latency: FAIL  no total capacitance in the net report of $port"
+        incr failed
+        continue
+    }
+    lappend lines [format "  port %-8s rise transition early %.1f late %.1f ps, load %s fF" $port \
+        [get_property [get_ports $port] slew_min_rise] [get_property [get_ports $port] slew_max_rise] $load]
+}
+
 if {!$failed} {
     lappend lines {*}[arrival_table "with the grade's derates"]
 
