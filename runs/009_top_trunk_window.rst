@@ -1,5 +1,5 @@
 Runs 41 to 44: the converter window with margin, and a trunk within 45 ps
-========================================================================
+=========================================================================
 
 RTL at 641ae3d, partition of run 40 unchanged. Run 40 signed off both
 levels, but two of the closure aims were missed at the top: the ADC inputs

@@ -1,5 +1,5 @@
 Runs 45 to 49: the RTL without the fit's limit, and the strip's sub-trees
-=======================================================================
+=========================================================================
 
 The review of the landed work found that the fit's 24-bit limit can never
 act, since 16-bit record words keep both fits within +-3,182,981 (the

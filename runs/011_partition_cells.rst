@@ -1,5 +1,5 @@
 Run 50: where the partition's placed cells come from
-===================================================
+====================================================
 
 The partition synthesizes to 36,946 instances (eight SRAMs among them) and
 places 52,978 without fill, 43% more. The count below is taken from the
@@ -7,21 +7,21 @@ final DEF of run 50 (make signoff at 62d5c10, RTL 8dc536b) by instance
 name, and the hold buffers stage by stage from the DEF that each stage
 writes (``scripts/hold_buffers.py BEFORE.def AFTER.def``).
 
-=======================================  =========  ==========  ===========================================
-part                                     instances  of placed   added by
-=======================================  =========  ==========  ===========================================
-synthesized logic and registers          36,929     69.7%       synthesis; the scan swap replaces flops
-                                                                one for one and adds none
-SRAMs                                    8          \-          synthesis
-slew and load repair (load_slew*)        9,559      18.0%       repair_design: 9,382 at placement, 108 after
-                                                                the tree, 65 after global routing, 4 in the ECO
-hold buffers (hold*)                     3,152      5.9%        84 in the tree stage, 1,065 after it, 5 and
-                                                                758 at global routing, 1,240 in the FF ECO
-taps                                     2,437      4.6%        tapcell
-clock tree (its buffers and gate copies) 580        1.1%        the partition's tree script
-port buffers                             214        0.4%        buffer_ports
-tie cells                                99         0.2%        synthesis, 97 of them split by repair
-=======================================  =========  ==========  ===========================================
+========================================  =========  ==========  ===========================================
+part                                      instances  of placed   added by
+========================================  =========  ==========  ===========================================
+synthesized logic and registers           36,929     69.7%       synthesis; the scan swap replaces flops
+                                                                 one for one and adds none
+SRAMs                                     8          \-          synthesis
+slew and load repair (load_slew*)         9,559      18.0%       repair_design: 9,382 at placement, 108 after
+                                                                 the tree, 65 after global routing, 4 in the ECO
+hold buffers (hold*)                      3,152      5.9%        84 in the tree stage, 1,065 after it, 5 and
+                                                                 758 at global routing, 1,240 in the FF ECO
+taps                                      2,437      4.6%        tapcell
+clock tree (its buffers and gate copies)  580        1.1%        the partition's tree script
+port buffers                              214        0.4%        buffer_ports
+tie cells                                 99         0.2%        synthesis, 97 of them split by repair
+========================================  =========  ==========  ===========================================
 
 The largest part after the logic is slew repair at placement. The timer
 found 7,473 nets over the grade's 70 ps data transition at SS once the

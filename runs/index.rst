@@ -61,6 +61,14 @@ run  level        RTL, flow          stage         WNS (ps)   TNS (ns)    hold  
 49   shendi_csu   8dc536b, 3d5524d   sign-off      +13.1      0.00        +11.6 FF  0         0      \-           `010_fit_limit_and_subtrees`_ [9]_
 50   both         8dc536b, 62d5c10   make signoff  +13.1      0.00        +11.6 FF  0         0      \-           `010_fit_limit_and_subtrees`_ [10]_
 51   both         8dc536b, 62d5c10   release       +13.1      0.00        +11.6 FF  0         0      \-           `010_fit_limit_and_subtrees`_ [13]_
+52   csu_channel  8dc536b            sign-off      +23.5      0.00        +11.9 FF  0         0      \-           `012_hold_padding`_ [8]_
+53   csu_channel  8dc536b, 08fefee   sign-off      +18.4      0.00        +11.5 FF  0         0      7,874        `012_hold_padding`_ [8]_
+54   shendi_csu   8dc536b            sign-off      +0.6       0.00        -2.5 FF   0         0      \-           `012_hold_padding`_ [9]_
+55   shendi_csu   8dc536b, 08fefee   sign-off      +13.4      0.00        +11.6 FF  0         0      \-           `012_hold_padding`_ [9]_
+56   both         8dc536b, 08fefee   make signoff  +13.4      0.00        +11.6 FF  0         0      \-           `012_hold_padding`_ [10]_
+57   both         8dc536b, 08fefee   release       +13.4      0.00        +11.6 FF  0         0      \-           `012_hold_padding`_ [14]_
+58   csu_channel  8dc536b            sign-off      +23.2      0.00        +11.0 FF  0         0      \-           `012_hold_padding`_ [15]_
+59   csu_channel  8dc536b            sign-off      +23.8      0.00        +10.5 FF  0         0      \-           `012_hold_padding`_ [15]_
 ===  ===========  =================  ============  =========  ==========  ========  ========  =====  ===========  ==========================
 
 .. [1] synthesized cell area, SRAMs included
@@ -76,6 +84,8 @@ run  level        RTL, flow          stage         WNS (ps)   TNS (ns)    hold  
 .. [11] the flow's own figures after routing, flow mode (its worst path is the scan_en path that sign-off holds constant); not signed off
 .. [12] both levels laid out from a clean clone; sign-off's slack and electrical checks of each, the top's figures given (the partition: +23.5 ps and +12.6 ps FF)
 .. [13] ``signoff run --release`` of both levels on the tree of run 50
+.. [14] ``signoff run --release`` of both levels on the tree of run 56
+.. [15] trials of the partition's trunk against the clock transition limit; sign-off's slack and electrical checks and ``make check-clock-transition`` on their parasitics, not adopted
 
 .. _001_channel_first_place: 001_channel_first_place.rst
 .. _002_lanes_choice: 002_lanes_choice.rst
@@ -87,3 +97,5 @@ run  level        RTL, flow          stage         WNS (ps)   TNS (ns)    hold  
 .. _008_top_clock_tree: 008_top_clock_tree.rst
 .. _009_top_trunk_window: 009_top_trunk_window.rst
 .. _010_fit_limit_and_subtrees: 010_fit_limit_and_subtrees.rst
+.. _011_partition_cells: 011_partition_cells.rst
+.. _012_hold_padding: 012_hold_padding.rst
