@@ -6,9 +6,9 @@ Shendi-CSU is delivered as one hard block, ``shendi_csu``, of 679.752 by
 ``csu_channel`` in a row above a strip along the south edge. The core runs
 on ``clk`` at 709 ps (1.41 GHz) and the register port on ``reg_clk`` at
 10 ns (100 MHz), which is asynchronous to it. Sign-off figures are from
-run 40, which is ``make signoff`` at commit ce42088, where both levels gave
-SIGNOFF PASS. Figures marked as our own measurement were taken on the build
-of run 40, with sign-off's netlists and parasitics.
+run 56, which is ``make signoff`` at commit 08fefee (release 1.0), where
+both levels gave SIGNOFF PASS. Figures marked as our own measurement were
+taken on the build of run 56, with sign-off's netlists and parasitics.
 
 Clocks
 ------
@@ -18,18 +18,20 @@ south edge, and ``reg_clk`` on the west edge on M4. Sign-off drives both
 ports with a BUFx4_ASAP7_75t_L, so the SoC's clock must arrive with no
 slower an edge than that cell gives into the port's load.
 
-======  ===============  ====================  ======================
-Corner  clk load (fF)    clk transition (ps)   reg_clk transition (ps)
-======  ===============  ====================  ======================
-SS      4.9 to 5.4       23.6 to 25.1          21.8 to 23.6
-TT      5.1 to 5.6       16.5 to 17.3          15.4 to 16.5
-FF      5.4 to 5.9       12.7 to 13.4          12.0 to 12.7
-======  ===============  ====================  ======================
+======  ===============  ====================  ===============  ======================
+Corner  clk load (fF)    clk transition (ps)   reg_clk load     reg_clk transition (ps)
+======  ===============  ====================  ===============  ======================
+SS      5.08 to 5.65     24.3 to 25.7          4.21 to 4.80     21.6 to 23.5
+TT      5.29 to 5.85     16.9 to 17.8          4.40 to 4.98     15.2 to 16.4
+FF      5.58 to 6.15     13.0 to 13.8          4.66 to 5.25     11.9 to 12.6
+======  ===============  ====================  ===============  ======================
 
-The ranges are the timer's early and late values in the top's sign-off
-reports of run 40, for the rising edge. Inside the block the grade asks
-45 ps on clock paths, and the registers' clock pins see at most 23.0 ps at
-the top and 18.5 ps in the partition (run 40).
+The ranges are the timer's early and late values for the rising edge, our
+own measurement on run 56 with ``make port-latency`` in the flat session of
+``make checks``. Inside the block the grade asks 45 ps at every clock pin.
+The worst is 44.1 ps, at the partition's north column buffers at SS, and
+the registers' clock pins see at most 16.3 ps at the top and 18.5 ps in the
+partition at TT (run 56).
 
 Clock latency for the converters
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -43,11 +45,11 @@ taken midway between the early and the late arrival with the grade's
 derates.
 
 ======  =========================  ===========================
-Corner  L, sign-off (run 40, ps)   L, our measurement (ps)
+Corner  L, sign-off (run 56, ps)   L, our measurement (ps)
 ======  =========================  ===========================
-SS      456.8                      456.7
-TT      352.5                      352.5
-FF      298.4                      298.3
+SS      486.8                      486.7
+TT      373.4                      373.3
+FF      314.5                      314.4
 ======  =========================  ===========================
 
 With its converter clocks at L, the SoC sees these windows at each corner:
@@ -63,9 +65,9 @@ Sign-off already counts our side of the spread and the derates inside
 these budgets, so the SoC closes its side against L alone. Any offset
 between L and the clock at the SoC's converters comes out of the SoC's own
 share of the cycle. Note that a converter clock ahead of L takes its lead
-off the ADC hold margin, which is only 0.2 ps at FF (see Not signed off).
+off the ADC hold margin, which is 13.2 ps at FF (see Sign-off status).
 
-The tolerance below is our own measurement on the run 40 build. It gives
+The tolerance below is our own measurement on the run 56 build. It gives
 the clock arrival at the port registers themselves: the 144 ADC capture
 registers in the strip, the 102 DAC output registers in the partitions'
 waveform players (``u_waveform_player.code`` and ``.load``), and the two
@@ -77,30 +79,31 @@ with the grade's derates.
 ======  =====================  =====================  =====  =================  ============
 Corner  ADC mid, mean (range)  DAC mid, mean (range)  Sweep  Band of all three  Band about L
 ======  =====================  =====================  =====  =================  ============
-SS      450.6 (449.2, 453.6)   461.1 (453.3, 469.4)   450.5  407.5 to 516.5     -49.3, +59.7
-TT      355.9 (350.6, 359.3)   373.4 (366.6, 381.0)   357.6  327.7 to 409.9     -24.8, +57.4
-FF      308.6 (301.3, 313.6)   329.8 (323.4, 337.3)   310.2  276.9 to 367.3     -21.5, +68.9
+SS      476.1 (473.0, 479.8)   490.9 (485.7, 501.4)   480.4  429.3 to 551.0     -57.4, +64.3
+TT      371.9 (367.4, 376.8)   391.4 (386.5, 401.0)   375.3  343.3 to 430.6     -30.0, +57.3
+FF      319.3 (313.1, 324.9)   342.0 (337.2, 351.4)   321.5  287.4 to 382.2     -27.0, +67.8
 ======  =====================  =====================  =====  =================  ============
 
 All figures are in ps from the ``clk`` port. The registers themselves
-spread by 4 to 12 ps among the ADC capture registers and by 14 to 16 ps
+spread by 7 to 12 ps among the ADC capture registers and by 14 to 16 ps
 among the DAC registers, which sit in six partitions. The rest of the band
 is the derates, and also the timer's early and late loads, which differ
-even without derates. At SS the band without derates is 429.0 to 469.6 ps.
-Note that the ADC capture registers lie 6 ps ahead of L at SS but 3 ps
-behind it at TT and 10 ps behind it at FF.
+even without derates. At SS the band without derates is 451.9 to 499.8 ps.
+Note that the ADC capture registers lie 10.6 ps ahead of L at SS, 1.4 ps
+ahead of it at TT and 4.9 ps behind it at FF.
 
 The figures were taken with ``make port-latency``
 (flow/checks/port_latency.tcl), which opens the flat timing session of both
 levels of ``make checks`` with sign-off's netlists and per-corner SPEF,
 reads the SDC in the ``func`` mode with the grade, finds the port registers
 at the far ends of the port paths and reports their early and late arrivals
-at one corner. It writes build/checks/port_latency_CORNER.txt, in about ten
+at one corner, with the transition and load of the ``clk`` and ``reg_clk``
+ports. It writes build/checks/port_latency_CORNER.txt, in about ten
 seconds a corner on four threads.
 
 ``reg_clk`` is published the same way: its mean latency at the register
-port's registers is 110.2 ps at SS, 78.7 ps at TT and 61.6 ps at FF
-(run 40). With 4,000 ps budgets on a 10 ns clock it needs no matching.
+port's registers is 91.6 ps at SS, 65.9 ps at TT and 52.0 ps at FF
+(sign-off, run 56). With 4,000 ps budgets on a 10 ns clock it needs no matching.
 
 Register port
 -------------
@@ -152,7 +155,7 @@ Ports
 -----
 
 The table gives the ports by edge with the budgets as sign-off times them
-and the worst slack of each group in the top's sign-off of run 40, setup at
+and the worst slack of each group in the top's sign-off of run 56, setup at
 SS and hold at FF, which are the worst corners for every group. The slacks
 are those of the ``func`` mode, and of the ``shift`` mode for the scan
 ports. Delays of the ``clk`` ports count from L, and those of the
@@ -163,18 +166,18 @@ BUFx4_ASAP7_75t_L and every output sees 10 fF.
 Ports                             Edge  Way  Clock     Max (ps)   Min (ps)  Slack (ps)
 ================================  ====  ===  ========  =========  ========  ===============
 ``clk``                           S     in   \-        \-         \-        \-
-``rst_n``                         S     in   \-        709 [1]_   \-        +195.6
-``adc0_data`` to ``adc5_data``    S     in   clk       320        0         +3.7, +0.2
-``dac0_code`` ... ``dac5_load``   N     out  clk       355        0         +97.4, +96.6
-``sweep_sync``, ``sweep_active``  E     out  clk       390        0         +97.6, +81.3
+``rst_n``                         S     in   \-        709 [1]_   \-        +198.6
+``adc0_data`` to ``adc5_data``    S     in   clk       320        0         +14.7, +13.2
+``dac0_code`` ... ``dac5_load``   N     out  clk       355        0         +64.8, +92.8
+``sweep_sync``, ``sweep_active``  E     out  clk       390        0         +90.1, +80.9
 ``reg_clk``                       W     in   \-        \-         \-        \-
-``reg_rst_n``                     W     in   \-        709 [1]_   \-        +670.5
-``reg_req``, ``reg_write``,       W     in   reg_clk   4,000      0         +5,716.1, +14.0
+``reg_rst_n``                     W     in   \-        709 [1]_   \-        +664.2
+``reg_req``, ``reg_write``,       W     in   reg_clk   4,000      0         +5,735.4, +14.6
 ``reg_addr``, ``reg_wdata``
-``reg_ack``, ``reg_rdata``        W     out  reg_clk   4,000      0         +5,734.7, +57.2
+``reg_ack``, ``reg_rdata``        W     out  reg_clk   4,000      0         +5,699.2, +70.7
 ``scan_en``, ``test_mode``        W     in   \-        held [2]_  \-        \-
-``scan_in``                       W     in   clk [3]_  4,000      0         +4,083.5, +22.0
-``scan_out``                      W     out  clk [3]_  4,000      0         +4,100.8, +82.7
+``scan_in``                       W     in   clk [3]_  4,000      0         +4,287.1, +18.6
+``scan_out``                      W     out  clk [3]_  4,000      0         +4,197.9, +86.4
 ================================  ====  ===  ========  =========  ========  ===============
 
 .. [1] a bound from the port to the synchronizer, ignoring clock latency
@@ -194,12 +197,12 @@ Scan
 
 Full scan uses mux-D flops, stitched by location in 26 chains, each with
 its own ``scan_in`` and ``scan_out`` pin. The lengths are those of the
-scan stitch of the run 40 build.
+scan stitch of the run 56 build.
 
 ========  ==============================  ========  ==========================
 Chains    Flops of                        Clock     Length (flops)
 ========  ==============================  ========  ==========================
-0 to 23   channel K, chain J is 4K + J    clk       1,981, and 1,982 for J = 3
+0 to 23   channel K, chain J is 4K + J    clk       1,976, and 1,977 for J = 3
 24        the strip                       clk       4,365
 25        the register port               reg_clk   87
 ========  ==============================  ========  ==========================
@@ -245,7 +248,7 @@ generated by flow/top/grid.tcl, ``make bumps`` copies them there and
 ``make check-bumps`` compares the two. A package whose bumps stand
 elsewhere needs its own IR analysis.
 
-The power and static IR drop below are sign-off's figures of run 40, at SS
+The power and static IR drop below are sign-off's figures of run 56, at SS
 in the ``func`` mode, on the testbench's ``workload`` test with ``clk`` at
 709 ps and ``reg_clk`` at 10 ns. The static drop of 3% is shared out as
 0.5% inside a partition, fed over its M6 pins, and 2.5% at the top, fed
@@ -254,13 +257,13 @@ from the bump points.
 ============  ==========  =================  =====================  ======
 Level         Power (mW)  of which SRAMs     IR drop                Share
 ============  ==========  =================  =====================  ======
-csu_channel   45.2        26.1 (eight)       0.30% (1.91 mV, VSS)   0.5%
-shendi_csu    278.8       \-                 2.31% (14.6 mV, VSS)   2.5%
+csu_channel   45.2        26.1 (eight)       0.28% (1.78 mV, VSS)   0.5%
+shendi_csu    279.8       \-                 2.32% (14.6 mV, VSS)   2.5%
 ============  ==========  =================  =====================  ======
 
 The top's figure counts each partition with the 45.2 mW of its own run, so
-the six come to 271.3 mW and the top's own logic to 7.5 mW. The two drops
-add to 2.62% of the supply against 3% (``make check-ir-drop``). Each SRAM
+the six come to 271.5 mW and the top's own logic to 8.3 mW. The two drops
+add to 2.60% of the supply against 3% (``make check-ir-drop``). Each SRAM
 is taken at 3 mW, on top of the 0.24 to 0.28 mW that its Liberty view
 gives. The activity comes from a simulation without cell delays, so glitch
 power is left out.
@@ -309,16 +312,33 @@ Delivered views
 ``make handoff`` writes the views of each level into build/handoff/LEVEL/,
 and is part of ``make signoff``:
 
-- the GDS and the abstract LEF,
-- Liberty timing views at SS, TT and FF, each written in a session of its
-  own from the SDC without the clock port's driving cell,
-- the final netlist and a SPEF for each corner,
-- the SDC, which holds the ``func`` and ``shift`` modes (``SIGNOFF_MODE``),
-- the grade set-up script.
+========================  ==================================================
+file                      contents
+========================  ==================================================
+LEVEL.gds                 the layout, the partitions' own layouts included
+LEVEL.lef                 the abstract, every layer blocked over the outline
+LEVEL_SS.lib (TT, FF)     the timing view of one corner, each written in a
+                          session with that corner alone, from the SDC
+                          without its driving cells
+LEVEL.v                   the final netlist
+LEVEL_SS.spef (TT, FF)    the extracted parasitics of one corner
+LEVEL_func.sdc            the functional mode as sign-off reads it
+LEVEL_shift.sdc           the scan shift mode
+========================  ==================================================
 
-``make signoff`` rebuilds both levels from the RTL and signs them off, and
-took 30 minutes on 15 cores. ``make handoff`` alone writes the views again
-from the routed databases of an earlier build.
+The grade set-up script (grade.tcl), which the SDC files source, lies
+beside the two folders, with MANIFEST.txt, which gives each file's size
+and SHA-256 and the commit they were built at. The mode SDC files keep the
+driving cells and the SS derates and port budgets, as sign-off reads them.
+``make handoff`` alone writes the views again from the routed databases of
+an earlier build.
+
+The timing views leave out exceptions given with ``-to`` or ``-through``
+(the false path to ``scan_out`` and the bounds between ``clk`` and
+``reg_clk``), so the top's view is stricter there than its sign-off. The
+top's abstract has its supply pins where the grid meets the die's edge (the
+M8 strap ends and the rail ends); the M9 mesh under the bumps is not a pin
+of it.
 
 The GDS holds ``fakeram_256x64`` as an empty cell, since the kit's SRAM
 model has no layout. The SoC's merge must put the real SRAM in it, and
@@ -326,6 +346,23 @@ DRC and LVS took the SRAMs as black boxes at their LEF pins. The kit has
 one set of extraction rules, so the SPEF of the three corners hold the
 same parasitics, and the corners differ only in their libraries and
 derates.
+
+Clock routing by layer
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-clock-layers`` reports the clock wiring of each level's final
+database by layer, for trunk and leaf nets, and fails on trunk wire outside
+M5-M6 in the partition and M6-M7 at the top. The clock network is traced
+from ``clk`` and ``reg_clk`` through buffers, inverters and clock gates. A
+net is leaf when it drives the clock pin of a register, an SRAM or a clock
+gate, and trunk when it drives only buffers, inverters and partition clock
+pins. A trunk net may run up to 1.5 um a pin off its layers, which covers
+the via stack down to a cell's M1 pin and the landing beside it (a pin
+stub). The report of the release run is in runs/reports/clock_layers.txt:
+25 trunk and 1,037 leaf nets in the partition and 240 and 347 at the top,
+every trunk net within its layers. The same report fails a copy of the
+partition whose longest trunk net runs 20 um on M4 (``make
+check-clock-layers-fault``).
 
 Figures that are estimates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -336,49 +373,45 @@ on it and are therefore estimates:
 
 - setup and hold of every path into and out of an SRAM, at every corner,
   and the partition's Liberty views, which carry those paths,
-- the power of both levels (45.2 and 278.8 mW), since the SRAMs are taken
+- the power of both levels (45.2 and 279.8 mW), since the SRAMs are taken
   at 3 mW each,
 - both IR drops, which are fed by that power.
 
 No port path passes through an SRAM, so the port budgets, the slacks in
 the port table and the clock latency do not rest on that model.
 
-Not signed off
---------------
+Sign-off status
+---------------
 
-Both levels gave SIGNOFF PASS in run 40, and every check of ``make checks``
-passed. The ADC inputs pass with less than the 5 ps that we aim at: the
-top's setup is +3.7 ps at SS (``adc4_data[6]`` into ``adc_capture[102]``)
-and its hold +0.2 ps at FF (``adc0_data[11]`` into ``adc_capture[11]``).
-One hold buffer on such an input costs 11 ps at FF and 33 ps at SS, which
-is why the margin cannot be shared out more evenly (the constraints notes,
-section Converter window). The SoC should therefore treat the ADC window
-as exact, with no slack of ours to borrow on either side.
+Release 1.0 is commit 08fefee. ``make signoff`` on a clean checkout of it
+(run 56) gave SIGNOFF PASS at both levels, passed every check of ``make
+checks``, shifted every scan chain of both routed netlists and wrote the
+views above, and ``signoff run --release`` then passed at both levels
+(run 57). Nothing is signed off with a miss. The ADC inputs keep at least
+14.7 ps of setup at SS and 13.2 ps of hold at FF, so the SoC can take the
+ADC window as given above with that margin on our side. Every pin of both
+levels' clock networks stays under the grade's 45 ps at every corner
+(44.1 ps at most, ``make check-clock-transition``), with 0.9 ps to spare
+at the partition's north column buffers.
 
-The grade's 45 ps for clocks holds at the registers' clock pins, but not
-everywhere inside the top's clock tree. The worst pin of the top's
-max-slew report in run 40 is the input of the ADC delay buffer
-``clk_west_adc_delay_6``, at 66.1 ps at SS, 64.9 ps at TT and 67.0 ps at
-FF, against the 70 ps limit that sign-off applies there. The end of a
-113 um trunk run reaches 45 to 55 ps at SS (the README, section Open
-items).
+The DAC outputs keep +64.8 ps of setup at SS in the top's sign-off, but
++8.8 ps in our flat timing of both levels (``make check-flat-timing``) and
++5.3 ps in the top's own layout session on the partition's SS view; the
+cause of the difference was not found, and the SoC should take the lower
+figures as our side's margin on the DAC window.
 
-Release run
-~~~~~~~~~~~
+=================================  ===========================  ===========================
+Figure                             Run 50 (62d5c10)             Run 56, release (08fefee)
+=================================  ===========================  ===========================
+sign-off, partition and top        SIGNOFF PASS, SIGNOFF PASS   SIGNOFF PASS, SIGNOFF PASS
+ADC setup at SS, worst bit         +14.0 ps                     +14.7 ps
+ADC hold at FF, worst bit          +14.7 ps                     +13.2 ps
+L at SS, TT and FF                 485.6, 372.5, 314.0 ps       486.8, 373.4, 314.5 ps
+worst clock pin at SS              43.0 ps                      44.1 ps
+power, partition and top           45.7, 282.3 mW               45.2, 279.8 mW
+IR drop, partition and top         0.28%, 2.34%                 0.28%, 2.32%
+logic cells, partition and top     50,533, 48,089               49,605, 47,179
+=================================  ===========================  ===========================
 
-.. note::
-
-   The release column is left empty until the release run. Its figures
-   come from that run's ``make signoff`` and ``make port-latency``.
-
-=================================  ===========================  ============
-Figure                             Run 40                       Release run
-=================================  ===========================  ============
-run and commit                     run 40, ce42088
-sign-off, partition and top        SIGNOFF PASS, SIGNOFF PASS
-ADC setup at SS, worst bit         +3.7 ps
-ADC hold at FF, worst bit          +0.2 ps
-L at SS, TT and FF                 456.8, 352.5, 298.4 ps
-power, partition and top           45.2, 278.8 mW
-IR drop, partition and top         0.30%, 2.31%
-=================================  ===========================  ============
+Run 56 differs from run 50 in the partition's hold repair, which pads only
+the ends under its margins (runs/012_hold_padding.rst).

@@ -446,15 +446,15 @@ sub-trees.
 
 The budget at SS with the grade, late arrivals:
 
-==========================================  ===========  =====================
+==========================================  ===========  ===================================
 part                                        budget (ps)  measured (ps)
-==========================================  ===========  =====================
+==========================================  ===========  ===================================
 corner to a partition's clk pin             330          310 to 321 (run 44)
 partition pin to its latest register        250          191 to 214 (run 27)
-corner to the latest register, flat         636          573.0 (run 44)
-skew over all registers, flat               120          61.3 (run 44)
-clock transition, every clock pin           45           42.0 (run 44, SS)
-==========================================  ===========  =====================
+corner to the latest register, flat         636          573.0 (run 44), 576.1 (run 56)
+skew over all registers, flat               120          61.3 (run 44), 69.9 (run 56)
+clock transition, every clock pin           45           42.0 (run 44, SS), 44.1 (run 56, SS)
+==========================================  ===========  ===================================
 
 Top trunk. The trunk runs from the clk pin along the strip to a root midway
 between the outer partition pins (x = 340.6 um). There it splits into a

@@ -12,69 +12,92 @@ channel partitions (`csu_channel`, eight SRAMs each) in one row and a top
 
 <img src="doc/images/shendi_csu_routed.png" width="720" alt="routed shendi_csu top">
 
-*The routed top (679.752 x 243.000 um, M8/M9 mesh hidden): the six
-partitions in one row, the strip along the south edge, the band along the
-other edges.*
+*The routed top (679.752 x 243.000 um): the six partitions and the strip
+outlined and named, the top's clock trunk and its buffers in red and yellow,
+the M7 to M9 straps hidden (`make pictures`).*
 
 <img src="doc/images/csu_channel_routed.png" width="160" alt="routed csu_channel partition">
 
-*The routed partition (105.84 x 211.68 um): record SRAMs along the west
-edge, waveform SRAMs along the east edge.*
+*The routed partition (105.84 x 211.68 um) with its clock trunk from the
+south pin: record SRAMs along the west edge, waveform SRAMs along the east
+edge.*
 
-**Status.** Closed: `make signoff` on a clean checkout of ce42088 rebuilt
-both levels to GDS, gave SIGNOFF PASS for the partition and for the top in
-one tree, and every own check passed (run 40, runs/make_signoff.txt). Both
-clock trees are laid out from the floorplan (doc/plan.rst, Clocks). The
-clock insertion is 522.4 ps against 646 ps. Open: the margin on a few ADC
-inputs is under the 5 ps aimed at, and the project's own equivalence check
-of the routed partition ends without an answer (see Open items). The RTL is
-frozen at 641ae3d (doc/plan.rst, RTL freeze).
+**Status.** Closed, and released as 1.0 at commit 08fefee (tag `v1.0`):
+`make signoff` on a clean checkout of 08fefee rebuilt both levels to GDS,
+gave SIGNOFF PASS for the partition (28 checks) and the top (29 checks) in
+one tree, passed every own check, shifted every scan chain of both routed
+netlists and wrote the hand-off views (run 56, runs/make_signoff.txt).
+`signoff run --release` then passed at both levels (run 57). Every margin
+aimed at is met: at least 11.5 ps of setup and hold at every corner and
+mode in sign-off at both levels, 14.7 ps of setup and 13.2 ps of hold on the
+ADC inputs, 8.8 ps in flat timing across both levels, clock insertion
+576.1 ps against 646 ps, and no clock pin over 45 ps. Nothing is open in
+signoff/pending. The RTL is that of 8dc536b, the frozen RTL of 641ae3d
+without the fit's 24-bit limit, which can never act (doc/plan.rst,
+Least-squares fit). The partition's hold repair pads only the ends under
+its margins, which took 1,469 hold buffers out of each partition
+(runs/012_hold_padding.rst).
 
 ## Targets and measured results
 
-RTL at 641ae3d. Figures are from `make signoff` on a clean checkout of
-ce42088 (run 40): `signoff run signoff/csu_channel.toml --record`, then
-`signoff run signoff/shendi_csu.toml --record`, then `make checks` on both.
-Timing is at SS with the grade (5% OCV, 7% aging late, 21 ps uncertainty),
-hold at FF too.
+Figures are from `make signoff` on a clean checkout of 08fefee (run 56):
+`signoff run signoff/csu_channel.toml --record`, then `signoff run
+signoff/shendi_csu.toml --record`, then `make checks`, the scan shift and
+`make handoff`. Timing is at SS with the grade (5% OCV, 7% aging late,
+21 ps uncertainty), hold at FF too.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, partition | 709 ps | setup +20.4 ps (SS), hold +14.0 ps (FF), every corner and mode; clock latency 190 ps, skew 21.6 ps | sign-off |
-| core clock, top | 709 ps | setup +3.7 ps (SS), hold +0.2 ps (FF), every corner and mode; clock latency 457 ps, skew 37.6 ps among the top's own registers | sign-off |
-| flat timing across both levels | 709 ps | setup +4.7 ps, hold +24.7 ps (SS) and +0.1 ps (FF), both modes; across a partition boundary +20.3, +30.2 and +14.0 ps | `make check-flat-timing` |
-| clock insertion | 646 ps from the southwest corner | 522.4 ps | `make check-clock-insertion` |
-| clock skew | 120 ps over all registers | 38.8 ps | `make check-clock-insertion` |
-| clock transition | 45 ps | 18.5 ps (partition) and 23.0 ps (top) at the registers' clock pins (sign-off's clock_slew); inside the top's trunk up to 55 ps at SS (see Open items) | sign-off |
+| core clock, partition | 709 ps | setup +18.4 ps (SS), hold +11.5 ps (FF), every corner and mode; clock latency 193.2 ps (mean at the port registers); 11.9 ps spread among its registers in flat timing | sign-off, `make check-clock-insertion` |
+| core clock, top | 709 ps | setup +13.4 ps (SS), hold +11.6 ps (FF), every corner and mode; ADC inputs +14.7 ps setup and +13.2 ps hold; clock latency 486.8 ps; 69.9 ps spread among the top's own registers | sign-off, `make check-clock-insertion` |
+| flat timing across both levels | 709 ps | setup +8.8 ps (a DAC output of a partition), hold +27.9 ps (SS) and +11.2 ps (FF), both modes | `make check-flat-timing` |
+| clock insertion | 646 ps from the southwest corner | 576.1 ps | `make check-clock-insertion` |
+| clock skew | 120 ps over all registers | 69.9 ps | `make check-clock-insertion` |
+| clock transition | 45 ps | at every clock pin: 44.1 ps (partition) and 40.1 ps (top) at SS, at most 43.8 ps at TT and FF; 18.5 and 16.3 ps at the registers' clock pins at TT (sign-off's clock slew) | `make check-clock-transition`, sign-off |
+| clock trunk layers | M5-M6 (partition), M6-M7 (top) | no trunk wire elsewhere | `make check-clock-layers` |
 | update length | at most 1,128 cycles | 1,060 (partition), 1,059 (top) | bench workload |
 | cross-channel latency | at most 20 cycles | 19 | top bench workload |
-| partition utilization | 63% | 63.5% | `make check-utilization` |
+| partition utilization | 63% | 62.4% | `make check-utilization` |
 | plain top channels | at most 12 um | 6.48 um between partitions | `make check-top-channels` |
-| SLVT share | at most 28% of cells | 13.2% (partition), 9.5% (top), 12.7% over the chip | `make check-slvt` |
-| static IR drop | 3% (0.5% partition, 2.5% top) | 0.30% + 2.31% = 2.62% | `make check-ir-drop` |
-| size | 322,000 placed cells | 57,392 a partition and 48,522 at the top (fill included); 392,874 in all by the SLVT count | sign-off, `make check-slvt` |
+| SLVT share | at most 28% of cells | 14.2% (partition), 9.4% (top), 13.6% over the chip | `make check-slvt` |
+| static IR drop | 3% (0.5% partition, 2.5% top) | 0.283% + 2.316% = 2.598% | `make check-ir-drop` |
+| size | 322,000 placed cells | 49,605 logic cells a partition and 47,179 at the top; 344,809 in all | `make check-slvt` |
+| power on the workload | (estimate, SRAMs at 3 mW) | 45.2 mW a partition, 279.8 mW in all | sign-off |
 | coverage | 90% of lines and branches | partition 100% and 100%, top 100% and 99.9% | sign-off |
-| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, 28 and 29 checks | run 40 |
+| mutants | 85% (70% in control logic) | partition 93.3% and 80%, top 100% and 95%; the survivors are argued equivalent in doc/design_review.rst | sign-off |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, 28 and 29 checks, and `--release` (29 and 30) | runs 56 and 57 |
 
 ## Open items
 
-- ADC window: sign-off passes every ADC input, but some bits keep less
-  than 5 ps: setup +3.7 ps on the worst, hold +0.2 ps at FF on another. A
-  hold buffer on these inputs costs 11 ps at FF and 33 ps at SS, and the
-  flow's FF reading of them differs from sign-off's by up to 10 ps from bit
-  to bit (doc/constraints.rst, Converter window; runs/008).
-- `make equiv-final-channel` (CI) ends INCONCLUSIVE on the routed
-  partition, with 1,359 registers without partner, since its clock tree
-  copies clock gates; the copies are folded back before the check
-  (tools/equiv/merge_gate_copies.py) but that is not enough. Sign-off's
-  equiv check passes on the same netlist.
-- Inside the top's trunk the transition at the end of a 113 um run reaches
-  45 to 55 ps at SS; sign-off holds those pins to 70 ps. Runs of 85 um
-  would keep it near 35 ps for two more levels (about 60 ps) of insertion.
-- The partition's planted-fault runs leave six survivors that we judge
-  equivalent, and the top's one (`run_abandoned`, redundant with the lanes'
-  own kill); see doc/design_review.rst.
-- The top's layout picture shows the partitions as one block.
+Nothing that the specification or the sign-off asks for is open. These are
+the limits of what was shown:
+
+- The SRAM `fakeram_256x64` has one typical Liberty view and an empty
+  layout, so SRAM timing, power and IR drop are estimates, and the SoC's
+  merge must put the real SRAM into the GDS (doc/integration.rst).
+- Seven mutants survive, six of the partition and one of the top. Each is
+  argued equivalent from the RTL in doc/design_review.rst (Mutation runs);
+  the arguments are not formal proofs.
+- The clock transition keeps 0.9 ps of margin at the partition's north
+  column buffers (44.1 ps at SS). A stronger driver and a wider trunk wire
+  were tried and were both slower (runs 58 and 59).
+- The DAC outputs keep +8.8 ps in flat timing and +5.3 ps in the top's own
+  layout session on the partition's SS view, while the top's sign-off reads
+  the same path (`u_channel0/dac_code[2]` to `dac0_code[2]`) at +64.8 ps.
+  The cause of the difference was not found; the lower figures are the
+  ones to rely on (runs/012_hold_padding.rst).
+
+## Delivery
+
+| item (the requirements' Delivery section) | where |
+|---|---|
+| GDS, netlists and constraints of both levels | `make handoff` writes them to build/handoff (built, not committed); constraints/ |
+| the grade set-up script | flow/grade/build_grade.tcl (`make grade`), copied into build/handoff |
+| clock-routing report by layer from the final databases | `make check-clock-layers`; its output from the release run in runs/reports/clock_layers.txt |
+| test inputs written by the project | tests/cases/ (bad inputs for the clock-routing report and the layout netlist's equivalence) |
+| test inputs taken from elsewhere | none; tests/fixtures/ does not exist |
+| RTL and its testbench, constraints by mode, scripts of every step, signoff/, doc/, runs/ | rtl/, tb/, constraints/, flow/, tools/, signoff/, doc/, runs/ |
+| integration notes | doc/integration.rst |
 
 ## Layout of the repository
 
@@ -88,7 +111,8 @@ hold at FF too.
 | scripts/ | CI, layout pictures, the own checks in Python (scripts/checks) |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools; see tools/README.rst |
 | signoff/ | sign-off configurations, the specification's limits, the bump plan and the pending list |
-| doc/ | plan (the specification), interface, constraints notes, design review |
+| doc/ | plan (the specification), interface, constraints notes, integration notes, design review |
+| tests/cases/ | bad inputs that the own checks must fail |
 | runs/ | the table of runs, a record of each run that decided something, the recorded sign-off figures and excerpts of the sign-off and own-check reports (runs/reports) |
 
 ## Building and testing
@@ -113,18 +137,26 @@ netlists.
 
 The whole sign-off is `make signoff`: it rebuilds both levels to GDS, runs
 `signoff run signoff/csu_channel.toml --record` and then `signoff run
-signoff/shendi_csu.toml --record` in the same tree, then `make checks`,
-and stops at the first failure with a plain message. It writes what it saw,
-with the commit, to build/signoff/summary.txt (30 minutes on 15 cores).
+signoff/shendi_csu.toml --record` in the same tree, then `make checks`, a
+scan shift through every chain of both routed netlists and `make handoff`,
+and stops at the first failure with a plain message. It writes what it
+saw, with the commit, to build/signoff/summary.txt (36 minutes on eight
+cores in run 56). The release run follows it on the same tree:
+`signoff run signoff/csu_channel.toml --release`, then the same for
+signoff/shendi_csu.toml.
 
 Make targets by stage: `place-channel`, `cts-channel`, `route-channel`,
 `finish-channel`, `gds-channel`, `views` for the partition; `place-top`,
 `cts-top`, `route-top`, `finish-top`, `gds-top`, `views-top` for the top;
 `scan-channel`, `scan-top`, `equiv-final-channel`, `equiv-final-top`,
-`checks`.
+`checks`, `port-latency` (the clock latency at the port registers for the
+integration notes) and `pictures`. `make check-clock-layers-fault` and
+`make equiv-final-channel-fault` run two own checks on the bad inputs of
+tests/cases, which they must fail.
 
 `make handoff` gathers what the SoC takes of both levels in build/handoff:
 for each level its GDS, abstract and routed netlist, a Liberty view and a
 SPEF at SS, TT and FF, and the SDC of the func and shift modes, with the
 grade set-up that the SDCs source. build/handoff/MANIFEST.txt gives the
-size and SHA-256 of every file and the commit they were built at.
+size and SHA-256 of every file and the commit they were built at. The
+integrator's view of the block is in doc/integration.rst.
