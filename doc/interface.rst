@@ -203,7 +203,7 @@ init while an init is running                          ignored
 delta_valid while an init is running, or with the      no update in that retrace
 inactive buffer pending, the active buffer not
 complete, or loop_enable clear
-sweep_start with an update still running              the update is abandoned and its target
+sweep_start with an update still running               the update is abandoned and its target
                                                        stays incomplete, since the player needs
                                                        the active buffer; the buffers do not swap
 sweep_start with an init still running                 the init goes on; the buffers do not swap,

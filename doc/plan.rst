@@ -169,7 +169,7 @@ Compensation filter
 
 A symmetric 15-tap FIR corrects the CIC's droop, separately for I and Q. Its
 coefficients are fixed. They are a weighted least-squares fit of
-1/|H_cic(f)| up to 0.2 of the slot rate, scaled by 2^15 (the DC gain is
+1/\|H_cic(f)\| up to 0.2 of the slot rate, scaled by 2^15 (the DC gain is
 32,762/32,768):
 
 ====  =======  ====  =======
@@ -189,7 +189,7 @@ The output for point n is centred on w[n]::
 
     y[n] = sat16( (sum over k = 0..14 of h[k] w[n + 7 - k]) >>> 15 )
 
-with w[m] = 0 for m < 0. The sum of |h| is 2.05 times 2^15, so the output
+with w[m] = 0 for m < 0. The sum of \|h\| is 2.05 times 2^15, so the output
 saturates on inputs near full scale. The filter is time-shared over the eight
 cycles of a slot: it adds the symmetric pairs first and makes one multiply a
 cycle for I and one for Q.
@@ -286,9 +286,9 @@ fit_rate an LSB of 2^-24 record LSB per point squared::
 
 3,258,964 = round(2^53 / sum(m^2)) and 3,128,169 = round(2^73 / sum(q^2)).
 S1 needs 40 bits and S2 51. Since every record word lies in -32,768 ..
-32,767, whatever the register settings, |S1| is at most 67,117,277,040 and
-|S2| at most 69,715,851,985,920, so |fit_offset| is at most 3,182,981 and
-|fit_rate| at most 3,099,145. Both fit 24 bits with room to spare and are
+32,767, whatever the register settings, \|S1\| is at most 67,117,277,040 and
+\|S2\| at most 69,715,851,985,920, so \|fit_offset\| is at most 3,182,981 and
+\|fit_rate\| at most 3,099,145. Both fit 24 bits with room to spare and are
 never limited. The testbenches' model checks every fit against 3,182,981. The fit closes within 7 cycles of the last valid
 point and pulses ``fit_valid`` for one cycle with both values. It then holds
 them until the next sweep's fit. In the RTL, ``fit_valid`` is high at the
@@ -311,7 +311,7 @@ offset and the rate::
 GAIN is SOLVER_GAIN_OFFSET for the offset and SOLVER_GAIN_RATE for the rate,
 16-bit signed. The mean takes in fit_k itself, so mean - fit_k is at most
 5/6 of the fits' span of 6,365,962, plus 583 for the rounding of R[c] and
-1 for the mean's own. With |GAIN| at most 32,768, |delta_k| is then at most
+1 for the mean's own. With \|GAIN\| at most 32,768, \|delta_k\| is then at most
 10,363 for every setting, and the 16 bits of a delta are never limited.
 The testbenches' model checks every delta against 10,363. The solver then sends ``delta_valid`` with both deltas to all
 six channels. delta_offset is in DAC codes, and delta_rate in DAC codes at the
