@@ -78,7 +78,7 @@ $(eval $(call channel_stage,3_power,power,$(CHANNEL)/2_taps.odb))
 $(eval $(call channel_stage,4_scan_swap,scan_swap,$(CHANNEL)/3_power.odb))
 $(eval $(call channel_stage,5_global_place,global_place,$(CHANNEL)/4_scan_swap.odb))
 $(eval $(call channel_stage,6_scan_stitch,scan_stitch,$(CHANNEL)/5_global_place.odb))
-$(eval $(call channel_stage,7_place,place,$(CHANNEL)/6_scan_stitch.odb))
+$(eval $(call channel_stage,7_place,place,$(CHANNEL)/6_scan_stitch.odb flow/spares.tcl))
 $(eval $(call channel_stage,8_cts,cts,$(CHANNEL)/7_place.odb))
 $(eval $(call channel_stage,8_hold,cts_hold,$(CHANNEL)/8_cts.odb))
 $(eval $(call channel_stage,9_groute,groute,$(CHANNEL)/8_hold.odb))
@@ -167,7 +167,7 @@ include flow/top.mk
 # SPEF of every corner and the SDC of each sign-off mode. The grade set-up,
 # which the SDCs source, and a manifest go beside them.
 HANDOFF := $(BUILD)/handoff
-handoff_files = $(addprefix $(HANDOFF)/$(1)/,$(1).gds $(1).lef $(1).v $(1)_func.sdc $(1)_shift.sdc \
+handoff_files = $(addprefix $(HANDOFF)/$(1)/,$(1).gds $(1).lef $(1).v $(1)_spares.csv $(1)_func.sdc $(1)_shift.sdc \
     $(foreach corner,$(CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef))
 HANDOFF_FILES := $(call handoff_files,csu_channel) $(call handoff_files,shendi_csu) $(HANDOFF)/grade.tcl
 
@@ -195,6 +195,32 @@ $(HANDOFF)/shendi_csu/shendi_csu.gds: $(TOP)/final.gds
 
 $(HANDOFF)/shendi_csu/shendi_csu.v: $(TOP)/final.odb
 	$(call handoff_copy,$(TOP)/final.v)
+
+# spare cells of the final database, which a later metal-only fix reads
+$(HANDOFF)/csu_channel/csu_channel_spares.csv: flow/spare_list.tcl $(CHANNEL)/final.odb
+	@mkdir -p $(@D)
+	SPARES_DB=$(CHANNEL)/final.odb SPARES_LIST=$@ $(LAYOUT) flow/spare_list.tcl > $(CHANNEL)/logs/spare_list.log 2>&1 \
+	    || { tail -3 $(CHANNEL)/logs/spare_list.log; exit 1; }
+	@grep '^spare list:' $(CHANNEL)/logs/spare_list.log
+
+$(HANDOFF)/shendi_csu/shendi_csu_spares.csv: flow/spare_list.tcl $(TOP)/final.odb
+	@mkdir -p $(@D)
+	SPARES_DB=$(TOP)/final.odb SPARES_LIST=$@ $(LAYOUT) flow/spare_list.tcl > $(TOP)/logs/spare_list.log 2>&1 \
+	    || { tail -3 $(TOP)/logs/spare_list.log; exit 1; }
+	@grep '^spare list:' $(TOP)/logs/spare_list.log
+
+# A bad input from tests/cases, which the list must refuse: a copy of the
+# routed partition with one spare's inputs left floating.
+spare-list-fault: $(CHANNEL)/final.odb
+	CASE_DB=$(CHANNEL)/final.odb CASE_OUT=$(CHANNEL)/spare_floating.odb \
+	    $(LAYOUT) tests/cases/spare_input_floating.tcl > $(CHANNEL)/logs/spare_floating.log 2>&1
+	@if SPARES_DB=$(CHANNEL)/spare_floating.odb SPARES_LIST=$(CHANNEL)/spare_floating.csv \
+	        $(LAYOUT) flow/spare_list.tcl > $(CHANNEL)/logs/spare_list_fault.log 2>&1; then \
+	    echo "spare-list-fault: FAIL  the floating spare was listed"; exit 1; fi
+	@grep -h 'spare list: .*unconnected' $(CHANNEL)/logs/spare_list_fault.log
+	@echo "spare-list-fault: pass  the floating spare stops the list"
+
+.PHONY: spare-list-fault
 
 $(HANDOFF)/grade.tcl: $(GRADE)
 	$(call handoff_copy,$<)

@@ -557,6 +557,82 @@ pins and carries power on M8 and M9. The static drop of 3% is shared out as
 0.5% inside a partition, which is fed over all its M6 pins, and 2.5% at the
 top, which is fed from the bump points on M9. Each SRAM is taken at 3 mW.
 
+Spare cells
+-----------
+
+Both levels carry groups of spare cells, so that a fix found after
+tape-out can be made in metal alone. Each group holds the functions a small
+fix needs, taken from what synthesis uses most (7,028 INVx1, 1,685 NOR2x1
+and 946 AO22x1 among the partition's 36,946 synthesized cells, 5,388 INVx1
+and 457 NAND2x1 among the top's 21,704).
+
+==========  ===========  ==========================================
+cell        in a group   serves as
+==========  ===========  ==========================================
+INVx1       2            inverter, and the select of a multiplexer
+NAND2x1     1            two-input NAND
+NOR2x1      1            two-input NOR
+AOI21x1     1            AND-OR-invert
+OAI21x1     1            OR-AND-invert
+AO22x1      1            two-input multiplexer with an inverter
+DFFHQNx1    1            register, the kind synthesis maps every
+                         register to
+BUFx4f      1            strong buffer for a late load or hold fix
+TIELOx1     1            holds every input of the group low
+==========  ===========  ==========================================
+
+All are RVT, like most of the registers. The kit has no two-input
+multiplexer, so synthesis builds its own from AO22x1 and an inverter, and a
+fix can do the same. A group is 4.0 um wide on one row.
+
+The groups stand on a staggered grid over the rows, placed by
+flow/spares.tcl right after the scan stitch, before the placement is
+refreshed. The script reads the rows, the macros with their halos, the fixed
+cells and the fences from the database, and a grid point gets a group only
+if a register of the logic lies within 20 um of it, so the SRAMs and the
+top's partitions get none. A point over a macro or fence takes the nearest
+free span of a nearby row. The partition's grid is 20 by 16 um, which gives
+52 groups (520 cells) with every register within 11.3 um of a group. The
+top's is 30 by 13 um, two lines along the 26 um strip, which gives 48 groups
+(480 cells) with every register within 15.7 um of one, those between the
+partitions included. The stage stops if a register lies more than 20 um from
+a group. Both counts are about 1% of the level's logic cells.
+
+Every input of a group hangs on the group's tie cell and every output is
+open. The groups are placed fixed, so later placement steps keep them where
+they stand, and all cells but the flops are dont_touch, with their tie nets,
+so repair, sizing and the hold ECO leave them alone. The flops are not
+dont_touch, because the tree builder stops on a dont_touch flop, but with
+their clock tied low they are no sink of the tree, and no repair has a path
+through them. The resizer reports each tie net as holding too many pins
+(RSZ-9918) and leaves it, which is what we want.
+
+``make handoff`` writes each level's spare list from its final database
+(``csu_channel_spares.csv``, ``shendi_csu_spares.csv``), with each cell's
+instance, cell, location, orientation and state. A spare is free while every
+input is on a tie cell and no output drives a net. A spare input on no net
+stops the list, which ``make spare-list-fault`` shows on a copy of the
+routed partition.
+
+The spares are seen by the checks as follows.
+
+==============================  ==============================================
+check                           spares
+==============================  ==============================================
+equivalence (own and sign-off)  they drive nothing, so no compared cone holds
+                                them, and the routed netlists prove equal
+scan trace and shift            the trace follows SDFH and SDFL flops only, so
+                                the DFFHQNx1 spares stay off the chains, and
+                                the chain lengths are those of the scan stitch
+clock insertion and transition  a spare flop's clock pin is tied low, so it is
+                                no register of ``clk`` and no clock pin
+sign-off timing                 the spare flops are listed as registers whose
+                                clock pin is tied
+SLVT share                      they count among the logic cells, all RVT
+cell count                      sign-off counts them among the logic cells,
+                                and the README gives them apart
+==============================  ==============================================
+
 RTL freeze
 ----------
 

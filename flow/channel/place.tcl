@@ -2,6 +2,13 @@
 source flow/channel/setup.tcl
 open_stage 6_scan_stitch
 
+# spare groups
+# A group every 20 um across and 16 um up puts each register within 12 um
+# of one, and about 1% of the logic cells into spares.
+source flow/spares.tcl
+lassign [place_spares 20.0 16.0 20.0] groups farthest
+if {$farthest > 20.0} { error "spares: a register lies $farthest um from the nearest group" }
+
 # The stitch added a wire to every flop, so the placement is refreshed.
 global_placement -incremental -timing_driven -density 0.68 -skip_io
 estimate_parasitics -placement

@@ -3,6 +3,14 @@
 source flow/top/setup.tcl
 open_stage 7_scan_stitch
 
+# spare groups
+# The strip is 26 um high, so a group every 30 um along it on two staggered
+# lines keeps each register within 16 um of one, the registers between the
+# partitions too, for about 1% of the logic cells.
+source flow/spares.tcl
+lassign [place_spares 30.0 13.0 20.0] groups farthest
+if {$farthest > 20.0} { error "spares: a register lies $farthest um from the nearest group" }
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
