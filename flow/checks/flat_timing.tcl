@@ -32,6 +32,14 @@ lappend lines "  parasitics on every loaded net; $bare drivers without a load ha
 set boundary [get_pins u_channel*/*]
 if {[llength $boundary] < 6} { error "flat timing: found no partition pins" }
 
+# Every path must keep the release margin. Sign-off's timer takes the
+# reference clock of an output budget late for setup and early for hold, so
+# this check is the one that holds the DAC and sweep outputs to it.
+set margin [setting CHECK_MARGIN_PS 5]
+set converter_outputs [get_ports {dac* sweep_*}]
+set converter_inputs [get_ports adc*]
+if {![llength $converter_outputs] || ![llength $converter_inputs]} { error "flat timing: found no converter ports" }
+
 # setup at SS, hold at every corner
 set sides [expr {$corner eq "SS" ? {max min} : {min}}]
 foreach side $sides {
@@ -47,10 +55,18 @@ foreach side $sides {
     set crossing [find_timing_paths -path_delay $side -through $boundary -group_path_count $path_count \
         -endpoint_path_count 1 -sort_by_slack]
     set crossing_wns [expr {[llength $crossing] ? [format %.1f [get_property [lindex $crossing 0] slack]] : "none"}]
-    set verdict [expr {$wns < 0 ? "FAIL" : "pass"}]
-    if {$wns < 0} { incr failed }
-    lappend lines [format "flat_timing: %s  %s %s %s: WNS %.1f ps, TNS %.1f ps, across a partition boundary WNS %s ps" \
-        $verdict $check $mode $corner $wns [expr {$tns * 1.0}] $crossing_wns]
+    set verdict [expr {$wns < $margin ? "FAIL" : "pass"}]
+    if {$wns < $margin} { incr failed }
+    lappend lines [format "flat_timing: %s  %s %s %s: WNS %.1f ps (margin %s ps), TNS %.1f ps, across a partition boundary WNS %s ps" \
+        $verdict $check $mode $corner $wns $margin [expr {$tns * 1.0}] $crossing_wns]
+
+    # converter ports
+    set port_slack {}
+    foreach {name ports direction} [list outputs $converter_outputs -to inputs $converter_inputs -from] {
+        set path [find_timing_paths -path_delay $side $direction $ports -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+        lappend port_slack [expr {[llength $path] ? [format "%s %.1f ps" $name [get_property [lindex $path 0] slack]] : "$name none"}]
+    }
+    lappend lines "  converter ports (dac*, sweep_* out; adc* in): [join $port_slack {, }]"
 
     lappend lines "  worst $check paths:"
     set paths [find_timing_paths -path_delay $side -group_path_count $path_count -endpoint_path_count 1 -sort_by_slack]
