@@ -70,20 +70,23 @@ $(TOP_RESULTS)/final.gds: flow/stream_gds.py $(TOP_RESULTS)/final.odb $(CHANNEL_
 
 # Hand-off views of the routed top, one corner a session, from the SDC
 # without its driving cells, with the partitions' routed views of the same
-# corner. The slow session also writes the abstract and the SDC of each
-# sign-off mode.
+# corner and sign-off's extraction of that corner, so a sign-off run of the
+# top comes first. The slow session also writes the abstract and the SDC of
+# each sign-off mode.
 TOP_VIEWS := $(TOP_RESULTS)/views
+TOP_VIEW_PARASITICS ?= build/signoff/shendi_csu/parasitics
 TOP_VIEW_FILES := $(TOP_VIEWS)/shendi_csu.lef $(TOP_VIEWS)/shendi_csu_func.sdc $(TOP_VIEWS)/shendi_csu_shift.sdc \
     $(foreach corner,SS TT FF,$(TOP_VIEWS)/shendi_csu_$(corner).lib $(TOP_VIEWS)/shendi_csu_$(corner).spef)
 
 $(TOP_VIEWS)/shendi_csu.lef $(TOP_VIEWS)/shendi_csu_SS.lib $(TOP_VIEWS)/shendi_csu_SS.spef $(TOP_VIEWS)/shendi_csu_func.sdc \
-$(TOP_VIEWS)/shendi_csu_shift.sdc &: flow/top/views.tcl $(TOP_SETUP) $(TOP_RESULTS)/final.odb $(CHANNEL_LEF) $(CHANNEL_LIB)
-	FLOW_CORNER=SS CONSTRAINTS_NO_DRIVERS=1 $(LAYOUT) flow/top/views.tcl > $(TOP_RESULTS)/logs/views_SS.log 2>&1 \
+$(TOP_VIEWS)/shendi_csu_shift.sdc &: flow/top/views.tcl $(TOP_SETUP) $(TOP_RESULTS)/final.odb $(CHANNEL_LEF) $(CHANNEL_LIB) \
+        $(TOP_VIEW_PARASITICS)/SS.spef
+	FLOW_CORNER=SS CONSTRAINTS_NO_DRIVERS=1 TOP_VIEW_SPEF=$(TOP_VIEW_PARASITICS)/SS.spef $(LAYOUT) flow/top/views.tcl > $(TOP_RESULTS)/logs/views_SS.log 2>&1 \
 	    || { tail -20 $(TOP_RESULTS)/logs/views_SS.log; exit 1; }
 
 $(TOP_VIEWS)/shendi_csu_%.lib $(TOP_VIEWS)/shendi_csu_%.spef: flow/top/views.tcl $(TOP_SETUP) $(TOP_RESULTS)/final.odb \
-        $(CHANNEL_LEF) $(CHANNEL_VIEWS)/csu_channel_%.lib
-	FLOW_CORNER=$* CONSTRAINTS_NO_DRIVERS=1 $(LAYOUT) flow/top/views.tcl > $(TOP_RESULTS)/logs/views_$*.log 2>&1 \
+        $(CHANNEL_LEF) $(CHANNEL_VIEWS)/csu_channel_%.lib $(TOP_VIEW_PARASITICS)/%.spef
+	FLOW_CORNER=$* CONSTRAINTS_NO_DRIVERS=1 TOP_VIEW_SPEF=$(TOP_VIEW_PARASITICS)/$*.spef $(LAYOUT) flow/top/views.tcl > $(TOP_RESULTS)/logs/views_$*.log 2>&1 \
 	    || { tail -20 $(TOP_RESULTS)/logs/views_$*.log; exit 1; }
 
 views-top: $(TOP_VIEW_FILES)

@@ -10,9 +10,12 @@ file mkdir $views
 set ::clock_tree_built 1
 read_sdc $constraints
 
-# The kit has one RC corner (rcx_patterns.rules), so the SPEF of every
-# corner holds the same parasitics.
-refresh_constraints [list extracted_wires $views/${design}_$corner.spef]
+# Sign-off's extraction, not the flow's: the flow's reads the trunk some
+# 11 ps faster to a partition's clock pin, and the view's port arcs with it.
+set parasitics [setting TOP_VIEW_SPEF ""]
+if {![file exists $parasitics]} { error "views: no sign-off extraction '$parasitics' (TOP_VIEW_SPEF)" }
+file copy -force $parasitics $views/${design}_$corner.spef
+refresh_constraints [list read_spef $views/${design}_$corner.spef]
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
 
