@@ -500,16 +500,18 @@ each region have a tree of their own, set 15 ps ahead of the strip's mean
 (see the converter window in the constraints notes). ``reg_clk`` has its
 own small tree at the west end.
 
-Partition. From the pin in the middle of the south edge a spine runs up M5
-for 75 um, where a repeater goes on to each half. In each half one column
-buffer per column drives the taps of its two regions of about 53 um, and
-taps, mids and leaf cells follow, six levels in all. Every clock gate
-drives its flops without a buffer: a gate is grown to ICGx4 and copied
-until each copy drives at most eight flops within 12 um. The SRAMs' gates
-get a buffer beside the SRAM's clock pin, so each SRAM is clocked with the
-flops around it. The pin buffer, spine and column buffers are SLVT BUFx16f
-and BUFx24, the leaves LVT; a balance pass then gives an early cell its
-LVT or RVT twin. The tree is recorded in runs/ (run 27).
+Partition. From the pin in the middle of the south edge a spine runs up M5 to
+the middle of the core, with a relay 60 um up, and there a repeater goes on to
+each half. In each half one column buffer per column drives the taps of its
+two regions of about 53 um, and taps, mids and leaf cells follow, seven levels
+in all. No run of the trunk is longer than about 60 um, since a run of 74 um
+with two buffers at its end came within 1 ps of the 45 ps limit. Every clock
+gate drives its flops without a buffer: a gate is grown to ICGx4 and copied
+until each copy drives at most eight flops within 12 um. The SRAMs' gates get
+a buffer beside the SRAM's clock pin, so each SRAM is clocked with the flops
+around it. The pin buffer, relay, spine and column buffers are SLVT BUFx16f
+and BUFx24, the leaves LVT; a balance pass then gives an early cell its LVT or
+RVT twin. The tree is recorded in runs/ (run 27).
 
 Trunk nets keep to M5 and M6 in a partition and M6 and M7 at the top; only
 nets that drive registers go lower (``make check-clock-layers``). The

@@ -254,18 +254,26 @@ foreach net $sram_nets {
 }
 
 # trunk
-# From the pin the spine runs up M5 for 75 um. There one repeater goes on
-# to each half, where one buffer for each column drives the taps of its
-# two regions. The south's column buffers stand at the middle of their
-# half. The north's stand 74 um above the repeater, 8 um short of the
-# middle of their half, since some 80 um of M5 with two loads is as far
-# as the slew limit allows. Each tap is pulled about a third of the way
-# toward its column buffer, which moves wire from the column nets, the
-# longest of the tree, to the tap nets, which have room under the limit.
+# From the pin the spine runs up M5 to the middle of the core, with a
+# relay 60 um up. There one repeater goes on to each half, where one
+# buffer for each column drives the taps of its two regions. The south's
+# column buffers stand at the middle of their half, the north's 49 um
+# above the repeaters, 8 um short of the middle of theirs, so no run of
+# the trunk is longer than about 60 um. A single 74 um run to the north's
+# column buffers reached 44 ps at SS, set by the wire's own RC, and
+# neither a stronger driver nor a wider wire brought it down. The relay
+# stands ahead of the split, so both halves pass the same stages and a
+# path from one half to the other shares as much of the tree as before.
+# Halfway up the spine it would share a rail with the south's column
+# buffers, so it stands higher, where its run to the two repeaters is the
+# shorter one. Each tap is pulled about a third of the way toward its
+# column buffer, which moves wire from the column nets, the longest of the
+# tree, to the tap nets, which have room under the limit.
 set trunk_cell BUFx16f_ASAP7_75t_SL
 set column_cell BUFx24_ASAP7_75t_SL
-set spine_reach 75.0
-set north_reach 74.0
+set relay_reach 60.0
+set spine_reach 100.0
+set north_reach 49.0
 set tap_pull 0.35
 set pin_buffer [new_cell $trunk_cell clk_trunk_pin]
 put $pin_buffer $pin_x [expr {$core_bottom + 1.0}]
@@ -273,6 +281,11 @@ foreach iterm [$clock_root getITerms] { $iterm disconnect }
 [$pin_buffer findITerm A] connect $clock_root
 set spine [new_clock_net clk_trunk_spine]
 [$pin_buffer findITerm Y] connect $spine
+set relay [new_cell $trunk_cell clk_trunk_relay]
+put $relay $middle_x [expr {$core_bottom + $relay_reach}]
+[$relay findITerm A] connect $spine
+set spine [new_clock_net clk_trunk_relay_out]
+[$relay findITerm Y] connect $spine
 foreach half {south north} rows_of_half {{0 1} {2 3}} {
     set repeater [new_cell $trunk_cell clk_trunk_spine_$half]
     put $repeater $middle_x [expr {$core_bottom + $spine_reach}]
@@ -317,10 +330,10 @@ foreach net [$block getNets] {
 # balance
 # Level by level from the trunk down, a cell that comes out early against
 # nine in ten of its level takes its LVT or RVT twin, the first that keeps
-# it within a picosecond of that mark and its loads' slew within 40 ps,
-# which leaves 5 ps to routing. The twins share the footprint, so nothing
-# moves. The south half is reached by some 50 um less of spine, so its
-# column buffers end up RVT.
+# it within a picosecond of that mark and its loads' slew within 36 ps.
+# That leaves 6 ps to routing under the 42 ps we aim at. With 40 ps here a
+# mid net slowed to its LVT twin read 41.9 ps in sign-off. The twins share
+# the footprint, so nothing moves.
 proc output_arrival {inst} {
     get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] arrival_max_rise
 }
@@ -343,7 +356,7 @@ proc even_out {insts} {
             if {[output_arrival $inst] >= $mark - 1.0} break
             set before [$inst getMaster]
             $inst swapMaster [$db findMaster $stem$twin]
-            if {[output_arrival $inst] > $mark + 1.0 || [load_slew $inst] > 40.0} {
+            if {[output_arrival $inst] > $mark + 1.0 || [load_slew $inst] > 36.0} {
                 $inst swapMaster $before
                 break
             }
