@@ -95,7 +95,9 @@ foreach {chain port} {24 clk 25 reg_clk} {
         if {[llength $flops] > 1} { set end "a fan-out to [llength $flops] scan inputs"; break }
         if {![llength $flops]} {
             set ports [lmap load [lsearch -all -inline -index 0 $loads port] { lindex $load 1 }]
-            set end [expr {[llength $ports] ? [lindex $ports 0] : "nothing"}]
+            # A last flop that is also a register of an output port reaches
+            # that port too, so the chain's own scan output is looked for first.
+            set end [expr {"scan_out\[$chain\]" in $ports ? "scan_out\[$chain\]" : [lindex [concat $ports nothing] 0]}]
             break
         }
         set inst [lindex $flops 0 1]

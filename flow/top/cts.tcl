@@ -402,7 +402,11 @@ repair_timing -setup -setup_margin 5
 unset_dont_use *_ASAP7_75t_SL
 set_dont_use [lmap cell $dont_use_cells { string map {SDF SDFL} $cell }]
 repair_timing -setup -setup_margin 5 -sequence vt_swap -few_cells
-repair_timing -hold -hold_margin 5
+# Hold at SS on estimates pads only the ends under the margin. The FF ECO
+# on extracted wires pads what sign-off checks, and narrow ends padded here
+# cost setup that global routing then rebuilt logic for.
+set_hold_padding missed
+repair_hold 5
 detailed_placement
 check_placement
 

@@ -109,7 +109,10 @@ puts "eco: $swapped hold buffers swapped to a faster twin and [llength $removed]
 set kept [get_cells {hold* input*}]
 set_dont_touch $kept
 source $::env(FLOW_HOOKS)/routed_repair.tcl
-routed_repair all 4 $platform/rcx_patterns.rules 8
+# Slew is kept 10% under its limit. On a BUFx2's 31 um net sign-off's
+# extraction read 9% more wire capacitance than the flow's, and 71.6 ps of
+# slew against 65.7 ps.
+routed_repair all 4 $platform/rcx_patterns.rules 8 10
 unset_dont_touch $kept
 detailed_route -check_only -output_drc $reports/13_eco_drc.rpt
 save_stage 13_eco

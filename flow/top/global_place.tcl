@@ -100,6 +100,11 @@ foreach fence [dict keys $places] {
     if {![dict exists $members $fence]} { error "global place: no register found for the fence $fence" }
 }
 
-global_placement -timing_driven -density 0.55
+# The placer weights nets by timing but leaves the netlist alone. Its own
+# repair passes put 15,016 buffers into the strip's 21,704 cells, and
+# 11,338 of them were still there at the end. Without them repair_design
+# after placement adds some 8,800 buffers for the slew limit, and sign-off
+# keeps its margins (the top's cell count record in runs/).
+global_placement -timing_driven -density 0.55 -keep_resize_below_overflow 0
 
 save_stage 6_global_place

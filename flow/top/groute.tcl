@@ -24,7 +24,9 @@ repair_timing -setup -setup_margin 3
 unset_dont_use *_ASAP7_75t_SL
 set_dont_use [lmap cell $dont_use_cells { string map {SDF SDFL} $cell }]
 repair_timing -setup -setup_margin 3 -sequence vt_swap -few_cells
-repair_timing -hold -hold_margin 3
+# Only the ends under the margin, as in the tree stage
+set_hold_padding missed
+repair_hold 3
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/10_groute_congestion_final.rpt
 

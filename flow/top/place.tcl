@@ -19,8 +19,9 @@ set dbu [$block getDbUnitsPerMicron]
 # then get SLVT by a swap of threshold alone.
 set_dont_use *_ASAP7_75t_SL
 
-# The stitch added a wire to every flop, so the placement is refreshed
-global_placement -incremental -timing_driven -density 0.55
+# The stitch added a wire to every flop, so the placement is refreshed,
+# again without the placer's own buffering
+global_placement -incremental -timing_driven -density 0.55 -keep_resize_below_overflow 0
 
 # Every switching port gets its own buffer in the band or the strip
 estimate_parasitics -placement

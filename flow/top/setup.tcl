@@ -32,6 +32,7 @@ set channel_lib [string map [list _SS.lib _$corner.lib] $channel_lib]
 read_liberty $channel_lib
 
 source flow/cells.tcl
+source $::env(FLOW_HOOKS)/hold_repair.tcl
 
 # Open the last stage's database, or the netlist for the first stage. The
 # clocks are planned until the tree is built, ideal while it is built and
