@@ -33,14 +33,16 @@ set dbu [$block getDbUnitsPerMicron]
 # in sign-off's, which takes every width at the narrow wire's resistance,
 # so the flow's hold repair then worked on clock arrivals 45 ps away from
 # sign-off's at FF. Its buffers are SLVT BUFx24, the fastest cell, and each
-# run is at most 100 um long and ends at one buffer, so that its transition
-# stays under the grade's 45 ps at SS. Runs of 113 um ended at 38 to 43 ps
-# with one buffer and at 46 to 59 ps with three or four (flow, SS), and 66
-# ps in sign-off. Runs of 58 um took 25 buffers and put 90 ps on the
-# partitions' pins, since a BUFx24 itself takes some 25 ps at SS.
+# run is at most 80 um long, so that its transition stays under 42 ps at SS.
+# Runs of 113 um ended at 38 to 43 ps with one buffer and at 46 to 59 ps with
+# three or four (flow, SS), and 66 ps in sign-off. The last run to the root,
+# 85 um with two buffers at its end, read 40 ps in sign-off, and 45 ps once
+# the strip's placement moved its route by a few microns. Runs of 58 um took
+# 25 buffers and put 90 ps on the partitions' pins, since a BUFx24 itself
+# takes some 25 ps at SS.
 set trunk_cell BUFx24_ASAP7_75t_SL
 set balance_cell BUFx12f_ASAP7_75t_SL
-set segment 100.0
+set segment 80.0
 create_ndr -name clock_trunk -spacing {M6:M7 *2}
 
 # geometry by query
