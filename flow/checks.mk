@@ -111,8 +111,13 @@ check-clock-transition: $(GRADE)
 transition_level = $(firstword $(subst _SS, ,$(subst _TT, ,$(subst _FF, ,$(1)))))
 transition_corner = $(lastword $(subst _, ,$(1)))
 
+# The grade's limit is 45 ps; the tree aims at 42 ps, so that a later
+# metal fix or extraction gap keeps some room.
+CLOCK_TRANSITION_TARGET_PS := 42
+
 clock-transition-%: $(GRADE)
 	$(call layout_check,clock_transition_$*,flow/checks/clock_transition.tcl,CHECK_CORNER=$(call transition_corner,$*) \
+	    CHECK_LIMIT_PS=$(CLOCK_TRANSITION_TARGET_PS) \
 	    CHECK_DB=$(if $(filter csu_channel,$(call transition_level,$*)),$(CHECK_CHANNEL),$(CHECK_TOP))/final.odb \
 	    CHECK_SPEF=$(if $(filter csu_channel,$(call transition_level,$*)),$(SIGNOFF_CHANNEL),$(SIGNOFF_TOP))/parasitics/$(call transition_corner,$*).spef \
 	    CHECK_CHANNEL_VIEWS=$(CHANNEL_VIEWS))

@@ -61,15 +61,15 @@ to ``dac0_code[2]``, the early and the late. At an ideal clock edge and
 10 fF we compared its late rising arc with the flat path, with the grade's
 derates off as in the view:
 
-=============================================  ============
-late rising arrival at ``dac0_code[2]``        ps
-=============================================  ============
-view of run 56                                 695.1
-the top's view session (the flow's extraction) 694.8
-flat, the flow's extraction of the top         694.5
-flat, sign-off's extraction of the top         706.2
-view written from sign-off's extraction        706.7
-=============================================  ============
+===============================================  ============
+late rising arrival at ``dac0_code[2]``          ps
+===============================================  ============
+view of run 56                                   695.1
+the top's view session (the flow's extraction)   694.8
+flat, the flow's extraction of the top           694.5
+flat, sign-off's extraction of the top           706.2
+view written from sign-off's extraction          706.7
+===============================================  ============
 
 The view matched its own session, but that session rests on the flow's
 extraction, which reads the top's clock trunk lighter than sign-off's does.

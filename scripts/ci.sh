@@ -58,6 +58,7 @@ step channel_route        make gds-channel views
 step channel_layout       signoff_step channel_layout signoff/csu_channel.toml --only $LAYOUT_CHECKS
 step channel_final_equiv  make equiv-final-channel
 step channel_scan         make scan-channel
+step channel_spares       make build/handoff/csu_channel/csu_channel_spares.csv spare-list-fault
 
 # top at full size on the partition's routed views
 step top_place            make place-top
@@ -68,6 +69,7 @@ step top_route            make gds-top
 step top_layout           signoff_step top_layout signoff/shendi_csu.toml --only $LAYOUT_CHECKS
 step top_equivalence      make equiv-top equiv-place-top equiv-final-top
 step top_scan             make scan-top
+step top_spares           make build/handoff/shendi_csu/shendi_csu_spares.csv
 
 echo "ci: ${passed} passed, ${failed} failed"
 [ "$failed" -eq 0 ]
