@@ -135,14 +135,28 @@ set trunk [dict get $::grade::clock_layers csu_channel]
 check [expr {[list $clock_low $clock_high] eq $trunk}] "clock routing $clock_low to $clock_high, the grade's trunk layers $trunk"
 
 # scan chains: scan_in[k], through SI and QN, to the buffer of scan_out[k]
+# A spare flop stays off the chains. It counts as one only while its clock
+# hangs on a tie cell, so a working register cannot pass for a spare.
+proc tied_clock {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+    }
+    return 0
+}
 set scan_flops {}
 set plain_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master]} { lappend scan_flops [$inst getName] }
-    if {[string match DFF* $master]} { incr plain_flops }
+    if {[string match DFF* $master]} {
+        if {[string match spare_* [$inst getName]] && [tied_clock $inst]} { incr spare_flops } else { incr plain_flops }
+    }
 }
-check [expr {$plain_flops == 0 && [llength $scan_flops] > 0}] "every flop is a scan flop ([llength $scan_flops] scan, $plain_flops plain)"
+check [expr {$plain_flops == 0 && [llength $scan_flops] > 0}] \
+    "every flop is a scan flop ([llength $scan_flops] scan, $plain_flops plain, $spare_flops spare flops with their clock tied)"
 set scan_enable [[$block findBTerm scan_en] getNet]
 set stray_enables 0
 foreach name $scan_flops {
