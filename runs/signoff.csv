@@ -1,29 +1,29 @@
 name,figure,value
 csu_channel,bench_update_cycles,1060
-csu_channel,cell_area_um2,7873.96
+csu_channel,cell_area_um2,7903.96
 csu_channel,core_area_um2,21723
 csu_channel,die_area_um2,22404.2
 csu_channel,excepted_endpoints,0
 csu_channel,exceptions,2
-csu_channel,hold_slack_ns,0.011466
+csu_channel,hold_slack_ns,0.011538
 csu_channel,period_ns,0.709
-csu_channel,power_mw,45.2428
-csu_channel,setup_slack_ns,0.018372
+csu_channel,power_mw,45.4064
+csu_channel,setup_slack_ns,0.019444
 csu_channel,synth_cells,36938
-csu_channel,timed_endpoints,34498
-csu_channel,wire_length_um,246647
+csu_channel,timed_endpoints,34504
+csu_channel,wire_length_um,246306
 shendi_csu,bench_update_cycles,1059
 shendi_csu,bench_xchan_latency_cycles,19
-shendi_csu,cell_area_um2,5962.37
+shendi_csu,cell_area_um2,5696.39
 shendi_csu,core_area_um2,165180
 shendi_csu,die_area_um2,165180
 shendi_csu,excepted_endpoints,504
 shendi_csu,exceptions,12
-shendi_csu,hold_slack_ns,0.011599
+shendi_csu,hold_slack_ns,0.009163
 shendi_csu,max_delays_ns,0.709
 shendi_csu,period_ns,0.709
-shendi_csu,power_mw,279.795
-shendi_csu,setup_slack_ns,0.01342
-shendi_csu,synth_cells,21704
+shendi_csu,power_mw,281.159
+shendi_csu,setup_slack_ns,0.014207
+shendi_csu,synth_cells,21689
 shendi_csu,timed_endpoints,19478
-shendi_csu,wire_length_um,338054
+shendi_csu,wire_length_um,300698
