@@ -302,3 +302,60 @@ single cycle, which is shorter than the interface allows.
      - none
      - No change. The reset lengths are as for M7.
      - equivalent (argument)
+
+Review of release 1.0
+---------------------
+
+Release 1.0 was reviewed against its sign-off and layout reports before
+release 1.1. The findings concern the implementation and the hand-off, not
+the RTL, which stays that of 8dc536b.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The top's sign-off read ``u_channel0/dac_code[2]`` to
+       ``dac0_code[2]`` at +64.8 ps, the top's own layout session at
+       +5.3 ps and the flat check at +8.8 ps, which put the top's Liberty
+       view in doubt for the DAC pins.
+     - high
+     - Sign-off's timer takes the clock of a reference-pin output budget at
+       its late arrival for setup, with no reconvergence credit, about 60 ps
+       kinder than the layout tool on the same inputs. The flat check now
+       holds every path, the converter ports included, to the 5 ps release
+       margin and is the figure given for the DAC and sweep outputs. The
+       top's view was also 11 ps short on its port arcs, because it rested on
+       the flow's extraction. The top's views now come from sign-off's.
+     - record 013; ``make check-flat-timing`` (fails with a 10 ps margin on
+       run 56); run 80
+   * - R2
+     - The partition's north column buffers saw 44.1 ps of clock transition
+       at SS against 45 ps, at the end of 74 um of M5.
+     - medium
+     - A relay 60 um up the partition's spine, so no trunk run is longer
+       than about 60 um. The top's trunk runs are at most 80 um. Every clock
+       pin of both levels is held to 42 ps at SS, TT and FF.
+     - ``make check-clock-transition`` (42 ps); record 015; run 80
+   * - R3
+     - The top grew from 21,704 synthesized cells to 47,179 placed logic
+       cells, never broken down, and padding only the ends under the hold
+       margin had failed there in run 54.
+     - medium
+     - Broken down by stage in record 014 (``scripts/top_cells.py``). The
+       placer no longer buffers the strip, the clk chain is stitched a clock
+       region at a time, and only the SS stages pad the missed ends. Run 54
+       failed because the final threshold swaps and sign-off's extraction
+       moved scan hops between clock regions under the margin, after the
+       last FF session.
+     - record 014; run 80
+   * - R4
+     - The README named a tag ``v1.0`` that the repository does not hold.
+     - low
+     - Releases are named by commit.
+     - README

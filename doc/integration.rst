@@ -6,9 +6,9 @@ Shendi-CSU is delivered as one hard block, ``shendi_csu``, of 679.752 by
 ``csu_channel`` in a row above a strip along the south edge. The core runs
 on ``clk`` at 709 ps (1.41 GHz) and the register port on ``reg_clk`` at
 10 ns (100 MHz), which is asynchronous to it. Sign-off figures are from
-run 56, which is ``make signoff`` at commit 08fefee (release 1.0), where
+run 80, which is ``make signoff`` at commit 95bdb28 (release 1.1), where
 both levels gave SIGNOFF PASS. Figures marked as our own measurement were
-taken on the build of run 56, with sign-off's netlists and parasitics.
+taken on the build of run 80, with sign-off's netlists and parasitics.
 
 Clocks
 ------
@@ -21,17 +21,17 @@ slower an edge than that cell gives into the port's load.
 ======  ===============  ====================  ===============  ======================
 Corner  clk load (fF)    clk transition (ps)   reg_clk load     reg_clk transition (ps)
 ======  ===============  ====================  ===============  ======================
-SS      5.08 to 5.65     24.3 to 25.7          4.21 to 4.80     21.6 to 23.5
-TT      5.29 to 5.85     16.9 to 17.8          4.40 to 4.98     15.2 to 16.4
-FF      5.58 to 6.15     13.0 to 13.8          4.66 to 5.25     11.9 to 12.6
+SS      4.44 to 5.02     22.5 to 24.2          1.70 to 2.29     14.0 to 15.5
+TT      4.65 to 5.21     15.9 to 16.9          1.89 to 2.47     9.9 to 10.9
+FF      4.94 to 5.51     12.3 to 13.0          2.15 to 2.74     7.9 to 8.6
 ======  ===============  ====================  ===============  ======================
 
 The ranges are the timer's early and late values for the rising edge, our
-own measurement on run 56 with ``make port-latency`` in the flat session of
-``make checks``. Inside the block the grade asks 45 ps at every clock pin.
-The worst is 44.1 ps, at the partition's north column buffers at SS, and
-the registers' clock pins see at most 16.3 ps at the top and 18.5 ps in the
-partition at TT (run 56).
+own measurement on run 80 with ``make port-latency`` in the flat session of
+``make checks``. Inside the block the grade asks 45 ps at every clock pin,
+and both trees aim at 42 ps. The worst is 41.5 ps, at the buffer beside an
+SRAM's clock pin in the partition at SS, and the registers' clock pins see
+at most 20.8 ps at the top and 18.4 ps in the partition at TT (run 80).
 
 Clock latency for the converters
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -45,11 +45,11 @@ taken midway between the early and the late arrival with the grade's
 derates.
 
 ======  =========================  ===========================
-Corner  L, sign-off (run 56, ps)   L, our measurement (ps)
+Corner  L, sign-off (run 80, ps)   L, our measurement (ps)
 ======  =========================  ===========================
-SS      486.8                      486.7
-TT      373.4                      373.3
-FF      314.5                      314.4
+SS      507.8                      507.7
+TT      388.6                      388.5
+FF      327.1                      327.0
 ======  =========================  ===========================
 
 With its converter clocks at L, the SoC sees these windows at each corner:
@@ -65,9 +65,9 @@ Sign-off already counts our side of the spread and the derates inside
 these budgets, so the SoC closes its side against L alone. Any offset
 between L and the clock at the SoC's converters comes out of the SoC's own
 share of the cycle. Note that a converter clock ahead of L takes its lead
-off the ADC hold margin, which is 13.2 ps at FF (see Sign-off status).
+off the ADC hold margin, which is 11.3 ps at FF (see Sign-off status).
 
-The tolerance below is our own measurement on the run 56 build. It gives
+The tolerance below is our own measurement on the run 80 build. It gives
 the clock arrival at the port registers themselves: the 144 ADC capture
 registers in the strip, the 102 DAC output registers in the partitions'
 waveform players (``u_waveform_player.code`` and ``.load``), and the two
@@ -79,18 +79,18 @@ with the grade's derates.
 ======  =====================  =====================  =====  =================  ============
 Corner  ADC mid, mean (range)  DAC mid, mean (range)  Sweep  Band of all three  Band about L
 ======  =====================  =====================  =====  =================  ============
-SS      476.1 (473.0, 479.8)   490.9 (485.7, 501.4)   480.4  429.3 to 551.0     -57.4, +64.3
-TT      371.9 (367.4, 376.8)   391.4 (386.5, 401.0)   375.3  343.3 to 430.6     -30.0, +57.3
-FF      319.3 (313.1, 324.9)   342.0 (337.2, 351.4)   321.5  287.4 to 382.2     -27.0, +67.8
+SS      501.0 (495.2, 503.9)   515.6 (505.5, 524.5)   513.9  449.5 to 576.4     -58.2, +68.7
+TT      389.8 (387.5, 393.0)   407.8 (399.2, 415.0)   400.1  362.3 to 445.1     -26.2, +56.6
+FF      333.8 (330.2, 338.5)   354.3 (346.5, 360.7)   342.6  303.3 to 392.2     -23.7, +65.2
 ======  =====================  =====================  =====  =================  ============
 
 All figures are in ps from the ``clk`` port. The registers themselves
-spread by 7 to 12 ps among the ADC capture registers and by 14 to 16 ps
+spread by 6 to 9 ps among the ADC capture registers and by 14 to 19 ps
 among the DAC registers, which sit in six partitions. The rest of the band
 is the derates, and also the timer's early and late loads, which differ
-even without derates. At SS the band without derates is 451.9 to 499.8 ps.
-Note that the ADC capture registers lie 10.6 ps ahead of L at SS, 1.4 ps
-ahead of it at TT and 4.9 ps behind it at FF.
+even without derates. At SS the band without derates is 473.1 to 521.6 ps.
+Note that the ADC capture registers lie 6.7 ps ahead of L at SS, 1.3 ps
+behind it at TT and 6.8 ps behind it at FF.
 
 The figures were taken with ``make port-latency``
 (flow/checks/port_latency.tcl), which opens the flat timing session of both
@@ -102,8 +102,8 @@ ports. It writes build/checks/port_latency_CORNER.txt, in about ten
 seconds a corner on four threads.
 
 ``reg_clk`` is published the same way: its mean latency at the register
-port's registers is 91.6 ps at SS, 65.9 ps at TT and 52.0 ps at FF
-(sign-off, run 56). With 4,000 ps budgets on a 10 ns clock it needs no matching.
+port's registers is 104.9 ps at SS, 75.6 ps at TT and 59.9 ps at FF
+(sign-off, run 80). With 4,000 ps budgets on a 10 ns clock it needs no matching.
 
 Register port
 -------------
@@ -155,10 +155,12 @@ Ports
 -----
 
 The table gives the ports by edge with the budgets as sign-off times them
-and the worst slack of each group in the top's sign-off of run 56, setup at
+and the worst slack of each group in the top's sign-off of run 80, setup at
 SS and hold at FF, which are the worst corners for every group. The slacks
 are those of the ``func`` mode, and of the ``shift`` mode for the scan
-ports. Delays of the ``clk`` ports count from L, and those of the
+ports. For the DAC and sweep outputs sign-off's setup figure is too kind
+(see Sign-off status), and our flat timing's worst over both groups is
+given in brackets. Delays of the ``clk`` ports count from L, and those of the
 ``reg_clk`` ports from that clock's mean arrival. Every input is driven by a
 BUFx4_ASAP7_75t_L and every output sees 10 fF.
 
@@ -166,18 +168,18 @@ BUFx4_ASAP7_75t_L and every output sees 10 fF.
 Ports                             Edge  Way  Clock     Max (ps)   Min (ps)  Slack (ps)
 ================================  ====  ===  ========  =========  ========  ===============
 ``clk``                           S     in   \-        \-         \-        \-
-``rst_n``                         S     in   \-        709 [1]_   \-        +198.6
-``adc0_data`` to ``adc5_data``    S     in   clk       320        0         +14.7, +13.2
-``dac0_code`` ... ``dac5_load``   N     out  clk       355        0         +64.8, +92.8
-``sweep_sync``, ``sweep_active``  E     out  clk       390        0         +90.1, +80.9
+``rst_n``                         S     in   \-        709 [1]_   \-        +291.8
+``adc0_data`` to ``adc5_data``    S     in   clk       320        0         +14.2, +11.3
+``dac0_code`` ... ``dac5_load``   N     out  clk       355        0         (+27.1), +92.5
+``sweep_sync``, ``sweep_active``  E     out  clk       390        0         (+27.1), +72.4
 ``reg_clk``                       W     in   \-        \-         \-        \-
-``reg_rst_n``                     W     in   \-        709 [1]_   \-        +664.2
-``reg_req``, ``reg_write``,       W     in   reg_clk   4,000      0         +5,735.4, +14.6
+``reg_rst_n``                     W     in   \-        709 [1]_   \-        +670.0
+``reg_req``, ``reg_write``,       W     in   reg_clk   4,000      0         +5,761.5, +13.9
 ``reg_addr``, ``reg_wdata``
-``reg_ack``, ``reg_rdata``        W     out  reg_clk   4,000      0         +5,699.2, +70.7
+``reg_ack``, ``reg_rdata``        W     out  reg_clk   4,000      0         +5,807.1, +40.1
 ``scan_en``, ``test_mode``        W     in   \-        held [2]_  \-        \-
-``scan_in``                       W     in   clk [3]_  4,000      0         +4,287.1, +18.6
-``scan_out``                      W     out  clk [3]_  4,000      0         +4,197.9, +86.4
+``scan_in``                       W     in   clk [3]_  4,000      0         +4,901.5, +17.0
+``scan_out``                      W     out  clk [3]_  4,000      0         +4,945.9, +72.0
 ================================  ====  ===  ========  =========  ========  ===============
 
 .. [1] a bound from the port to the synchronizer, ignoring clock latency
@@ -197,7 +199,8 @@ Scan
 
 Full scan uses mux-D flops, stitched by location in 26 chains, each with
 its own ``scan_in`` and ``scan_out`` pin. The lengths are those of the
-scan stitch of the run 56 build.
+scan stitch of the run 80 build. The strip's chain 24 is stitched one clock
+region at a time, so that few of its hops cross between the strip's trees.
 
 ========  ==============================  ========  ==========================
 Chains    Flops of                        Clock     Length (flops)
@@ -248,7 +251,7 @@ generated by flow/top/grid.tcl, ``make bumps`` copies them there and
 ``make check-bumps`` compares the two. A package whose bumps stand
 elsewhere needs its own IR analysis.
 
-The power and static IR drop below are sign-off's figures of run 56, at SS
+The power and static IR drop below are sign-off's figures of run 80, at SS
 in the ``func`` mode, on the testbench's ``workload`` test with ``clk`` at
 709 ps and ``reg_clk`` at 10 ns. The static drop of 3% is shared out as
 0.5% inside a partition, fed over its M6 pins, and 2.5% at the top, fed
@@ -257,13 +260,13 @@ from the bump points.
 ============  ==========  =================  =====================  ======
 Level         Power (mW)  of which SRAMs     IR drop                Share
 ============  ==========  =================  =====================  ======
-csu_channel   45.2        26.1 (eight)       0.28% (1.78 mV, VSS)   0.5%
-shendi_csu    279.8       \-                 2.32% (14.6 mV, VSS)   2.5%
+csu_channel   45.4        26.1 (eight)       0.31% (1.93 mV, VSS)   0.5%
+shendi_csu    281.2       \-                 2.32% (14.6 mV, VSS)   2.5%
 ============  ==========  =================  =====================  ======
 
-The top's figure counts each partition with the 45.2 mW of its own run, so
-the six come to 271.5 mW and the top's own logic to 8.3 mW. The two drops
-add to 2.60% of the supply against 3% (``make check-ir-drop``). Each SRAM
+The top's figure counts each partition with the 45.4 mW of its own run, so
+the six come to 272.4 mW and the top's own logic to 8.8 mW. The two drops
+add to 2.63% of the supply against 3% (``make check-ir-drop``). Each SRAM
 is taken at 3 mW, on top of the 0.24 to 0.28 mW that its Liberty view
 gives. The activity comes from a simulation without cell delays, so glitch
 power is left out.
@@ -321,7 +324,9 @@ LEVEL_SS.lib (TT, FF)     the timing view of one corner, each written in a
                           session with that corner alone, from the SDC
                           without its driving cells
 LEVEL.v                   the final netlist
-LEVEL_SS.spef (TT, FF)    the extracted parasitics of one corner
+LEVEL_spares.csv          the spare cells (see Spare cells)
+LEVEL_SS.spef (TT, FF)    the extracted parasitics of one corner, at the
+                          top sign-off's own
 LEVEL_func.sdc            the functional mode as sign-off reads it
 LEVEL_shift.sdc           the scan shift mode
 ========================  ==================================================
@@ -331,7 +336,10 @@ beside the two folders, with MANIFEST.txt, which gives each file's size
 and SHA-256 and the commit they were built at. The mode SDC files keep the
 driving cells and the SS derates and port budgets, as sign-off reads them.
 ``make handoff`` alone writes the views again from the routed databases of
-an earlier build.
+an earlier build. The top's timing views are written on sign-off's
+extraction, so they need a sign-off run of the top first. On the flow's own
+extraction the top's trunk read about 11 ps faster, and so did every port
+arc through a partition (runs/013_dac_correlation.rst).
 
 The timing views leave out exceptions given with ``-to`` or ``-through``
 (the false path to ``scan_out`` and the bounds between ``clk`` and
@@ -359,7 +367,7 @@ gate, and trunk when it drives only buffers, inverters and partition clock
 pins. A trunk net may run up to 1.5 um a pin off its layers, which covers
 the via stack down to a cell's M1 pin and the landing beside it (a pin
 stub). The report of the release run is in runs/reports/clock_layers.txt:
-25 trunk and 1,037 leaf nets in the partition and 240 and 347 at the top,
+28 trunk and 1,039 leaf nets in the partition and 224 and 344 at the top,
 every trunk net within its layers. The same report fails a copy of the
 partition whose longest trunk net runs 20 um on M4 (``make
 check-clock-layers-fault``).
@@ -373,45 +381,82 @@ on it and are therefore estimates:
 
 - setup and hold of every path into and out of an SRAM, at every corner,
   and the partition's Liberty views, which carry those paths,
-- the power of both levels (45.2 and 279.8 mW), since the SRAMs are taken
+- the power of both levels (45.4 and 281.2 mW), since the SRAMs are taken
   at 3 mW each,
 - both IR drops, which are fed by that power.
 
 No port path passes through an SRAM, so the port budgets, the slacks in
 the port table and the clock latency do not rest on that model.
 
+Spare cells
+-----------
+
+Both levels carry groups of spare cells for a metal-only fix after
+tape-out. A group holds two INVx1, a NAND2x1, a NOR2x1, an AOI21x1, an
+OAI21x1, an AO22x1 (with an inverter, a two-input multiplexer), a DFFHQNx1
+and a BUFx4f, all RVT, and the TIELOx1 that holds all their inputs low.
+Their outputs are open. The groups stand fixed on a staggered grid over the
+logic, 20 by 16 um in the partition and 30 by 13 um in the strip, so that
+every register lies within about 20 um of one (the design plan, section
+Spare cells).
+
+===========  ======  ===========  ===========================
+Level        Groups  Spare cells  Farthest register (um)
+===========  ======  ===========  ===========================
+csu_channel  52      520          11.3
+shendi_csu   46      460          15.6
+===========  ======  ===========  ===========================
+
+Each partition copy holds its own 520, so the block holds 3,580 spare cells
+in all. ``make handoff`` writes LEVEL_spares.csv beside the other views
+from each level's final database, one row a cell: instance, cell, location
+in um, orientation and state (free while its inputs are tied and its
+outputs open). The spare flops are not on the scan chains and their clock
+pin is tied low, so they are neither clock sinks nor registers of ``clk``.
+A fix that uses them must connect them by ECO routing and repeat the
+sign-off.
+
 Sign-off status
 ---------------
 
-Release 1.0 is commit 08fefee. ``make signoff`` on a clean checkout of it
-(run 56) gave SIGNOFF PASS at both levels, passed every check of ``make
-checks``, shifted every scan chain of both routed netlists and wrote the
-views above, and ``signoff run --release`` then passed at both levels
-(run 57). Nothing is signed off with a miss. The ADC inputs keep at least
-14.7 ps of setup at SS and 13.2 ps of hold at FF, so the SoC can take the
-ADC window as given above with that margin on our side. Every pin of both
-levels' clock networks stays under the grade's 45 ps at every corner
-(44.1 ps at most, ``make check-clock-transition``), with 0.9 ps to spare
-at the partition's north column buffers.
+Release 1.1 is commit 0404fc7, whose layout and sign-off inputs are those of
+95bdb28. ``make signoff`` on a clean checkout of 95bdb28 (run 80) gave
+SIGNOFF PASS at both levels, passed every check of ``make checks``, shifted
+every scan chain of both routed netlists and wrote the views above, and
+``signoff run --release`` then passed at both levels (run 81). The later
+commits change only the partition's floorplan check, which now counts the
+spare flops apart, and documents. Nothing is signed off with a miss. The
+ADC inputs keep at least 14.2 ps of setup at SS and 11.3 ps of hold at FF,
+so the SoC can take the ADC window as given above with that margin on our
+side. Every pin of both levels' clock networks stays at 42 ps or under at
+every corner (41.5 ps at most, ``make check-clock-transition``).
 
-The DAC outputs keep +64.8 ps of setup at SS in the top's sign-off, but
-+8.8 ps in our flat timing of both levels (``make check-flat-timing``) and
-+5.3 ps in the top's own layout session on the partition's SS view; the
-cause of the difference was not found, and the SoC should take the lower
-figures as our side's margin on the DAC window.
+Sign-off's timer reads the DAC and sweep outputs too kindly. It takes the
+clock at the reference register of an output budget at its late arrival
+for setup, where the early one is the bound, so its output setup figures
+(+88.5 ps at SS in run 80) are about 60 ps better than the layout tool's on
+the same inputs (runs/013_dac_correlation.rst). Our flat timing of both
+levels (``make check-flat-timing``) stands in for those ports. It holds
+every path to 5 ps and reads the DAC and sweep outputs at +27.1 ps of setup
+at SS and +35.0 ps of hold at FF, and those are the figures to take as our
+side's margin on the DAC window.
 
 =================================  ===========================  ===========================
-Figure                             Run 50 (62d5c10)             Run 56, release (08fefee)
+Figure                             Run 56, release 1.0          Run 80, release 1.1
 =================================  ===========================  ===========================
 sign-off, partition and top        SIGNOFF PASS, SIGNOFF PASS   SIGNOFF PASS, SIGNOFF PASS
-ADC setup at SS, worst bit         +14.0 ps                     +14.7 ps
-ADC hold at FF, worst bit          +14.7 ps                     +13.2 ps
-L at SS, TT and FF                 485.6, 372.5, 314.0 ps       486.8, 373.4, 314.5 ps
-worst clock pin at SS              43.0 ps                      44.1 ps
-power, partition and top           45.7, 282.3 mW               45.2, 279.8 mW
-IR drop, partition and top         0.28%, 2.34%                 0.28%, 2.32%
-logic cells, partition and top     50,533, 48,089               49,605, 47,179
+ADC setup at SS, worst bit         +14.7 ps                     +14.2 ps
+ADC hold at FF, worst bit          +13.2 ps                     +11.3 ps
+DAC and sweep setup at SS, flat    +8.8 ps                      +27.1 ps
+L at SS, TT and FF                 486.8, 373.4, 314.5 ps       507.8, 388.6, 327.1 ps
+worst clock pin at SS              44.1 ps                      41.5 ps
+power, partition and top           45.2, 279.8 mW               45.4, 281.2 mW
+IR drop, partition and top         0.28%, 2.32%                 0.31%, 2.32%
+logic cells, partition and top     49,605, 47,179               49,145, 39,693
+spare cells, partition and top     none                         520, 460
 =================================  ===========================  ===========================
 
-Run 56 differs from run 50 in the partition's hold repair, which pads only
-the ends under its margins (runs/012_hold_padding.rst).
+Release 1.1 adds the spare cells, a relay on the partition's clock spine
+and one more trunk buffer at the top (so L is about 20 ps later), and
+places the strip without the placer's own buffers (runs/014_top_cells.rst
+and runs/015_release_1_1.rst).

@@ -451,10 +451,12 @@ part                                        budget (ps)  measured (ps)
 ==========================================  ===========  ===================================
 corner to a partition's clk pin             330          310 to 321 (run 44)
 partition pin to its latest register        250          191 to 214 (run 27)
-corner to the latest register, flat         636          573.0 (run 44), 576.1 (run 56)
-skew over all registers, flat               120          61.3 (run 44), 69.9 (run 56)
-clock transition, every clock pin           45           42.0 (run 44, SS), 44.1 (run 56, SS)
+corner to the latest register, flat         636          576.1 (run 56), 582.3 (run 80)
+skew over all registers, flat               120          69.9 (run 56), 41.4 (run 80)
+clock transition, every clock pin           42 [1]_      44.1 (run 56, SS), 41.5 (run 80, SS)
 ==========================================  ===========  ===================================
+
+.. [1] the grade's limit is 45 ps; the trees aim at 42 ps from release 1.1
 
 Top trunk. The trunk runs from the clk pin along the strip to a root midway
 between the outer partition pins (x = 340.6 um). There it splits into a
@@ -479,9 +481,12 @@ as r c L^2 and with every load hung at the end. Runs of 113 um ended at 38
 to 43 ps at SS with one buffer at their end and at 46 to 59 ps with three
 or four, which sign-off read as up to 66 ps (runs/009). Runs of 58 um kept
 well under that but doubled the buffers, 90 ps more to the partitions'
-pins. The trunk therefore takes runs of at most 100 um, each ending at a
-single buffer: four runs of 85 um from the corner to the root and three of
-74 um in each arm, seven levels to the far pin.
+pins. The trunk therefore takes runs of at most 80 um: five runs of 68 um
+from the corner to the root, the last ending at the two arm heads, and three
+of 74 um in each arm, eight levels to the far pin. Release 1.0 had four runs
+of 85 um to the root. Once the strip was placed without the placer's buffers
+(runs/014) the route of the last one grew by a few microns and read 45.0 ps
+at the arm heads, so release 1.1 adds a run.
 
 The trunk cells are SLVT BUFx24, the fastest buffer that drives such a run.
 There are 20 of them, and 39 with the strip's delay buffers (run 44), so
@@ -583,7 +588,7 @@ BUFx4f      1            strong buffer for a late load or hold fix
 TIELOx1     1            holds every input of the group low
 ==========  ===========  ==========================================
 
-All are RVT, like most of the registers. The kit has no two-input
+All are RVT. The kit has no two-input
 multiplexer, so synthesis builds its own from AO22x1 and an inverter, and a
 fix can do the same. A group is 4.0 um wide on one row.
 
@@ -595,19 +600,19 @@ if a register of the logic lies within 20 um of it, so the SRAMs and the
 top's partitions get none. A point over a macro or fence takes the nearest
 free span of a nearby row. The partition's grid is 20 by 16 um, which gives
 52 groups (520 cells) with every register within 11.3 um of a group. The
-top's is 30 by 13 um, two lines along the 26 um strip, which gives 48 groups
-(480 cells) with every register within 15.7 um of one, those between the
-partitions included. The stage stops if a register lies more than 20 um from
+top's is 30 by 13 um, two lines along the 26 um strip, which gives 46 groups
+(460 cells) with every register within 15.6 um of one, those between the
+partitions included (run 80). The stage stops if a register lies more than 20 um from
 a group. Both counts are about 1% of the level's logic cells.
 
 Every input of a group hangs on the group's tie cell and every output is
 open. The groups are placed fixed, so later placement steps keep them where
 they stand, and all cells but the flops are dont_touch, with their tie nets,
 so repair, sizing and the hold ECO leave them alone. The flops are not
-dont_touch, because the tree builder stops on a dont_touch flop, but with
-their clock tied low they are no sink of the tree, and no repair has a path
-through them. The resizer reports each tie net as holding too many pins
-(RSZ-9918) and leaves it, which is what we want.
+dont_touch, since the tree builder is known to stop on a dont_touch flop,
+but with their clock tied low they are no sink of the tree, and no repair
+has a path through them. The resizer warns that each tie net holds more pins than a
+tie cell should drive, and leaves it, which is what we want.
 
 ``make handoff`` writes each level's spare list from its final database
 (``csu_channel_spares.csv``, ``shendi_csu_spares.csv``), with each cell's

@@ -242,3 +242,7 @@ change to the top. The region rule in the stitch copies the tree stage's,
 which reads places after the incremental placement, so 44 hops still cross.
 Padding only the missed ends in the FF ECO stays off. It would need an FF
 check after the final swaps, or a higher margin, which we did not try.
+
+Release 1.1 takes run 68's flow. On the partition of release 1.1 the last
+trunk run to the root then read 45 ps of clock transition, and the top's
+trunk runs were shortened to 80 um (record 015).

@@ -69,6 +69,28 @@ run  level        RTL, flow          stage         WNS (ps)   TNS (ns)    hold  
 57   both         8dc536b, 08fefee   release       +13.4      0.00        +11.6 FF  0         0      \-           `012_hold_padding`_ [14]_
 58   csu_channel  8dc536b            sign-off      +23.2      0.00        +11.0 FF  0         0      \-           `012_hold_padding`_ [15]_
 59   csu_channel  8dc536b            sign-off      +23.8      0.00        +10.5 FF  0         0      \-           `012_hold_padding`_ [15]_
+60   shendi_csu   8dc536b            sign-off      +13.4      0.00        +11.6 FF  0         0      \-           `014_top_cells`_ [9]_
+61   shendi_csu   8dc536b            sign-off      +0.6       0.00        -2.5 FF   0         0      \-           `014_top_cells`_ [9]_
+62   shendi_csu   8dc536b            sign-off      +10.7      0.00        +3.5 FF   0         0      \-           `014_top_cells`_ [9]_
+63   shendi_csu   8dc536b            sign-off      +12.7      0.00        +11.6 FF  0         0      \-           `014_top_cells`_ [9]_
+64   shendi_csu   8dc536b            sign-off      +9.8       0.00        +3.9 FF   0         0      \-           `014_top_cells`_ [9]_
+65   shendi_csu   8dc536b            sign-off      +12.4      0.00        +7.5 FF   0         0      \-           `014_top_cells`_ [9]_ [16]_
+66   shendi_csu   8dc536b            sign-off      +11.8      0.00        +7.5 FF   0         0      \-           `014_top_cells`_ [9]_ [16]_
+67   shendi_csu   8dc536b            sign-off      +12.4      0.00        +7.5 FF   0         0      \-           `014_top_cells`_ [9]_
+68   shendi_csu   8dc536b            sign-off      +14.9      0.00        +7.9 FF   0         0      \-           `014_top_cells`_ [9]_
+69   csu_channel  8dc536b            sign-off      +22.3      0.00        +10.9 FF  0         0      \-           `015_release_1_1`_ [17]_
+70   csu_channel  8dc536b            sign-off      +19.9      0.00        +11.7 FF  0         0      \-           `015_release_1_1`_ [17]_
+71   csu_channel  8dc536b            sign-off      +27.7      0.00        +10.9 FF  0         0      \-           `015_release_1_1`_ [17]_
+72   csu_channel  8dc536b            sign-off      +21.4      0.00        +11.8 FF  0         0      \-           `015_release_1_1`_ [17]_
+73   csu_channel  8dc536b            sign-off      +19.8      0.00        +7.7 FF   0         0      \-           `015_release_1_1`_ [17]_
+74   csu_channel  8dc536b            sign-off      +21.8      0.00        +10.0 FF  0         0      \-           `015_release_1_1`_ [17]_
+75   csu_channel  8dc536b            sign-off      +22.8      0.00        +11.9 FF  0         0      \-           `015_release_1_1`_ [17]_
+76   csu_channel  8dc536b, 74a9a36   sign-off      +27.1      0.00        +10.7 FF  0         0      \-           `015_release_1_1`_ [18]_
+77   shendi_csu   8dc536b, 74a9a36   sign-off      +14.1      0.00        +10.6 FF  0         0      \-           `015_release_1_1`_ [9]_
+78   both         8dc536b, ad90b1e   sign-off      +14.6      0.00        +8.5 FF   0         0      \-           `015_release_1_1`_ [19]_
+79   both         8dc536b, fd4b418   sign-off      +14.2      0.00        +8.9 FF   0         0      \-           `015_release_1_1`_ [19]_
+80   both         8dc536b, 95bdb28   make signoff  +14.2      0.00        +9.2 FF   0         0      \-           `015_release_1_1`_ [10]_
+81   both         8dc536b, 95bdb28   release       +14.2      0.00        +9.2 FF   0         0      \-           `015_release_1_1`_ [20]_
 ===  ===========  =================  ============  =========  ==========  ========  ========  =====  ===========  ==========================
 
 .. [1] synthesized cell area, SRAMs included
@@ -86,6 +108,11 @@ run  level        RTL, flow          stage         WNS (ps)   TNS (ns)    hold  
 .. [13] ``signoff run --release`` of both levels on the tree of run 50
 .. [14] ``signoff run --release`` of both levels on the tree of run 56
 .. [15] trials of the partition's trunk against the clock transition limit; sign-off's slack and electrical checks and ``make check-clock-transition`` on their parasitics, not adopted
+.. [16] electrical failed at SS, two pins of one net at 71.6 and 71.0 ps against 70
+.. [17] trials of the partition's trunk from release 1.0's placement; sign-off's slack and electrical checks, ``make check-clock-transition`` on their parasitics; run 75 adopted
+.. [18] the whole sign-off of the partition with spares, from release 1.0's stitched placement on four threads: SIGNOFF PASS
+.. [19] the partition with spares and the trunk relay, sign-off's slack and electrical checks, its views; the top on them; the top's figures given, and the own flat, clock insertion and transition checks
+.. [20] ``signoff run --release`` of both levels on the tree of run 80
 
 .. _001_channel_first_place: 001_channel_first_place.rst
 .. _002_lanes_choice: 002_lanes_choice.rst
@@ -99,3 +126,6 @@ run  level        RTL, flow          stage         WNS (ps)   TNS (ns)    hold  
 .. _010_fit_limit_and_subtrees: 010_fit_limit_and_subtrees.rst
 .. _011_partition_cells: 011_partition_cells.rst
 .. _012_hold_padding: 012_hold_padding.rst
+.. _013_dac_correlation: 013_dac_correlation.rst
+.. _014_top_cells: 014_top_cells.rst
+.. _015_release_1_1: 015_release_1_1.rst

@@ -22,25 +22,60 @@ the M7 to M9 straps hidden (`make pictures`).*
 south pin: record SRAMs along the west edge, waveform SRAMs along the east
 edge.*
 
-**Status.** Closed, and released as 1.0 at commit 08fefee (tag `v1.0`):
-`make signoff` on a clean checkout of 08fefee rebuilt both levels to GDS,
-gave SIGNOFF PASS for the partition (28 checks) and the top (29 checks) in
-one tree, passed every own check, shifted every scan chain of both routed
-netlists and wrote the hand-off views (run 56, runs/make_signoff.txt).
-`signoff run --release` then passed at both levels (run 57). Every margin
-aimed at is met: at least 11.5 ps of setup and hold at every corner and
-mode in sign-off at both levels, 14.7 ps of setup and 13.2 ps of hold on the
-ADC inputs, 8.8 ps in flat timing across both levels, clock insertion
-576.1 ps against 646 ps, and no clock pin over 45 ps. Nothing is open in
-signoff/pending. The RTL is that of 8dc536b, the frozen RTL of 641ae3d
-without the fit's 24-bit limit, which can never act (doc/plan.rst,
-Least-squares fit). The partition's hold repair pads only the ends under
-its margins, which took 1,469 hold buffers out of each partition
-(runs/012_hold_padding.rst).
+**Status.** Closed, and released as 1.1 at commit 0404fc7. `make signoff`
+on a clean checkout of 95bdb28, whose layout and sign-off inputs 0404fc7
+keeps unchanged, rebuilt both levels to GDS, gave SIGNOFF PASS for the
+partition (28 checks) and the top (29 checks) in one tree, passed every own
+check, shifted every scan chain of both routed netlists and wrote the
+hand-off views (run 80, runs/make_signoff.txt). `signoff run --release` then
+passed at both levels (run 81). 0404fc7 adds only the partition floorplan
+check's count of spare flops, and the later commits only documents. Every
+margin aimed at is met: at least 9.2 ps of setup and hold at every corner
+and mode in sign-off at both levels, 14.2 ps of setup and 11.3 ps of hold on
+the ADC inputs, 9.1 ps in flat timing across both levels and 27.1 ps on the
+DAC and sweep outputs there, clock insertion 582.3 ps against 636 ps, skew
+41.4 ps, and no clock pin over 42 ps. Nothing is open in signoff/pending.
+The RTL is that of 8dc536b, the frozen RTL of 641ae3d without the fit's
+24-bit limit, which can never act (doc/plan.rst, Least-squares fit).
+Releases are named by commit; the repository holds no release tags.
+
+## Changes since release 1.0
+
+Release 1.0 is commit 08fefee (runs 56 and 57). Release 1.1 changes the
+layout, not the RTL.
+
+- Spare cells at both levels: 52 groups of ten cells in each partition and
+  46 in the strip, on a staggered grid that keeps every register within
+  16 um of a group, with their list in the hand-off (doc/plan.rst, Spare
+  cells).
+- The partition's clock spine has a relay, so no trunk run is longer than
+  about 60 um, and the top's trunk runs are at most 80 um. The clock
+  transition check now aims at 42 ps (runs/015_release_1_1.rst).
+- The strip is placed without the placer's own buffers, its clk chain is
+  stitched a clock region at a time, and its tree and global-routing stages
+  pad only the hold ends under the margin (runs/014_top_cells.rst).
+- The DAC outputs read 60 ps better in sign-off than in the layout tool
+  because sign-off's timer takes a reference-pin output budget's clock late
+  for setup. The flat check now holds every path to 5 ps and stands in for
+  the DAC and sweep outputs, and the top's timing views are written from
+  sign-off's extraction (runs/013_dac_correlation.rst).
+
+| figure | release 1.0 (run 56) | release 1.1 (run 80) |
+|---|---|---|
+| partition setup SS / hold FF | +18.4 / +11.5 ps | +19.4 / +11.5 ps |
+| top setup SS / hold FF | +13.4 / +11.6 ps | +14.2 / +9.2 ps |
+| ADC setup SS / hold FF | +14.7 / +13.2 ps | +14.2 / +11.3 ps |
+| DAC and sweep outputs, flat setup SS | +8.8 ps | +27.1 ps |
+| flat setup SS / hold FF | +8.8 / +11.2 ps | +11.0 / +9.1 ps |
+| clock insertion / skew | 576.1 / 69.9 ps | 582.3 / 41.4 ps |
+| worst clock pin, partition / top (SS) | 44.1 / 40.1 ps | 41.5 / 36.6 ps |
+| logic cells, partition / top | 49,605 / 47,179 | 49,145 / 39,693, and 520 / 460 spare cells |
+| power, partition / all | 45.2 / 279.8 mW | 45.4 / 281.2 mW |
+| IR drop | 0.283% + 2.316% | 0.306% + 2.324% |
 
 ## Targets and measured results
 
-Figures are from `make signoff` on a clean checkout of 08fefee (run 56):
+Figures are from `make signoff` on a clean checkout of 95bdb28 (run 80):
 `signoff run signoff/csu_channel.toml --record`, then `signoff run
 signoff/shendi_csu.toml --record`, then `make checks`, the scan shift and
 `make handoff`. Timing is at SS with the grade (5% OCV, 7% aging late,
@@ -48,24 +83,25 @@ signoff/shendi_csu.toml --record`, then `make checks`, the scan shift and
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, partition | 709 ps | setup +18.4 ps (SS), hold +11.5 ps (FF), every corner and mode; clock latency 193.2 ps (mean at the port registers); 11.9 ps spread among its registers in flat timing | sign-off, `make check-clock-insertion` |
-| core clock, top | 709 ps | setup +13.4 ps (SS), hold +11.6 ps (FF), every corner and mode; ADC inputs +14.7 ps setup and +13.2 ps hold; clock latency 486.8 ps; 69.9 ps spread among the top's own registers | sign-off, `make check-clock-insertion` |
-| flat timing across both levels | 709 ps | setup +8.8 ps (a DAC output of a partition), hold +27.9 ps (SS) and +11.2 ps (FF), both modes | `make check-flat-timing` |
-| clock insertion | 646 ps from the southwest corner | 576.1 ps | `make check-clock-insertion` |
-| clock skew | 120 ps over all registers | 69.9 ps | `make check-clock-insertion` |
-| clock transition | 45 ps | at every clock pin: 44.1 ps (partition) and 40.1 ps (top) at SS, at most 43.8 ps at TT and FF; 18.5 and 16.3 ps at the registers' clock pins at TT (sign-off's clock slew) | `make check-clock-transition`, sign-off |
+| core clock, partition | 709 ps | setup +19.4 ps (SS), hold +11.5 ps (FF), every corner and mode; 19.1 ps spread among its registers in flat timing | sign-off, `make check-clock-insertion` |
+| core clock, top | 709 ps | setup +14.2 ps (SS), hold +9.2 ps (FF), every corner and mode; ADC inputs +14.2 ps setup and +11.3 ps hold; clock latency L 507.8 ps; 27.8 ps spread among the top's own registers | sign-off, `make check-clock-insertion` |
+| flat timing across both levels | 709 ps, 5 ps kept | setup +11.0 ps, hold +28.2 ps (SS) and +9.1 ps (FF), both modes; DAC and sweep outputs +27.1 ps setup (SS) and +35.0 ps hold (FF) | `make check-flat-timing` |
+| clock insertion | 646 ps from the southwest corner (636 aimed at) | 582.3 ps | `make check-clock-insertion` |
+| clock skew | 120 ps over all registers | 41.4 ps | `make check-clock-insertion` |
+| clock transition | 45 ps (42 aimed at) | at every clock pin: 41.5 ps (partition) and 36.6 ps (top) at SS, at most 37.3 ps at TT and FF; 18.4 and 20.8 ps at the registers' clock pins at TT (sign-off's clock slew) | `make check-clock-transition`, sign-off |
 | clock trunk layers | M5-M6 (partition), M6-M7 (top) | no trunk wire elsewhere | `make check-clock-layers` |
 | update length | at most 1,128 cycles | 1,060 (partition), 1,059 (top) | bench workload |
 | cross-channel latency | at most 20 cycles | 19 | top bench workload |
-| partition utilization | 63% | 62.4% | `make check-utilization` |
+| partition utilization | 63% | 62.6% | `make check-utilization` |
 | plain top channels | at most 12 um | 6.48 um between partitions | `make check-top-channels` |
-| SLVT share | at most 28% of cells | 14.2% (partition), 9.4% (top), 13.6% over the chip | `make check-slvt` |
-| static IR drop | 3% (0.5% partition, 2.5% top) | 0.283% + 2.316% = 2.598% | `make check-ir-drop` |
-| size | 322,000 placed cells | 49,605 logic cells a partition and 47,179 at the top; 344,809 in all | `make check-slvt` |
-| power on the workload | (estimate, SRAMs at 3 mW) | 45.2 mW a partition, 279.8 mW in all | sign-off |
+| SLVT share | at most 28% of cells | 15.3% (partition), 10.6% (top), 14.7% over the chip | `make check-slvt` |
+| static IR drop | 3% (0.5% partition, 2.5% top) | 0.306% + 2.324% = 2.630% | `make check-ir-drop` |
+| size | 322,000 placed cells | 49,145 logic cells and 520 spare cells a partition, 39,693 and 460 at the top; 338,143 in all, 3,580 of them spares | `make check-slvt`, spare lists |
+| spare cells | (about 1% of each level's logic cells) | 520 a partition, 460 at the top; every register within 11.3 um (partition) and 15.6 um (top) of a group | placement log, `make handoff` |
+| power on the workload | (estimate, SRAMs at 3 mW) | 45.4 mW a partition, 281.2 mW in all | sign-off |
 | coverage | 90% of lines and branches | partition 100% and 100%, top 100% and 99.9% | sign-off |
 | mutants | 85% (70% in control logic) | partition 93.3% and 80%, top 100% and 95%; the survivors are argued equivalent in doc/design_review.rst | sign-off |
-| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, 28 and 29 checks, and `--release` (29 and 30) | runs 56 and 57 |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, 28 and 29 checks, and `--release` | runs 80 and 81 |
 
 ## Open items
 
@@ -78,14 +114,17 @@ the limits of what was shown:
 - Seven mutants survive, six of the partition and one of the top. Each is
   argued equivalent from the RTL in doc/design_review.rst (Mutation runs);
   the arguments are not formal proofs.
-- The clock transition keeps 0.9 ps of margin at the partition's north
-  column buffers (44.1 ps at SS). A stronger driver and a wider trunk wire
-  were tried and were both slower (runs 58 and 59).
-- The DAC outputs keep +8.8 ps in flat timing and +5.3 ps in the top's own
-  layout session on the partition's SS view, while the top's sign-off reads
-  the same path (`u_channel0/dac_code[2]` to `dac0_code[2]`) at +64.8 ps.
-  The cause of the difference was not found; the lower figures are the
-  ones to rely on (runs/012_hold_padding.rst).
+- Sign-off's output setup figures for the DAC and sweep ports are about
+  60 ps too kind (+88.5 ps in run 80), because its timer takes the clock of
+  a reference-pin output budget late for setup and early for hold. It
+  passes them, so no pending row can stand for it. Our flat check
+  (`make check-flat-timing`) stands in for those ports and its figures are
+  the ones to rely on (runs/013_dac_correlation.rst).
+- The top's hold margin at FF is 9.2 ps in sign-off (11.6 ps in release
+  1.0), on scan hops from the solver into fenced registers. Padding only
+  the missed ends in the top's FF ECO stays off (runs/014_top_cells.rst).
+- The worst clock pin of the partition, the buffer beside an SRAM's clock
+  pin, keeps 0.5 ps under the 42 ps aimed at (41.5 ps at SS).
 
 ## Delivery
 
@@ -94,7 +133,7 @@ the limits of what was shown:
 | GDS, netlists and constraints of both levels | `make handoff` writes them to build/handoff (built, not committed); constraints/ |
 | the grade set-up script | flow/grade/build_grade.tcl (`make grade`), copied into build/handoff |
 | clock-routing report by layer from the final databases | `make check-clock-layers`; its output from the release run in runs/reports/clock_layers.txt |
-| test inputs written by the project | tests/cases/ (bad inputs for the clock-routing report and the layout netlist's equivalence) |
+| test inputs written by the project | tests/cases/ (bad inputs for the clock-routing report, the layout netlist's equivalence and the spare list) |
 | test inputs taken from elsewhere | none; tests/fixtures/ does not exist |
 | RTL and its testbench, constraints by mode, scripts of every step, signoff/, doc/, runs/ | rtl/, tb/, constraints/, flow/, tools/, signoff/, doc/, runs/ |
 | integration notes | doc/integration.rst |
@@ -140,8 +179,8 @@ The whole sign-off is `make signoff`: it rebuilds both levels to GDS, runs
 signoff/shendi_csu.toml --record` in the same tree, then `make checks`, a
 scan shift through every chain of both routed netlists and `make handoff`,
 and stops at the first failure with a plain message. It writes what it
-saw, with the commit, to build/signoff/summary.txt (36 minutes on eight
-cores in run 56). The release run follows it on the same tree:
+saw, with the commit, to build/signoff/summary.txt (42 minutes on eight
+cores in run 80). The release run follows it on the same tree:
 `signoff run signoff/csu_channel.toml --release`, then the same for
 signoff/shendi_csu.toml.
 
@@ -150,13 +189,14 @@ Make targets by stage: `place-channel`, `cts-channel`, `route-channel`,
 `cts-top`, `route-top`, `finish-top`, `gds-top`, `views-top` for the top;
 `scan-channel`, `scan-top`, `equiv-final-channel`, `equiv-final-top`,
 `checks`, `port-latency` (the clock latency at the port registers for the
-integration notes) and `pictures`. `make check-clock-layers-fault` and
-`make equiv-final-channel-fault` run two own checks on the bad inputs of
-tests/cases, which they must fail.
+integration notes) and `pictures`. `make check-clock-layers-fault`,
+`make equiv-final-channel-fault` and `make spare-list-fault` run own checks
+on the bad inputs of tests/cases, which they must fail.
 
 `make handoff` gathers what the SoC takes of both levels in build/handoff:
-for each level its GDS, abstract and routed netlist, a Liberty view and a
-SPEF at SS, TT and FF, and the SDC of the func and shift modes, with the
-grade set-up that the SDCs source. build/handoff/MANIFEST.txt gives the
+for each level its GDS, abstract and routed netlist, its spare-cell list, a
+Liberty view and a SPEF at SS, TT and FF, and the SDC of the func and shift
+modes, with the grade set-up that the SDCs source. The top's views need a
+sign-off run of the top first, since they rest on its extraction. build/handoff/MANIFEST.txt gives the
 size and SHA-256 of every file and the commit they were built at. The
 integrator's view of the block is in doc/integration.rst.
