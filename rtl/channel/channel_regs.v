@@ -22,6 +22,7 @@ module channel_regs (
     input  wire [14:0]  sweep_cycle,
 
     output wire         record_hold,
+    output wire         retrace_park,
     output wire [31:0]  nco_freq,
     output wire [31:0]  start_freq,
     output wire [31:0]  chirp_rate,
@@ -83,6 +84,7 @@ module channel_regs (
     // Register file
     reg        control_loop;
     reg        control_hold;
+    reg        control_park;
     reg [31:0] nco_freq_reg;
     reg [31:0] start_freq_reg;
     reg [31:0] chirp_rate_reg;
@@ -208,6 +210,7 @@ module channel_regs (
         if (!rst_n) begin
             control_loop <= 1'b0;
             control_hold <= 1'b0;
+            control_park <= 1'b0;
             nco_freq_reg <= 32'd0;
             start_freq_reg <= 32'd0;
             chirp_rate_reg <= 32'd0;
@@ -224,6 +227,7 @@ module channel_regs (
                 5'h00: begin
                     control_loop <= cfg_wdata[0];
                     control_hold <= cfg_wdata[1];
+                    control_park <= cfg_wdata[2];
                 end
                 5'h03: nco_freq_reg <= cfg_wdata;
                 5'h04: start_freq_reg <= cfg_wdata;
@@ -276,7 +280,7 @@ module channel_regs (
 
     always @(*) begin
         case (cfg_addr[4:0])
-            5'h00: register_value = {30'd0, control_hold, control_loop};
+            5'h00: register_value = {29'd0, control_park, control_hold, control_loop};
             5'h02: register_value = {record_sequence, 6'd0, wave_refused, commit_refused,
                                      record_half, init_running, update_running,
                                      pending[1], complete[1], pending[0], complete[0], active};
@@ -440,6 +444,7 @@ module channel_regs (
     assign cfg_rdata = rdata;
 
     assign record_hold = control_hold;
+    assign retrace_park = control_park;
     assign nco_freq = nco_freq_reg;
     assign start_freq = start_freq_reg;
     assign chirp_rate = chirp_rate_reg;

@@ -101,6 +101,7 @@ module csu_channel #(
 
     // Registers and buffer control
     wire        record_hold;
+    wire        retrace_park;
     wire [31:0] nco_freq;
     wire [31:0] start_freq;
     wire [31:0] chirp_rate;
@@ -162,6 +163,7 @@ module csu_channel #(
         .sweep_start(sweep_start_r),
         .sweep_cycle(sweep_cycle),
         .record_hold(record_hold),
+        .retrace_park(retrace_park),
         .nco_freq(nco_freq),
         .start_freq(start_freq),
         .chirp_rate(chirp_rate),
@@ -446,6 +448,7 @@ module csu_channel #(
         .play_buffer(play_buffer),
         .play_complete(play_complete),
         .active_complete(active_complete),
+        .retrace_park(retrace_park),
         .idle_code(idle_code),
         .read_enable(player_read),
         .read_ram(player_ram),

@@ -5,7 +5,10 @@
 // strobe in every slot n of the sweep. The read of word 0 falls in the cycle of
 // sweep_start, before the buffers swap at its end, so it follows the buffer
 // that will be active. Until a complete buffer is active the port shows
-// IDLE_CODE without a strobe, and nothing is loaded in the retrace.
+// IDLE_CODE without a strobe. In the retrace (sweep cycle 16,384 on) nothing
+// is loaded, unless retrace_park (CONTROL bit 2, from release 1.2) is set:
+// then every retrace slot loads IDLE_CODE with a strobe, as a sweep slot
+// loads its code, so the laser current parks before the next sweep.
 module waveform_player (
     input  wire         clk,
     input  wire         rst_n,
@@ -13,6 +16,7 @@ module waveform_player (
     input  wire         play_buffer,
     input  wire         play_complete,
     input  wire         active_complete,
+    input  wire         retrace_park,
     input  wire [15:0]  idle_code,
 
     output wire         read_enable,
@@ -35,6 +39,9 @@ module waveform_player (
     // Sweep cycle 8n + 2 loads the output register, so dac_load is seen at the
     // port in cycle 8n + 4 counted from sweep_start at the port.
     wire load_slot = in_sweep & (sweep_cycle[2:0] == 3'd2);
+
+    // The same cycle of a retrace slot, when the retrace parks.
+    wire park_slot = retrace_park & sweep_cycle[14] & (sweep_cycle[2:0] == 3'd2);
 
     // Read ahead
     assign read_enable = in_sweep & (sweep_cycle[4:0] == 5'd0) & play_complete;
@@ -65,8 +72,8 @@ module waveform_player (
             code <= 16'd0;
             load <= 1'b0;
         end else begin
-            load <= load_slot & active_complete;
-            if (!active_complete) begin
+            load <= (load_slot | park_slot) & active_complete;
+            if (!active_complete | park_slot) begin
                 code <= idle_code;
             end else if (load_slot) begin
                 code <= word[16 * sweep_cycle[4:3] +: 16];
