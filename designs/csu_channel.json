@@ -52,7 +52,8 @@
       "+test=sweep_cases",
       "+test=reset_mid",
       "+test=reset_random +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=reset_random +seed=2 +verilator+rand+reset+2 +verilator+seed+11"
+      "+test=reset_random +seed=2 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=park"
     ]
   },
   "spec": "doc/plan.rst",

@@ -65,7 +65,8 @@
       "+test=reset_steps",
       "+test=core_reset +verilator+rand+reset+2 +verilator+seed+11",
       "+test=port_reset +verilator+rand+reset+2 +verilator+seed+12",
-      "+test=both_resets +verilator+rand+reset+2 +verilator+seed+13"
+      "+test=both_resets +verilator+rand+reset+2 +verilator+seed+13",
+      "+test=park"
     ]
   },
   "spec": "doc/plan.rst",

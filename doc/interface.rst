@@ -49,6 +49,18 @@ Sample and sweep timing
 cycles later. ``dacK_load`` for code n of a sweep is high 8n + 4 cycles after
 ``sweep_sync`` rises.
 
+*Changed in release 1.2.* With the channel's CONTROL.retrace_park set and a
+complete buffer active, the strobes go on past code 2,047. For every retrace
+slot n from 2,048, ``dacK_code`` shows IDLE_CODE and ``dacK_load`` is high
+8n + 4 cycles after ``sweep_sync`` rises, as for the codes of the sweep. So
+the laser current moves to the park code when the retrace starts and settles
+there before the next sweep's first code. With sweeps back to back this is
+slots 2,048 to 2,188, and the last strobe comes 4 cycles before the next
+``sweep_sync``. After the last sweep the strobes go on up to slot 4,095
+(32,764 cycles after ``sweep_sync``), where the channel's sweep count stops,
+and the code then holds. With the bit clear, or with no complete buffer
+active, the port is as in release 1.1 and nothing is loaded in the retrace.
+
 Register port
 ~~~~~~~~~~~~~
 
@@ -130,7 +142,7 @@ Channel registers
 =======  ===============  ====  ======  ===========================================
 address  name             dir   reset   bits
 =======  ===============  ====  ======  ===========================================
-0x000    CONTROL          RW    0       [0] loop_enable, [1] record_hold
+0x000    CONTROL          RW    0       [0] loop_enable, [1] record_hold, [2] retrace_park
 0x001    COMMAND          WO    \-      [0] init, [1] commit, [2] clear the refused flags
 0x002    STATUS           RO    0       see below
 0x003    NCO_FREQ         RW    0       [31:0] unsigned
@@ -163,6 +175,12 @@ record sequence number (counts each new last complete half, wrapping).
 RW registers read back what was written, in their listed bits, with the other
 bits 0. Reading COMMAND gives 0. DELTA_LATENCY is 255 if it overflows, and
 UPDATE_CYCLES 65,535.
+
+*Changed in release 1.2.* CONTROL bit 2, retrace_park, is new. It resets to
+0 and reads back in bit 2, and bits 0 and 1 keep their meaning. When it is
+set and a complete buffer is active, the player loads IDLE_CODE with a
+strobe in every retrace slot (see Sample and sweep timing). In release 1.1
+the bit read 0 and did nothing.
 
 A wave window write is staged in pairs, since an SRAM word holds four codes
 and is always written whole. A write to an even address j only loads the
@@ -214,6 +232,15 @@ during a sweep or an update                            sweep_start; LOOP_GAIN, S
                                                        deltas at the next update start; RAMP_* at
                                                        the next init; IDLE_CODE and record_hold at
                                                        once; loop_enable is sampled at delta_valid
+retrace_park set or cleared in a retrace, or           acts from the next retrace slot whose
+IDLE_CODE written in a parked retrace                  strobe is at least one cycle after
+                                                       cfg_ack; until then the port holds the
+                                                       code last loaded (release 1.2)
+sweep_start in a parked retrace                        the park ends; retrace slot n still
+                                                       strobes if sweep_start comes in sweep
+                                                       cycle 8n + 3 or later, so the last strobe
+                                                       can fall in the cycle after sweep_start
+                                                       (release 1.2)
 record_hold set or cleared in mid-sweep                acts at the sweep's last point
 two COMMAND bits in one write                          init first, then commit (which is refused,
                                                        since init is running)

@@ -375,7 +375,21 @@ The player reads the active buffer ahead and presents code n of slot n on
 ``dac_code`` with ``dac_load`` high for one cycle, in sweep cycle 8n + 4. The
 code holds until the next load. Until a complete buffer is active,
 ``dac_code`` is IDLE_CODE and ``dac_load`` stays low. In the retrace no code is
-loaded.
+loaded, unless the retrace parks.
+
+Retrace park. Release 1.2 adds CONTROL bit 2, retrace_park (reset 0). With
+it set and a complete buffer active, every retrace slot n from 2,048 loads
+IDLE_CODE with a strobe in sweep cycle 8n + 4, as a sweep slot loads its
+code, so the laser current moves to the park code as the retrace starts. The
+park ends at the next ``sweep_start``, or with slot 4,095, the last that
+the sweep cycle count reaches when no sweep follows. The player
+decides each strobe in the cycle before it, on CONTROL and IDLE_CODE as they
+stand then, so slot n still strobes if ``sweep_start`` comes in sweep cycle
+8n + 3 or later. With the sweep timer's period the park covers slots 2,048
+to 2,188. With the bit clear, or with no complete buffer active, the player
+is as in release 1.1. The change is one CONTROL flop with its read-back bit
+and one term each in the player's code select and strobe, and release 1.2
+makes it in metal on release 1.1's partition (Spare cells).
 
 SRAM access
 ~~~~~~~~~~~

@@ -164,6 +164,20 @@ def update_exact(e, old, loop_gain, a1, a2, a3, delta_rate, delta_offset):
     return new
 
 
+def play_exact(playing, park, next_start, idle, codes):
+    # Cycle by cycle from sweep_start. The next sweep owns the port from its cycle 2 on.
+    loads = []
+    end = 8 * 4096 if next_start < 0 else next_start + 2
+    for k in range(end):
+        if playing and k % 8 == 4:
+            n = k // 8
+            if n < POINTS:
+                loads.append((n, codes[n]))
+            elif park and n < 4096:
+                loads.append((n, idle))
+    return loads
+
+
 def ramp_exact(start, step):
     return [clamp16u(start + ((step * n) >> 8)) for n in range(POINTS)]
 
@@ -255,7 +269,7 @@ def run_model(work, package, lines):
         if words[0] == "END":
             blocks.append(current)
             current = []
-        elif words[0] in ("E", "FIT", "C", "D", "T"):
+        elif words[0] in ("E", "FIT", "C", "D", "T", "P", "R"):
             current.append(words)
         elif words[0] == "CASES":
             pass
@@ -352,8 +366,21 @@ def main():
         lines.append(f"SOLVE {enable} {gain_offset} {gain_rate} "
                      + " ".join(f"{o} {r}" for o, r in zip(fit_offset, fit_rate)))
 
+    # Player cases with the park on and off, no complete buffer, and sweep_start around a retrace slot
+    play_codes = [int(v) for v in generator.integers(0, 65536, POINTS)]
+    play_cases = [(1, 1, -1), (1, 0, -1), (0, 1, -1), (1, 1, 17512), (1, 0, 17512),
+                  (1, 1, 8 * 2100 + 3), (1, 1, 8 * 2100 + 2), (1, 1, 12001)]
+    for playing, park, next_start in play_cases:
+        lines.append(f"PLAY {playing} {park} {next_start} 24000")
+        lines.extend(str(v) for v in play_codes)
+
+    control_cases = [0x0, 0xFFFFFFFF, 0x4, 0xFFFFFFFB, 0x3, 0x5]
+    for written in control_cases:
+        lines.append(f"CONTROL {written:08x}")
+
     blocks = run_model(args.work, args.model, lines)
-    expected_blocks = 1 + len(front_cases) + len(update_cases) + len(fit_cases) + len(ramp_cases) + len(solver_cases)
+    expected_blocks = (1 + len(front_cases) + len(update_cases) + len(fit_cases) + len(ramp_cases)
+                       + len(solver_cases) + len(play_cases) + len(control_cases))
     check("model_ran", len(blocks) == expected_blocks, f"{len(blocks)} of {expected_blocks} results")
     if len(blocks) != expected_blocks:
         return 1
@@ -463,6 +490,20 @@ def main():
                 expected = (0, 0)
             worst = max(worst, abs(deltas[k][0] - expected[0]), abs(deltas[k][1] - expected[1]))
         check(f"solver_{enable:02x}:float", worst <= 1.5, f"max difference {worst:.2f}")
+
+    for playing, park, next_start in play_cases:
+        loads = [(int(w[1]), int(w[2])) for w in next(block)]
+        expected = play_exact(playing, park, next_start, 24000, play_codes)
+        name = f"play_{playing}{park}_{next_start}"
+        check(f"{name}:exact", loads == expected, f"{len(loads)} strobes, last slot {loads[-1][0] if loads else '-'}")
+        if playing and next_start == -1:
+            check(f"{name}:last_slot", loads[-1][0] == (4095 if park else 2047))
+        if playing and park and next_start == 17512:
+            check(f"{name}:retrace_slots", sum(1 for n, _ in loads if n >= POINTS) == 141)
+
+    for written in control_cases:
+        value = int(next(block)[0][1])
+        check(f"control_{written:08x}:read", value == written & 0x7, f"reads {value:#x}")
 
     print(f"{passed} passed, {failed} failed")
     return 0 if failed == 0 else 1

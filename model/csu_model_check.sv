@@ -112,6 +112,31 @@ module csu_model_check;
                     $display("D %0d %0d %0d", k, delta_offset[k], delta_rate[k]);
             end
 
+            // Player strobes over a sweep and its retrace
+            else if (kind == "PLAY") begin
+                int playing;
+                int park;
+                longint next_start;
+                int idle;
+                int value;
+                bit [15:0] codes[2048];
+                count = $fscanf(file, "%d %d %d %d", playing, park, next_start, idle);
+                for (int n = 0; n < 2048; n++) begin
+                    count = $fscanf(file, "%d", value);
+                    codes[n] = 16'(value);
+                end
+                for (int n = 0; n <= LAST_SLOT + 1; n++)
+                    if (player_load(n, 1'(playing), 1'(park), next_start))
+                        $display("P %0d %0d", n, player_code(n, codes, 16'(idle)));
+            end
+
+            // CONTROL read-back
+            else if (kind == "CONTROL") begin
+                bit [31:0] written;
+                count = $fscanf(file, "%h", written);
+                $display("R %0d", control_read(written));
+            end
+
             else if (kind == "TABLE") begin
                 fill_quarter_table();
                 for (int i = 0; i < 256; i++)

@@ -14,6 +14,9 @@ package csu_model_pkg;
     localparam int COMP_TAPS     = 15;
     localparam int COMP_AHEAD    = 7;
 
+    // The sweep cycle counter stops in slot 4,095 when no sweep follows.
+    localparam int LAST_SLOT     = 4095;
+
     // The front end needs the pairs up to the last one of slot 2054.
     localparam int PAIRS_NEEDED  = SLOT_CYCLES * (POINTS + COMP_AHEAD);
 
@@ -349,6 +352,28 @@ package csu_model_pkg;
                                      output bit [15:0] new_code[2048]);
         for (int n = 0; n < POINTS; n++)
             new_code[n] = 16'(clamp16u(longint'(ramp_start) + ((longint'(ramp_step) * n) >>> 8)));
+    endfunction
+
+    // CONTROL read-back
+    function automatic bit [31:0] control_read(bit [31:0] written);
+        return written & 32'h0000_0007;
+    endfunction
+
+    // Player strobe of slot n, 8n + 4 cycles after sweep_start
+    // The player decides in cycle 8n + 3, so a next sweep_start (next_start
+    // cycles after this one, negative for none) in that cycle or later still
+    // lets the strobe out, one cycle after it at the latest.
+    function automatic bit player_load(int n, bit playing, bit park, longint next_start);
+        if (!playing || n < 0 || n > LAST_SLOT)
+            return 1'b0;
+        if (next_start >= 0 && 8 * longint'(n) + 3 > next_start)
+            return 1'b0;
+        return n < POINTS || park;
+    endfunction
+
+    // Code loaded by slot n
+    function automatic bit [15:0] player_code(int n, input bit [15:0] codes[2048], input bit [15:0] idle_code);
+        return (n < POINTS) ? codes[n] : idle_code;
     endfunction
 
     // Register window words

@@ -221,7 +221,7 @@ module csu_channel_tb;
     int reset_issue_offset = 1;
 
     // Expected registers
-    bit [1:0]  reg_control;
+    bit [2:0]  reg_control;
     bit [31:0] reg_nco;
     bit [31:0] reg_start;
     bit [31:0] reg_chirp;
@@ -321,9 +321,25 @@ module csu_channel_tb;
     bit [15:0] dac_hold;
     bit        dac_hold_known;
 
+    // The port belongs to the previous sweep until two cycles after sweep_start.
+    longint    previous_s = -1000000;
+    bit        previous_live = 1'b0;
+    bit        previous_playing = 1'b0;
+    bit        park_before = 1'b0;
+    bit [15:0] idle_previous = 16'd0;
+
+    // Strobes seen at the port, by sweep
+    int        port_loads [LOG_SWEEPS];
+    int        retrace_loads [LOG_SWEEPS];
+    int        first_load_k [LOG_SWEEPS];
+    int        first_retrace_k [LOG_SWEEPS];
+    int        last_load_k [LOG_SWEEPS];
+    bit [15:0] last_sweep_code [LOG_SWEEPS];
+    bit [15:0] first_park_code [LOG_SWEEPS];
+
     // Expected model: reset
     function automatic void model_reset();
-        reg_control = 2'd0;
+        reg_control = 3'd0;
         reg_nco = 32'd0;
         reg_start = 32'd0;
         reg_chirp = 32'd0;
@@ -370,6 +386,7 @@ module csu_channel_tb;
 
         player_started = 1'b0;
         play_active = 1'b0;
+        previous_live = 1'b0;
         dac_hold = 16'd0;
         dac_hold_known = 1'b1;
         held_fit_offset = 0;
@@ -396,6 +413,9 @@ module csu_channel_tb;
         if (switch_pending)
             bench_error("sweep_start before the record changed over");
 
+        previous_s = sweep_s;
+        previous_live = sweep_live;
+        previous_playing = play_active;
         if (complete[!active] && pending[!active]) begin
             active = !active;
             pending[active] = 1'b0;
@@ -415,6 +435,13 @@ module csu_channel_tb;
         sweep_live = 1'b1;
         sweep_s = cycle;
         sweep_count++;
+        if (sweep_count <= LOG_SWEEPS) begin
+            port_loads[sweep_count - 1] = 0;
+            retrace_loads[sweep_count - 1] = 0;
+            first_load_k[sweep_count - 1] = -1;
+            first_retrace_k[sweep_count - 1] = -1;
+            last_load_k[sweep_count - 1] = -1;
+        end
         pairs = new[PAIRS_NEEDED];
         sweep_nco = reg_nco;
         sweep_start_freq = reg_start;
@@ -492,7 +519,7 @@ module csu_channel_tb;
     // Expected model: register writes, applied in the acknowledge cycle
     function automatic void model_write(bit [12:0] addr, bit [31:0] data);
         case (addr)
-            CONTROL: reg_control = data[1:0];
+            CONTROL: reg_control = 3'(control_read(data));
             COMMAND: begin
                 if (data[2]) begin
                     commit_refused = 1'b0;
@@ -605,7 +632,7 @@ module csu_channel_tb;
 
     function automatic void check_read(bit [12:0] addr, bit [31:0] data, longint issue);
         case (addr)
-            CONTROL: check_value("register", "CONTROL read", {30'd0, reg_control}, data);
+            CONTROL: check_value("register", "CONTROL read", control_read(32'(reg_control)), data);
             COMMAND: check_value("register", "COMMAND read", 0, data);
             STATUS: begin
                 last_status_mask = status_mask(issue, cycle);
@@ -861,17 +888,60 @@ module csu_channel_tb;
             fail("fit_valid", $sformatf("no pulse by sweep cycle %0d", FIT_LATEST));
     endfunction
 
+    // The player decides a strobe in the cycle before it, on CONTROL and IDLE_CODE as they stand then.
     function automatic void monitor_dac();
+        bit park;
+        bit [15:0] idle;
+        bit own;
+        bit live;
+        bit playing;
+        longint next_start;
         int k;
+        int n;
+        int index;
+        bit slot_cycle;
         bit load_expected;
+        park = park_before;
+        idle = idle_previous;
+        park_before = reg_control[2];
+        idle_previous = reg_idle;
         if (!monitors_on || !rst_driven_1) return;
-        k = int'(cycle - sweep_s);
-        load_expected = sweep_live && play_active && k >= 0 && k % 8 == 4 && k / 8 < POINTS;
-        check_value("dac", $sformatf("dac_load in sweep cycle %0d", k), load_expected, dac_load);
+
+        own = cycle - sweep_s >= 2;
+        k = int'(cycle - (own ? sweep_s : previous_s));
+        live = own ? sweep_live : previous_live;
+        playing = own ? play_active : previous_playing;
+        next_start = own ? -1 : sweep_s - previous_s;
+        index = own ? sweep_count - 1 : sweep_count - 2;
+        slot_cycle = live && k >= 4 && k % 8 == 4;
+        n = slot_cycle ? (k - 4) / 8 : -1;
+        load_expected = slot_cycle && player_load(n, playing, park, next_start);
+        if (slot_cycle && playing && n >= POINTS && n <= LAST_SLOT)
+            check_value("park", $sformatf("dac_load in retrace slot %0d", n), load_expected, dac_load);
+        else
+            check_value("dac", $sformatf("dac_load in sweep cycle %0d", k), load_expected, dac_load);
         if (load_expected) begin
-            dac_hold = play_code[k / 8];
-            dac_hold_known = play_known;
+            dac_hold = player_code(n, play_code, idle);
+            dac_hold_known = (n >= POINTS) || play_known;
         end
+
+        // Port statistics for the tests' own expectations
+        if (dac_load === 1'b1 && live && index >= 0 && index < LOG_SWEEPS) begin
+            port_loads[index]++;
+            if (first_load_k[index] < 0)
+                first_load_k[index] = k;
+            last_load_k[index] = k;
+            if (k == 8 * (POINTS - 1) + 4)
+                last_sweep_code[index] = dac_code;
+            if (k >= SWEEP_CYCLES) begin
+                retrace_loads[index]++;
+                if (first_retrace_k[index] < 0) begin
+                    first_retrace_k[index] = k;
+                    first_park_code[index] = dac_code;
+                end
+            end
+        end
+
         if (!player_started) begin
             if (cycle <= idle_changed + 3)
                 check("dac", "dac_code while IDLE_CODE changes", dac_code == reg_idle || dac_code == idle_before,
@@ -1251,6 +1321,7 @@ module csu_channel_tb;
             "sweep_cases": return 6 * SWEEP_PERIOD + 4000;
             "reset_mid": return 5 * SWEEP_PERIOD + 4000;
             "reset_random": return 4 * SWEEP_PERIOD + 4000;
+            "park": return 11 * SWEEP_PERIOD;
             default: return 1000;
         endcase
     endfunction
@@ -1889,6 +1960,111 @@ module csu_channel_tb;
         wait_in_sweep(2, FIT_LATEST + 10);
     endtask
 
+    // Retrace park over sweeps and retraces, with and without a complete buffer
+    task automatic test_park();
+        bit [31:0] data;
+        bit [31:0] patterns [6] = '{32'h4, 32'hFFFF_FFFF, 32'hFFFF_FFFB, 32'h1, 32'h2, 32'h6};
+        int sequence_before;
+        int late;
+        planned = '{"park", "dac", "register", "status", "update", "fit"};
+        wait_cycle(reset_until);
+
+        // Reset value and read-back, bits 0 and 1 in their places
+        cfg_read_word(CONTROL, data);
+        check_value("park", "CONTROL after reset", 0, data);
+        foreach (patterns[i]) begin
+            cfg_write_word(CONTROL, patterns[i]);
+            cfg_read_word(CONTROL, data);
+            check_value("park", $sformatf("CONTROL after writing 0x%08h", patterns[i]), patterns[i] & 32'h7, data);
+        end
+
+        // S0 parked with no complete buffer, B made complete and pending in mid-sweep
+        configure(4, 4096, 1'b0, 16'h5A5A);
+        cfg_write_word(CONTROL, 32'h4);
+        delta_mode = DELTA_FIXED;
+        fixed_delta_offset = 16'sd12;
+        fixed_delta_rate = -16'sd8;
+        delta_delay = 2;
+        start_sweeps(cycle + 40, 5);
+        wait_in_sweep(0, 5000);
+        init_and_wait();
+        check_status_now();
+        wait_sweep(SWEEP_CYCLES + 300);
+        cfg_write_word(IDLE_CODE, 32'h1234);
+
+        // S1 parked with the loop on, an update and a new IDLE_CODE in the retrace
+        wait_in_sweep(1, 100);
+        check_value("park", "strobes of S0 with no complete buffer", 0, port_loads[0]);
+        cfg_write_word(CONTROL, 32'h5);
+        wait_sweep(SWEEP_CYCLES + 600);
+        cfg_write_word(IDLE_CODE, 32'h2345);
+        wait_retrace_update();
+
+        // S2 park cleared in mid-retrace
+        wait_in_sweep(2, 100);
+        check_value("park", "retrace strobes of S1", 141, retrace_loads[1]);
+        check_value("park", "first retrace strobe of S1", 8 * POINTS + 4, first_retrace_k[1]);
+        check_value("park", "last strobe of S1", 8 * 2188 + 4, last_load_k[1]);
+        check_value("park", "code of slot 2047 in S1", played_log[1][POINTS - 1], last_sweep_code[1]);
+        check_value("park", "code of slot 2048 in S1", 16'h1234, first_park_code[1]);
+        check("park", "the laser steps to the park code", last_sweep_code[1] != first_park_code[1]);
+        wait_sweep(SWEEP_CYCLES + 500);
+        cfg_write_word(CONTROL, 32'h1);
+        late = int'(cycle - sweep_s);
+        wait_retrace_update();
+
+        // S3 clear all through, record held
+        wait_in_sweep(3, 100);
+        check("park", "S2's park stops when cleared",
+              retrace_loads[2] > 0 && last_load_k[2] <= late + 1 && last_load_k[2] > late - 16,
+              $sformatf("%0d strobes, the last in cycle %0d, cleared by %0d", retrace_loads[2], last_load_k[2], late));
+        cfg_write_word(CONTROL, 32'h3);
+        cfg_read_word(STATUS, data);
+        sequence_before = int'(data[31:16]);
+        wait_sweep(SWEEP_PERIOD - 40);
+        cfg_read_word(STATUS, data);
+        check_value("park", "record sequence held with bits 1 and 2 written", sequence_before, int'(data[31:16]));
+
+        // S4 park set in mid-retrace, loop off from here
+        wait_in_sweep(4, 100);
+        check_value("park", "retrace strobes of S3 with the bit clear", 0, retrace_loads[3]);
+        check_value("park", "last strobe of S3", 8 * (POINTS - 1) + 4, last_load_k[3]);
+        cfg_write_word(CONTROL, 32'h0);
+        wait_sweep(SWEEP_CYCLES + 500);
+        cfg_write_word(CONTROL, 32'h4);
+        late = int'(cycle - sweep_s);
+
+        // S5 and S6 ended by sweep_start in cycles 8n + 3 and 8n + 2
+        start_sweeps(sweep_s + SWEEP_PERIOD, 1);
+        wait_in_sweep(5, 100);
+        check("park", "S4's park starts when set",
+              first_retrace_k[4] >= late - 1 && first_retrace_k[4] < late + 16 && last_load_k[4] == 8 * 2188 + 4,
+              $sformatf("strobes from cycle %0d to %0d, set by %0d", first_retrace_k[4], last_load_k[4], late));
+        start_sweeps(sweep_s + 8 * 2100 + 3, 1);
+        wait_in_sweep(6, 100);
+        check_value("park", "retrace strobes of S5, ended in cycle 8n + 3", 53, retrace_loads[5]);
+        check_value("park", "last strobe of S5, in the cycle after sweep_start", 8 * 2100 + 4, last_load_k[5]);
+        check_value("park", "first strobe of S6", 4, first_load_k[6]);
+        start_sweeps(sweep_s + 8 * 2100 + 2, 1);
+        wait_in_sweep(7, 100);
+        check_value("park", "retrace strobes of S6, ended in cycle 8n + 2", 52, retrace_loads[6]);
+        check_value("park", "last strobe of S6", 8 * 2099 + 4, last_load_k[6]);
+        check_value("park", "strobes of S6", POINTS + 52, port_loads[6]);
+        check_value("park", "first strobe of S7", 4, first_load_k[7]);
+
+        // S7 parked to slot 4,095
+        wait_sweep(8 * LAST_SLOT + 200);
+        check_value("park", "retrace strobes of S7 to the counter's end", LAST_SLOT + 1 - POINTS, retrace_loads[7]);
+        check_value("park", "last strobe of S7", 8 * LAST_SLOT + 4, last_load_k[7]);
+        check_value("park", "code after the park", 16'h2345, dac_code);
+
+        // S8 after the count stopped
+        start_sweeps(cycle + 13, 1);
+        wait_in_sweep(8, 2000);
+        check_value("park", "first strobe of S8", 4, first_load_k[8]);
+        check_status_now();
+    endtask
+
     task automatic run_test(string name);
         case (name)
             "workload": test_workload();
@@ -1901,6 +2077,7 @@ module csu_channel_tb;
             "sweep_cases": test_sweep_cases();
             "reset_mid": test_reset_mid();
             "reset_random": test_reset_random();
+            "park": test_park();
             default: bench_error({"unknown test ", name});
         endcase
         if (sweep_live && cycle < sweep_s + SWITCH_UNTIL + 1)

@@ -150,10 +150,11 @@ module shendi_csu_tb;
         K_UNMAPPED,
         K_SOLVER,
         K_BACK_TO_BACK,
+        K_PARK,
         KINDS
     } kind_t;
 
-    string kind_name [KINDS] = '{"sweep", "sweep_idle", "dac_load", "dac_quiet", "dac_code", "dac_hold", "dac_idle", "fit", "delta", "latency", "update_cycles", "status", "top_reg", "channel_reg", "wave", "record", "ack_edge", "ack_reset", "port_reset", "port_read", "converge", "reset_state", "torn", "retry", "unmapped", "solver", "back_to_back"};
+    string kind_name [KINDS] = '{"sweep", "sweep_idle", "dac_load", "dac_quiet", "dac_code", "dac_hold", "dac_idle", "fit", "delta", "latency", "update_cycles", "status", "top_reg", "channel_reg", "wave", "record", "ack_edge", "ack_reset", "port_reset", "port_read", "converge", "reset_state", "torn", "retry", "unmapped", "solver", "back_to_back", "park"};
     string  test_name = "workload";
     bit     verbose = 1'b0;
     longint cycle = 0;
@@ -252,6 +253,8 @@ module shendi_csu_tb;
     // Channel registers
     bit        loop_enable [CHANNELS];
     bit        record_hold [CHANNELS];
+    bit        retrace_park [CHANNELS];
+    bit        park_before [CHANNELS];
     bit [31:0] nco_freq [CHANNELS];
     bit [31:0] start_freq [CHANNELS];
     bit [31:0] chirp_rate [CHANNELS];
@@ -312,6 +315,22 @@ module shendi_csu_tb;
     bit        playing [CHANNELS];
     bit [15:0] play_code [CHANNELS][POINTS];
     bit [15:0] port_code [CHANNELS];
+
+    // The DAC ports belong to the previous sweep until two cycles after sweep_sync,
+    // and a parked retrace goes on after the sweeps stop.
+    bit        port_live = 1'b0;
+    longint    previous_t0 = -1;
+    bit        previous_live = 1'b0;
+    bit        previous_playing [CHANNELS];
+
+    // Strobes seen at the DAC ports, by channel and sweep
+    localparam int PORT_LOG = 8;
+    int        retrace_loads [CHANNELS][PORT_LOG];
+    longint    first_retrace_rel [CHANNELS][PORT_LOG];
+    longint    last_load_rel [CHANNELS][PORT_LOG];
+    bit [15:0] last_sweep_code [CHANNELS][PORT_LOG];
+    bit [15:0] last_sweep_expected [CHANNELS][PORT_LOG];
+    bit [15:0] first_park_code [CHANNELS][PORT_LOG];
     int        fit_history_rate [CHANNELS][64];
 
     // Reset state
@@ -329,6 +348,8 @@ module shendi_csu_tb;
     function automatic void reset_channel_model(int ch);
         loop_enable[ch] = 1'b0;
         record_hold[ch] = 1'b0;
+        retrace_park[ch] = 1'b0;
+        park_before[ch] = 1'b0;
         nco_freq[ch] = 32'd0;
         start_freq[ch] = 32'd0;
         chirp_rate[ch] = 32'd0;
@@ -358,6 +379,7 @@ module shendi_csu_tb;
         update_seen[ch] = 1'b0;
         measured[ch] = 1'b0;
         playing[ch] = 1'b0;
+        previous_playing[ch] = 1'b0;
         port_code[ch] = 16'd0;
         init_until[ch] = -1;
     endfunction
@@ -369,6 +391,8 @@ module shendi_csu_tb;
         gain_rate = 16'h0000;
         sweeps_started = 16'h0000;
         sweep_live = 1'b0;
+        port_live = 1'b0;
+        previous_live = 1'b0;
         expect_first = 1'b0;
         for (int ch = 0; ch < CHANNELS; ch++)
             reset_channel_model(ch);
@@ -416,10 +440,21 @@ module shendi_csu_tb;
 
     // Sweep start: the front end copies its registers and the buffers may swap
     function automatic void begin_sweep();
+        previous_t0 = sweep_t0;
+        previous_live = port_live;
+        for (int ch = 0; ch < CHANNELS; ch++)
+            previous_playing[ch] = playing[ch];
         sweep_index++;
         sweeps_started++;
         sweep_t0 = cycle;
         sweep_live = 1'b1;
+        port_live = 1'b1;
+        if (sweep_index >= 0 && sweep_index < PORT_LOG)
+            for (int ch = 0; ch < CHANNELS; ch++) begin
+                retrace_loads[ch][sweep_index] = 0;
+                first_retrace_rel[ch][sweep_index] = -1;
+                last_load_rel[ch][sweep_index] = -1;
+            end
         pair_base = cycle - 2;
         for (int ch = 0; ch < CHANNELS; ch++) begin
             bit other;
@@ -529,6 +564,8 @@ module shendi_csu_tb;
             end
         end
         sweep_live = 1'b0;
+        port_live = 1'b0;
+        previous_live = 1'b0;
     endfunction
 
     // Core clock: monitors, model events and the ADC
@@ -589,30 +626,70 @@ module shendi_csu_tb;
         sync_before = sync_now;
 
         // DAC ports
+        // While a CONTROL write is on its way the park bit may be either value.
         for (int ch = 0; ch < CHANNELS; ch++) begin
             logic load_now;
             logic [15:0] code_now;
+            bit own;
+            bit live;
+            bit frame_playing;
+            longint frame_rel;
+            longint next_start;
+            int index;
             bit expect_load;
+            bit load_either;
+            bit park_slot;
             int n;
             load_now = dac_load[ch];
             code_now = dac_code[ch];
+            own = cycle - sweep_t0 >= 2;
+            live = own ? port_live : previous_live;
+            frame_rel = cycle - (own ? sweep_t0 : previous_t0);
+            frame_playing = own ? playing[ch] : previous_playing[ch];
+            next_start = own ? -1 : sweep_t0 - previous_t0;
+            index = own ? sweep_index : sweep_index - 1;
             expect_load = 1'b0;
+            load_either = 1'b0;
+            park_slot = 1'b0;
             n = 0;
-            if (sweep_live && playing[ch] && rel >= 4 && rel < 4 + 8 * POINTS && (rel - 4) % 8 == 0) begin
-                expect_load = 1'b1;
-                n = int'((rel - 4) / 8);
+            if (live && frame_rel >= 4 && (frame_rel - 4) % 8 == 0) begin
+                n = int'((frame_rel - 4) / 8);
+                expect_load = player_load(n, frame_playing, retrace_park[ch], next_start);
+                load_either = expect_load != player_load(n, frame_playing, park_before[ch], next_start);
+                park_slot = frame_playing && n >= POINTS && n <= LAST_SLOT;
             end
             if (!lenient) begin
-                count(expect_load ? K_DAC_LOAD : K_DAC_QUIET);
-                if (load_now !== expect_load)
+                if (park_slot)
+                    count(K_PARK);
+                else
+                    count(expect_load ? K_DAC_LOAD : K_DAC_QUIET);
+                if (load_now !== expect_load && !load_either)
                     fail($sformatf("dac%0d_load: expected %b, got %b, %0d cycles into sweep %0d",
-                         ch, expect_load, load_now, rel, sweep_index));
-                if (expect_load) begin
+                         ch, expect_load, load_now, frame_rel, index));
+                if (load_now === 1'b1 && live && index >= 0 && index < PORT_LOG) begin
+                    last_load_rel[ch][index] = frame_rel;
+                    if (frame_rel == 8 * (POINTS - 1) + 4) begin
+                        last_sweep_code[ch][index] = code_now;
+                        last_sweep_expected[ch][index] = play_code[ch][POINTS - 1];
+                    end
+                    if (frame_rel >= SWEEP_CYCLES) begin
+                        retrace_loads[ch][index]++;
+                        if (first_retrace_rel[ch][index] < 0) begin
+                            first_retrace_rel[ch][index] = frame_rel;
+                            first_park_code[ch][index] = code_now;
+                        end
+                    end
+                end
+                if ((expect_load || load_either) && load_now === 1'b1) begin
+                    bit [15:0] expected_code;
                     count(K_DAC_CODE);
-                    if (code_now !== play_code[ch][n])
-                        fail($sformatf("dac%0d_code for code %0d of sweep %0d: expected 0x%04h, got 0x%04h",
-                             ch, n, sweep_index, play_code[ch][n], code_now));
-                    port_code[ch] = play_code[ch][n];
+                    expected_code = player_code(n, play_code[ch], idle_code[ch]);
+                    if (n >= POINTS && code_now === idle_before[ch])
+                        expected_code = idle_before[ch];
+                    if (code_now !== expected_code)
+                        fail($sformatf("dac%0d_code for slot %0d of sweep %0d: expected 0x%04h, got 0x%04h",
+                             ch, n, index, expected_code, code_now));
+                    port_code[ch] = expected_code;
                 end else if (!complete[ch][active[ch]]) begin
                     count(K_DAC_IDLE);
                     if (code_now !== idle_code[ch] && code_now !== idle_before[ch])
@@ -809,6 +886,8 @@ module shendi_csu_tb;
             CH_CONTROL: begin
                 loop_enable[ch] = data[0];
                 record_hold[ch] = data[1];
+                retrace_park[ch] = data[2];
+                park_before[ch] = data[2];
             end
             CH_COMMAND: begin
                 if (data[0] && !init_running(ch)) begin
@@ -916,7 +995,7 @@ module shendi_csu_tb;
         ch = int'(address[15:13]) - 1;
         offset = address[12:0];
         case (offset)
-            CH_CONTROL:       value = {30'd0, record_hold[ch], loop_enable[ch]};
+            CH_CONTROL:       value = control_read({29'd0, retrace_park[ch], record_hold[ch], loop_enable[ch]});
             CH_COMMAND:       value = 32'd0;
             CH_STATUS:        value = channel_status(ch);
             CH_NCO_FREQ:      value = nco_freq[ch];
@@ -966,6 +1045,8 @@ module shendi_csu_tb;
         end
         if (address[15:13] inside {[3'd1:3'd6]} && address[12:0] == CH_IDLE_CODE)
             idle_code[int'(address[15:13]) - 1] = data[15:0];
+        if (address[15:13] inside {[3'd1:3'd6]} && address[12:0] == CH_CONTROL)
+            retrace_park[int'(address[15:13]) - 1] = data[2];
         access(1'b1, address, data, unused, aborted);
         if (aborted)
             fail($sformatf("write 0x%04h aborted outside a port reset", address));
@@ -2019,6 +2100,90 @@ module shendi_csu_tb;
         run_sweeps(2, 1'b1);
     endtask
 
+    // Retrace park in some channels, moved between sweeps, and a last retrace to slot 4,095
+    task automatic run_park();
+        bit [31:0] patterns [4] = '{32'h4, 32'hFFFF_FFFF, 32'hFFFF_FFFB, 32'h6};
+        bit [5:0] parked [2] = '{6'b110101, 6'b010110};
+        logic [31:0] value;
+        longint last_t0;
+        watchdog_ns = 75000.0;
+        power_up(200, 5);
+
+        // Reset value and read-back, bits 0 and 1 in their places
+        for (int ch = 0; ch < CHANNELS; ch++) begin
+            reg_read(channel_address(ch, CH_CONTROL), value);
+            check(K_PARK, $sformatf("channel %0d CONTROL after reset", ch), 32'd0, value);
+        end
+        foreach (patterns[i]) begin
+            channel_write(i, CH_CONTROL, patterns[i]);
+            reg_read(channel_address(i, CH_CONTROL), value);
+            check(K_PARK, $sformatf("channel %0d CONTROL after writing 0x%08h", i, patterns[i]), patterns[i] & 32'h7, value);
+        end
+
+        // Sweep 0 parks channels 0, 2, 4 and 5, channel 5 with no complete buffer
+        for (int ch = 0; ch < CHANNELS; ch++) begin
+            plant[ch].set_error((5 * ch - 10) * 4096, (20 - 7 * ch) * 4096);
+            set_up_channel(ch, 21000 + 150 * ch, 1300, 20000 + 100 * ch, 0.5, ch != 5);
+        end
+        write_register(TOP_LASER_ENABLE, 32'h1F);
+        write_register(TOP_GAIN_OFFSET, 32'd1024);
+        write_register(TOP_GAIN_RATE, 32'd4096);
+        for (int ch = 0; ch < CHANNELS; ch++)
+            channel_write(ch, CH_CONTROL, {29'd0, parked[0][ch], 1'b0, ch != 5});
+        for (int ch = 0; ch < 5; ch++)
+            channel_write(ch, CH_COMMAND, COMMAND_INIT);
+        wait_cycle(init_until[4]);
+        for (int ch = 0; ch < CHANNELS; ch++)
+            channel_check(K_STATUS, ch, CH_STATUS);
+        start_sweeps();
+
+        // Sweep 1, the last, moves the park from channel 0 to channel 1 and clears channel 5's bit
+        wait_processed(1);
+        wait_mid_sweep();
+        for (int ch = 0; ch < CHANNELS; ch++)
+            channel_write(ch, CH_CONTROL, {29'd0, parked[1][ch], 1'b0, ch != 5});
+        stop_sweeps();
+        last_t0 = sweep_t0;
+        wait_cycle(last_t0 + 8 * LAST_SLOT + 200);
+        check_that(K_SWEEP, "sweeps stopped", !sweep_live);
+
+        for (int s = 0; s < 2; s++) begin
+            for (int ch = 0; ch < CHANNELS; ch++) begin
+                int strobes;
+                longint last;
+                strobes = 0;
+                last = 8 * (POINTS - 1) + 4;
+                if (parked[s][ch] && ch != 5) begin
+                    strobes = (s == 1) ? LAST_SLOT + 1 - POINTS : 141;
+                    last = (s == 1) ? 8 * LAST_SLOT + 4 : 8 * 2188 + 4;
+                end
+                if (ch == 5)
+                    last = -1;
+                check(K_PARK, $sformatf("retrace strobes of channel %0d in sweep %0d", ch, s), strobes,
+                      retrace_loads[ch][s]);
+                check(K_PARK, $sformatf("last strobe of channel %0d in sweep %0d", ch, s), last, last_load_rel[ch][s]);
+                if (strobes > 0) begin
+                    check(K_PARK, $sformatf("first retrace strobe of channel %0d in sweep %0d", ch, s),
+                          8 * POINTS + 4, first_retrace_rel[ch][s]);
+                    check(K_PARK, $sformatf("code of slot 2047 of channel %0d in sweep %0d", ch, s),
+                          last_sweep_expected[ch][s], last_sweep_code[ch][s]);
+                    check(K_PARK, $sformatf("code of slot 2048 of channel %0d in sweep %0d", ch, s),
+                          idle_code[ch], first_park_code[ch][s]);
+                end
+            end
+        end
+        for (int ch = 0; ch < CHANNELS; ch++)
+            check(K_PARK, $sformatf("dac%0d_code after the last retrace", ch),
+                  parked[1][ch] || ch == 5 ? idle_code[ch] : last_sweep_expected[ch][1], dac_code[ch]);
+        for (int ch = 0; ch < CHANNELS; ch++)
+            channel_check(K_CHANNEL_REG, ch, CH_CONTROL);
+
+        // A sweep starts again after the counter stopped
+        start_sweeps();
+        wait_cycle(sweep_t0 + 8 * 64);
+        check_that(K_SWEEP, "a sweep after the last retrace", sweep_index == 2);
+    endtask
+
     task automatic finish_run(kind_t kinds []);
         bit complete_run;
         complete_run = 1'b1;
@@ -2090,6 +2255,10 @@ module shendi_csu_tb;
             "both_resets": begin
                 run_both_resets();
                 finish_run('{K_PORT_RESET, K_RETRY, K_RESET_STATE, K_DAC_CODE, K_FIT});
+            end
+            "park": begin
+                run_park();
+                finish_run('{K_PARK, K_SWEEP, K_DAC_LOAD, K_DAC_CODE, K_DAC_HOLD, K_DAC_IDLE, K_CHANNEL_REG, K_STATUS});
             end
             default: begin
                 fail($sformatf("unknown test '%s'", test_name));
