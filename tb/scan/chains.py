@@ -163,10 +163,32 @@ def kind(master, blocks):
         return "block"
     if master.startswith(("SDFH", "SDFL")):
         return "flop"
+    if master.startswith("DFF"):
+        return "plain flop"
+    if master.startswith("AO22"):
+        return "and-or"
     if master.startswith(("BUF", "HB")):
         return "buffer"
     if master.startswith("INV"):
         return "inverter"
+    return None
+
+
+def multiplexer_input(instance, enable, inverted):
+    """The chain input of an AO22 that selects it with scan_en, or None.
+
+    The scan pair holds a scan_en net and the chain input, the other pair the
+    inverted scan_en and the functional next state, in either pin order.
+    """
+    net = {pin: (bits[0] if len(bits) == 1 else None) for pin, bits in instance.pins.items()}
+    pairs = [("A1", "A2"), ("B1", "B2")]
+    for scan, other in ((pairs[0], pairs[1]), (pairs[1], pairs[0])):
+        if not any(net.get(pin) in inverted for pin in other):
+            continue
+        for select, data in ((scan[0], scan[1]), (scan[1], scan[0])):
+            chain_input = net.get(data)
+            if net.get(select) in enable and chain_input and chain_input not in enable | inverted:
+                return chain_input
     return None
 
 
@@ -176,6 +198,7 @@ class Netlist:
         self.blocks = blocks
         self.loads = {}
         self.flops = []
+        self.multiplexed = {}
         for instance in module.instances:
             role = kind(instance.master, blocks)
             if role == "flop":
@@ -190,17 +213,58 @@ class Netlist:
         for source, target in module.assigns:
             self.add([source], ("assign", target, 0))
 
+        # Flops without scan pins, put on a chain in metal behind an AO22 multiplexer
+        enable = self.spread(["scan_en"] if "scan_en" in module.inputs else [])
+        # The inverted scan_en: an inverter's output, or a spare AOI21's whose
+        # B is on scan_en and whose A1 and A2 are on it or held low by a tie cell
+        low = {net for instance in module.instances if instance.master.startswith("TIELO")
+               for net in instance.pins.get("L", [])}
+        inverting = []
+        for instance in module.instances:
+            pins = {pin: set(bits) for pin, bits in instance.pins.items()}
+            if kind(instance.master, blocks) == "inverter" and pins.get("A", set()) & enable:
+                inverting += instance.pins.get("Y", [])
+            elif instance.master.startswith("AOI21") and pins.get("B", set()) & enable \
+                    and all(pins.get(pin, set()) and pins[pin] <= enable | low for pin in ("A1", "A2")):
+                inverting += instance.pins.get("Y", [])
+        inverted = self.spread(inverting)
+        for instance in module.instances:
+            role = kind(instance.master, blocks)
+            if role == "plain flop":
+                self.add(instance.pins.get("D", []), ("data", instance, 0))
+            elif role == "and-or":
+                chain_input = multiplexer_input(instance, enable, inverted)
+                if chain_input:
+                    self.add([chain_input], ("multiplexer", instance, 0))
+
+    # Nets that a net reaches through buffers and assigns
+    def spread(self, nets):
+        found = set()
+        stack = list(nets)
+        while stack:
+            net = stack.pop()
+            if net in found:
+                continue
+            found.add(net)
+            for role, item, _ in self.loads.get(net, []):
+                if role == "assign":
+                    stack.append(item)
+                elif role == "buffer":
+                    stack += item.pins.get("Y", [])
+        return found
+
     def add(self, nets, load):
         for net in nets:
             self.loads.setdefault(net, []).append(load)
 
-    # Chain ends that a net reaches through buffers, inverters and assigns
+    # Chain ends that a net reaches through buffers, inverters and assigns.
+    # A flop without scan pins counts only when a scan multiplexer lies on the way.
     def reach(self, net):
         ends = []
         seen = set()
-        stack = [(net, 0)]
+        stack = [(net, 0, False)]
         while stack:
-            net, inversions = stack.pop()
+            net, inversions, multiplexed = stack.pop()
             if net in seen or net.startswith("1'b"):
                 continue
             seen.add(net)
@@ -209,13 +273,17 @@ class Netlist:
             for role, item, chain in self.loads.get(net, []):
                 if role == "flop":
                     ends.append(("flop", item, inversions))
+                elif role == "data":
+                    if multiplexed:
+                        ends.append(("flop", item, inversions))
                 elif role == "block":
                     ends.append(("block", (item, chain), inversions))
                 elif role == "assign":
-                    stack.append((item, inversions))
+                    stack.append((item, inversions, multiplexed))
                 else:
                     for output in item.pins.get("Y", []):
-                        stack.append((output, inversions + (role == "inverter")))
+                        stack.append((output, inversions + (role == "inverter"),
+                                      multiplexed or role == "multiplexer"))
         return ends
 
     def walk(self, chain, block_chains):
@@ -225,6 +293,7 @@ class Netlist:
         length = 0
         inverters = 0
         visited = set()
+        multiplexed = self.multiplexed.setdefault(chain, [])
         while True:
             ends = self.reach(net)
             following = [end for end in ends if end[0] in ("flop", "block")]
@@ -248,6 +317,8 @@ class Netlist:
                     return dict(length=length, inverters=inverters, flops=order, segments=segments,
                                 end=f"a loop at {item.name}")
                 visited.add(item.name)
+                if item.master.startswith("DFF"):
+                    multiplexed.append(item.name)
                 order.append(item.name)
                 length += 1
                 net = item.pins["QN"][0] if item.pins.get("QN") else ""
@@ -314,6 +385,7 @@ def trace(args):
                 problems.append(f"chain {chain} runs through {result['segments'] or 'no partition'}, "
                                 f"not {wanted or 'no partition'}")
 
+    multiplexed = {name for names in netlist.multiplexed.values() for name in names}
     unstitched = [flop.name for flop in netlist.flops if flop.name not in on_chain]
     doubled = [name for name, found in on_chain.items() if len(found) > 1]
     if unstitched:
@@ -326,16 +398,22 @@ def trace(args):
         reported = dict(re.findall(r"scan stitch: chain (\d+)\b.*? holds (\d+) flops", open(args.stitch_log).read()))
         if not reported:
             problems.append(f"no chain found in {args.stitch_log}")
+        # A flop behind a scan multiplexer was put on its chain later, in metal.
         for chain, count in reported.items():
-            own = len(chains[chain]["flops"]) if chain in chains else None
+            own = None
+            if chain in chains:
+                own = len(chains[chain]["flops"]) - len(netlist.multiplexed.get(int(chain), []))
             if own != int(count):
                 problems.append(f"chain {chain}: the stitch placed {count} flops, the netlist holds {own}")
 
     for chain, result in chains.items():
         print(f"trace: chain {chain:>2}: {result['length']:5d} flops ({len(result['flops'])} own), "
               f"{result['inverters']} inverters, invert {result['invert']}, to {result['end']}"
-              + (f", through {' '.join(f'{n}/{c}' for n, c in result['segments'])}" if result["segments"] else ""))
-    print(f"trace: {len(netlist.flops)} scan flops in {module.name}, {len(on_chain)} on chains")
+              + (f", through {' '.join(f'{n}/{c}' for n, c in result['segments'])}" if result["segments"] else "")
+              + (f", {len(netlist.multiplexed[int(chain)])} behind a scan multiplexer"
+                 if netlist.multiplexed.get(int(chain)) else ""))
+    print(f"trace: {len(netlist.flops)} scan flops in {module.name}, {len(on_chain) - len(multiplexed)} on chains"
+          + (f", and {len(multiplexed)} behind a scan multiplexer" if multiplexed else ""))
 
     json.dump(dict(module=module.name, chains=chains, problems=problems), open(args.json, "w"), indent=1)
     if args.plusargs:
@@ -354,12 +432,14 @@ def corrupt(args):
     chains = json.load(open(args.chains))["chains"]
     instances = {instance.name: instance for instance in module.instances}
 
-    # Own flops of the longest chains, cut or swapped at the same depth
-    ranked = sorted(chains, key=lambda c: -len(chains[c]["flops"]))
+    # Own scan flops of the longest chains, cut or swapped at the same depth
+    scanned = {chain: [name for name in result["flops"] if "SI" in instances[name].pins]
+               for chain, result in chains.items()}
+    ranked = sorted(scanned, key=lambda c: -len(scanned[c]))
     first, second = ranked[0], ranked[1]
-    depth = min(len(chains[first]["flops"]), len(chains[second]["flops"])) // 2
-    one = instances[chains[first]["flops"][depth]]
-    other = instances[chains[second]["flops"][depth]]
+    depth = min(len(scanned[first]), len(scanned[second])) // 2
+    one = instances[scanned[first][depth]]
+    other = instances[scanned[second][depth]]
     edits = []
     if args.kind == "cut":
         edits.append((one.spans["SI"], "1'b0"))
