@@ -52,11 +52,16 @@ equiv-channel: $(CHANNEL)/synth.v
 	$(EQUIVALENCE) csu_channel $(CHANNEL_FILES) $(CHANNEL) 2>&1 | tee $(CHANNEL)/synth/equiv.log
 
 # The top takes the hardened channel as a black box with its slow view.
+# From release 1.2 the top's netlist and layout are release 1.1's
+# (flow/patch.mk); TOP_LAYOUT=flow synthesizes and lays it out afresh.
+TOP_LAYOUT ?= release
+ifeq ($(TOP_LAYOUT),flow)
 $(TOP)/synth.v: tools/synth.tcl flow/cells.tcl constraints/shendi_csu.sdc $(GRADE) \
                 $(TOP_FILES) $(call rtl_of,$(TOP_FILES)) $(CHANNEL_VIEWS)/csu_channel_SS.lib
 	@mkdir -p $(TOP)/synth
 	rm -f $(TOP)/synth/run.json
 	$(call SYNTHESIZE,shendi_csu,$(TOP_FILES),$(TOP),$(CHANNEL_VIEWS)/csu_channel_SS.lib) 2>&1 | tee $(TOP)/synth/synth.log
+endif
 
 synth-top: $(TOP)/synth.v
 
@@ -86,7 +91,15 @@ $(eval $(call channel_stage,9_hold,groute_hold,$(CHANNEL)/9_groute.odb))
 $(eval $(call channel_stage,10_droute,droute,$(CHANNEL)/9_hold.odb))
 $(eval $(call channel_stage,11_eco_hold,eco_hold,$(CHANNEL)/10_droute.odb))
 $(eval $(call channel_stage,12_eco,eco,$(CHANNEL)/11_eco_hold.odb))
+# From release 1.2 the partition's final database is release 1.1's with the
+# metal-only patch (flow/patch.mk). CHANNEL_LAYOUT=flow lays the RTL out
+# afresh instead, for a trial or a release with new base layers.
+CHANNEL_LAYOUT ?= patch
+ifeq ($(CHANNEL_LAYOUT),flow)
 $(eval $(call channel_stage,final,finish,$(CHANNEL)/12_eco.odb))
+else
+$(eval $(call channel_stage,final,patch_finish,$(CHANNEL)/13_patch.odb))
+endif
 
 floorplan-channel: $(CHANNEL)/3_power.odb
 
@@ -160,6 +173,7 @@ views: $(ROUTED_VIEWS) $(CHANNEL)/final.gds
 # ---------------------------------------------------------------- top layout
 
 include flow/top.mk
+include flow/patch.mk
 
 # ---------------------------------------------------------------- hand-off of both levels
 

@@ -49,7 +49,9 @@ $(eval $(call top_stage,10_groute,groute,$(TOP_RESULTS)/9_cts.odb))
 $(eval $(call top_stage,11_droute,droute,$(TOP_RESULTS)/10_groute.odb))
 $(eval $(call top_stage,12_eco_hold,eco_hold,$(TOP_RESULTS)/11_droute.odb))
 $(eval $(call top_stage,13_eco,eco,$(TOP_RESULTS)/12_eco_hold.odb))
+ifeq ($(TOP_LAYOUT),flow)
 $(eval $(call top_stage,final,finish,$(TOP_RESULTS)/13_eco.odb))
+endif
 
 # GDS: the routed DEF with the kit's cell layouts and the partition's own,
 # which takes the place of its abstract. CHANNEL_GDS empty and csu_channel

@@ -6,6 +6,15 @@ synth = "build/csu_channel/synth.v"
 def = "build/csu_channel/final.def"
 gds = "build/csu_channel/final.gds"
 
+# Release 1.2 is a metal-only change on release 1.1's routed partition,
+# which flow/patch.mk rebuilds from its commit. The patch may change M1 to
+# M5 and V1 to V4; the check holds every other layer unchanged.
+[frozen]
+start = "build/release_1.1/tree/build/csu_channel/final.def"
+keep = ["placement", "base_layers", "pins", "pin_order", "outline", "ports"]
+layers = ["V0", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = "the retrace park of release 1.2 on spare cells: the router adds branches to nets that run up to M5, and M6 and above stay as they were"
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]

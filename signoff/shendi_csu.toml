@@ -6,6 +6,13 @@ synth = "build/shendi_csu/synth.v"
 def = "build/shendi_csu/final.def"
 gds = "build/shendi_csu/final.gds"
 
+# The top of release 1.2 is release 1.1's, with the patched partition's views.
+[frozen]
+start = "build/release_1.1/tree/build/shendi_csu/final.def"
+keep = ["netlist", "placement", "base_layers", "pins", "ports"]
+layers = []
+reason = "release 1.2 changes the partition in metal alone and leaves the top as it was"
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]

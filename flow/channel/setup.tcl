@@ -41,7 +41,7 @@ proc open_stage {stage} {
     if {$stage ne "netlist"} { set_routing_layers -signal M2-M6 -clock M5-M6 }
     # Behind the tree the clock is propagated, and the port budgets count
     # from the registers' mean clock arrival.
-    if {[regexp {^(8_|9_|1[012]_|final)} $stage]} {
+    if {[regexp {^(8_|9_|1[0-3]_|final)} $stage]} {
         set ::clock_tree_built 1
         keep_trunk_layers
     }
