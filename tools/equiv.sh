@@ -53,7 +53,26 @@ PY
 else
     cp "$netlist" "$work/in/net.v"
 fi
-gatesyn ref --top "$level" $(printf -- '--lib %s ' "${libs[@]}") "${scan[@]}" -o "$work/in/ref.v" $sources
+# EQUIV_GOLDEN takes a synthesized netlist of the RTL as the golden in place
+# of the reference, for a layout whose registers follow another synthesis
+# run (a metal-only change on an older release). The layout is then tied to
+# the RTL through that netlist, which the plain call proves against it.
+if [ -n "${EQUIV_GOLDEN:-}" ]; then
+    python3 - "$level" "$EQUIV_GOLDEN" "$work/in/ref.v" <<'PY'
+import re, sys
+level, source, target = sys.argv[1:]
+text = open(source).read()
+start = re.search(r"^module\s+" + level + r"\s*\(", text, flags=re.M).start()
+head_end = text.index(";", start)
+head = re.sub(r",\s*scan_out\b|\bscan_out\s*,", "", text[start:head_end], count=1)
+body_end = text.index("endmodule", head_end)
+body = re.sub(r"^(\s*)output(\s[^;]*\bscan_out\s*;)", r"\1wire\2", text[head_end:body_end], flags=re.M)
+open(target, "w").write(text[:start] + head + body + text[body_end:])
+PY
+    echo "/* no boxes: the golden is a netlist */" > "$work/in/ref.v.boxes"
+else
+    gatesyn ref --top "$level" $(printf -- '--lib %s ' "${libs[@]}") "${scan[@]}" -o "$work/in/ref.v" $sources
+fi
 cp -r "$folder/synth/stages" "$work/in/stages"
 
 {
@@ -65,7 +84,11 @@ cp -r "$folder/synth/stages" "$work/in/stages"
     echo "liberty_files: [$(printf "'%s', " "${libs[@]}" | sed 's/, $//')]"
     echo "mode: replace"
     echo "golden_x: free"
-    echo "coarse_cells: true"
+    if [ -n "${EQUIV_GOLDEN:-}" ]; then
+        echo "clock_gates: as_enables"
+    else
+        echo "coarse_cells: true"
+    fi
     echo "clock: [$clocks]"
     # Crossings between the clocks are left to the synchronizer checks.
     if [[ $clocks == *,* ]]; then
