@@ -265,9 +265,18 @@ equiv-place-channel: $(CHANNEL)/7_place.v
 ci:
 	scripts/ci.sh
 
-# The routed netlists against the RTL, scan off
+# The routed netlists against the RTL, scan off. A patched partition's
+# registers follow the synthesis of the release it was patched from, so its
+# netlist is proved against the new RTL's synthesized netlist, which
+# equiv-channel proves against the RTL.
+ifeq ($(CHANNEL_LAYOUT),flow)
+FINAL_GOLDEN :=
 equiv-final-channel: $(CHANNEL)/final.odb
-	$(EQUIVALENCE) csu_channel $(CHANNEL_FILES) $(CHANNEL) $(CHANNEL)/final.v 2>&1 | tee $(CHANNEL)/logs/equiv_final.log
+else
+FINAL_GOLDEN := EQUIV_GOLDEN=$(abspath $(CHANNEL)/synth.v)
+equiv-final-channel: $(CHANNEL)/final.odb equiv-channel
+endif
+	$(FINAL_GOLDEN) $(EQUIVALENCE) csu_channel $(CHANNEL_FILES) $(CHANNEL) $(CHANNEL)/final.v 2>&1 | tee $(CHANNEL)/logs/equiv_final.log
 
 equiv-final-top: $(TOP)/final.odb
 	BLOCK_LIB=$(CHANNEL_LIB) EQUIV_THREADS=$(THREADS) $(EQUIVALENCE) shendi_csu $(TOP_FILES) $(TOP) $(TOP)/final.v 2>&1 \
@@ -277,13 +286,23 @@ equiv-final-top: $(TOP)/final.odb
 # clock gate takes another gate's enable.
 equiv-final-channel-fault: $(CHANNEL)/final.odb
 	python3 tests/cases/gate_copy_moved_enable.py $(CHANNEL)/final.v $(CHANNEL)/final_moved_enable.v
-	@if $(EQUIVALENCE) csu_channel $(CHANNEL_FILES) $(CHANNEL) $(CHANNEL)/final_moved_enable.v \
+	@if $(FINAL_GOLDEN) $(EQUIVALENCE) csu_channel $(CHANNEL_FILES) $(CHANNEL) $(CHANNEL)/final_moved_enable.v \
 	        > $(CHANNEL)/logs/equiv_fault.log 2>&1; then \
 	    echo "equiv-final-channel-fault: FAIL  the moved enable was proved equivalent"; exit 1; fi; \
 	grep -h 'merge_gate_copies\|Verdict' $(CHANNEL)/logs/equiv_fault.log; \
 	echo "equiv-final-channel-fault: pass  the moved enable is not proved"
 
-.PHONY: equiv-place-channel equiv-final-channel equiv-final-top equiv-final-channel-fault ci
+# A bad input for the patched partition: the code register's idle select
+# takes the park register in place of cycle_count[14].
+equiv-patch-fault: $(CHANNEL)/final.odb
+	python3 tests/cases/patch_select_moved.py $(CHANNEL)/final.v $(CHANNEL)/final_select_moved.v
+	@if $(FINAL_GOLDEN) $(EQUIVALENCE) csu_channel $(CHANNEL_FILES) $(CHANNEL) $(CHANNEL)/final_select_moved.v \
+	        > $(CHANNEL)/logs/equiv_patch_fault.log 2>&1; then \
+	    echo "equiv-patch-fault: FAIL  the moved select was proved equivalent"; exit 1; fi; \
+	grep -h 'Verdict' $(CHANNEL)/logs/equiv_patch_fault.log | cut -c1-160; \
+	echo "equiv-patch-fault: pass  the moved select is not proved"
+
+.PHONY: equiv-place-channel equiv-final-channel equiv-final-top equiv-final-channel-fault equiv-patch-fault ci
 
 # ---------------------------------------------------------------- scan shift and the top's equivalence
 
@@ -324,14 +343,16 @@ equiv-place-top: $(TOP)/8_place.v
 SIGNOFF_SUMMARY ?= $(BUILD)/signoff/summary.txt
 SIGNOFF_CHECKS = $(addprefix $(CHECKS)/,flat_timing.txt scan_ports.txt clock_insertion.txt utilization.txt \
     top_channels.txt slvt_share.txt ir_drop_sum.txt clock_layers_csu_channel.txt clock_layers_shendi_csu.txt \
-    clock_transition.txt)
+    clock_transition.txt top_unchanged.txt)
 
 define signoff_level
 	@echo "make signoff: sign-off of $(1)"
 	@signoff run signoff/$(1).toml --record 2>&1 | tee $(BUILD)/signoff/$(1).log; \
 	verdict=$$(grep -o 'SIGNOFF [A-Z]*' $(BUILD)/signoff/$(1).log | tail -1); \
 	echo "$(1): $${verdict:-no verdict}" >> $(SIGNOFF_SUMMARY); \
-	if [ "$$verdict" != "SIGNOFF PASS" ]; then \
+	if [ "$$verdict" = "SIGNOFF OPEN" ]; then \
+	    echo "make signoff: $(1) is OPEN: what failed stands in signoff/pending, and the run goes on"; \
+	elif [ "$$verdict" != "SIGNOFF PASS" ]; then \
 	    echo "make signoff: $(1) ended in '$${verdict:-no verdict}', not SIGNOFF PASS (build/signoff/$(1)/report.json)"; exit 1; fi
 endef
 
@@ -352,7 +373,7 @@ signoff:
 	@$(MAKE) --no-print-directory handoff 2>&1 | tee $(BUILD)/signoff/handoff.log; status=$${PIPESTATUS[0]}; \
 	tail -1 $(BUILD)/signoff/handoff.log >> $(SIGNOFF_SUMMARY); \
 	if [ $$status -ne 0 ]; then echo "make signoff: the hand-off views failed"; exit 1; fi
-	@echo "finished $$(date -u '+%Y-%m-%d %H:%M UTC'): both levels SIGNOFF PASS, own checks and scan shift passed, views written" | tee -a $(SIGNOFF_SUMMARY)
+	@echo "finished $$(date -u '+%Y-%m-%d %H:%M UTC'): sign-off of both levels as above, own checks and scan shift passed, views written" | tee -a $(SIGNOFF_SUMMARY)
 
 .PHONY: signoff
 

@@ -40,10 +40,10 @@ endef
 # Each check writes $(CHECKS)/NAME.txt and fails on a miss or on an input
 # that it can't read. `make -k checks` runs them all.
 .PHONY: checks check-flat-timing check-scan-ports check-clock-insertion check-utilization check-top-channels \
-        check-slvt check-ir-drop check-clock-layers check-clock-transition
+        check-slvt check-ir-drop check-clock-layers check-clock-transition check-top-unchanged
 
 checks: check-flat-timing check-scan-ports check-clock-insertion check-utilization check-top-channels \
-        check-slvt check-ir-drop check-clock-layers check-clock-transition
+        check-slvt check-ir-drop check-clock-layers check-clock-transition check-top-unchanged
 
 # Setup at SS, hold at SS and FF, a session for each mode and corner. All
 # four run, and the target fails after them if any missed.
@@ -70,6 +70,25 @@ check-scan-ports: $(GRADE)
 
 check-clock-insertion: $(GRADE)
 	$(call layout_check,clock_insertion,flow/checks/clock_insertion.tcl,CHECK_MODE=func CHECK_CORNER=SS $(call flat_inputs,SS))
+
+# The top's layout and netlists are release 1.1's (flow/patch.mk)
+check-top-unchanged:
+	@mkdir -p $(CHECKS)
+	$(call python_check,top_unchanged,top_unchanged.py,--base $(BASE_TOP) --final $(CHECK_TOP))
+
+# A bad input, which the check must fail: the top's DEF with one cell moved
+# by one database unit
+check-top-unchanged-fault:
+	@mkdir -p $(CHECKS)/top_moved
+	perl -pe 'if (!$$moved && s/\+ PLACED \( (\d+) /"+ PLACED ( " . ($$1 + 1) . " "/e) { $$moved = 1 }' \
+	    $(CHECK_TOP)/final.def > $(CHECKS)/top_moved/final.def
+	cp $(CHECK_TOP)/final.v $(CHECK_TOP)/synth.v $(CHECKS)/top_moved/
+	@if python3 scripts/checks/top_unchanged.py --base $(BASE_TOP) --final $(CHECKS)/top_moved \
+	        --report $(CHECKS)/top_unchanged_fault.txt; then \
+	    echo "check-top-unchanged-fault: FAIL  the moved cell went unseen"; exit 1; fi
+	@echo "check-top-unchanged-fault: pass  the moved cell is seen"
+
+.PHONY: check-top-unchanged-fault
 
 check-utilization:
 	$(call layout_check,utilization,flow/checks/utilization.tcl,CHECK_DB=$(CHECK_CHANNEL)/final.odb)

@@ -62,6 +62,15 @@ $(PATCH)/cone_diff.txt: scripts/cone_diff.py scripts/patch_scope.py $(PATCH_PLAN
 
 patch-scope: $(PATCH)/cone_diff.txt
 
+# A bad input, which the scope check must refuse: the plan without the read
+# data register that the change alters
+patch-scope-fault: $(PATCH)/cone_diff.txt
+	sed 's/u_regs.rdata\[2\]$$_SDFF_PP0_ //' $(PATCH_PLAN) > $(PATCH)/plan_without_rdata.tcl
+	@if python3 scripts/patch_scope.py $(PATCH)/cone_diff.txt $(PATCH)/plan_without_rdata.tcl > $(PATCH)/scope_fault.log; then \
+	    echo "patch-scope-fault: FAIL  the plan without rdata[2] was taken"; exit 1; fi
+	@grep 'rdata' $(PATCH)/scope_fault.log
+	@echo "patch-scope-fault: pass  the plan without rdata[2] is refused"
+
 # The scan stitch's flop counts, which the scan trace holds the chains to,
 # are release 1.1's.
 $(CHANNEL)/13_patch.odb: flow/channel/patch.tcl $(PATCH_PLAN) $(CHANNEL_SETUP) $(BASE_CHANNEL)/final.odb \
@@ -91,4 +100,16 @@ $(TOP)/final.odb: $(BASE_TOP)/final.odb $(TOP)/synth.v
 	cp $(BASE_TOP)/final.odb $@
 endif
 
-.PHONY: base patch-scope patch-channel
+.PHONY: base patch-scope patch-scope-fault patch-channel
+
+# The partition with the used spares marked and the wiring that the patch
+# changed drawn over it, whole and around the patch
+picture-patch: $(CHANNEL)/13_patch.odb
+	awk '/^gate:/ {print $$4}' $(CHANNEL)/reports/13_patch.txt > $(PATCH)/picture_cells.txt
+	awk '/^  .* um  on / {print $$1}' $(CHANNEL)/reports/13_patch_route_diff.txt > $(PATCH)/picture_nets.txt
+	$(PYTHON_EXE) scripts/layout_picture.py $(CHANNEL)/final.def doc/images/csu_channel_patch.png --size 400 800 \
+	    --trunk '^$$' --nets $(PATCH)/picture_nets.txt --cells $(PATCH)/picture_cells.txt
+	$(PYTHON_EXE) scripts/layout_picture.py $(CHANNEL)/final.def doc/images/csu_channel_patch_detail.png --size 900 500 \
+	    --trunk '^$$' --nets $(PATCH)/picture_nets.txt --cells $(PATCH)/picture_cells.txt --window 40 98 88 128
+
+.PHONY: picture-patch

@@ -48,26 +48,23 @@ step top_xcheck           tools/sim/xcheck_top.sh
 # unless signoff/pending lists the miss.
 LAYOUT_CHECKS=placement,macros,grid,routing,constrained,sdc,slack,electrical
 
-# partition at full size, to its routed database, GDS and views
-step channel_place        make place-channel
-step channel_floorplan    make check-floorplan-channel
-step channel_grade        make check-grade
-step channel_early        signoff_step channel_early signoff/csu_channel.toml --early build/csu_channel/7_place.def
-step channel_equivalence  make equiv-place-channel
+# release 1.1, the base of release 1.2's metal-only change, rebuilt from its
+# commit, with its floorplan, grade and bump checks
+step base_build           make base
+step base_checks          make -C build/release_1.1/tree check-floorplan-channel check-grade check-floorplan-top check-bumps
+
+# partition: release 1.1's with the patch, its GDS and views
+step channel_patch_scope  make patch-scope patch-scope-fault
 step channel_route        make gds-channel views
-step channel_layout       signoff_step channel_layout signoff/csu_channel.toml --only $LAYOUT_CHECKS
+step channel_layout       signoff_step channel_layout signoff/csu_channel.toml --only $LAYOUT_CHECKS,frozen,equiv,rtl
 step channel_final_equiv  make equiv-final-channel
 step channel_scan         make scan-channel
 step channel_spares       make build/handoff/csu_channel/csu_channel_spares.csv spare-list-fault
 
-# top at full size on the partition's routed views
-step top_place            make place-top
-step top_floorplan        make check-floorplan-top
-step top_bumps            make check-bumps
-step top_early            signoff_step top_early signoff/shendi_csu.toml --early build/shendi_csu/8_place.def
+# top: release 1.1's, on the patched partition's views
 step top_route            make gds-top
-step top_layout           signoff_step top_layout signoff/shendi_csu.toml --only $LAYOUT_CHECKS
-step top_equivalence      make equiv-top equiv-place-top equiv-final-top
+step top_layout           signoff_step top_layout signoff/shendi_csu.toml --only $LAYOUT_CHECKS,frozen
+step top_equivalence      make equiv-top equiv-final-top
 step top_scan             make scan-top
 step top_spares           make build/handoff/shendi_csu/shendi_csu_spares.csv
 

@@ -36,6 +36,7 @@ proc patch_disconnect {inst pin} { lappend ::rewires [list $inst $pin ""] }
 proc patch_clock {gate} { lappend ::clocked $gate }
 proc patch_chain {gate net} { lappend ::chains [list $gate $net] }
 proc patch_changes {kind names} {}
+
 source $plan_file
 
 proc centre {inst} {
@@ -340,5 +341,6 @@ foreach net [lsort [lmap net $nets { $net getName }]] {
         $bottom_layer [dict get $::net_top $net]]
 }
 close $out
+
 save_stage 13_patch
 write_verilog $results/13_patch.v
