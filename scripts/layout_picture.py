@@ -13,6 +13,9 @@ parser.add_argument("--size", type=int, nargs=2, default=(400, 800))
 parser.add_argument("--block", action="append", default=[], help="LEF abstract of a placed block")
 parser.add_argument("--trunk", default=r"^clk$|^clk_", help="clock trunk nets and buffers")
 parser.add_argument("--partitions", help="partition instances, outlined and named")
+parser.add_argument("--nets", help="file of net names to draw over the layout (a metal-only change's)")
+parser.add_argument("--cells", help="file of instance names to mark (the spare cells that it uses)")
+parser.add_argument("--window", type=float, nargs=4, help="x0 y0 x1 y1 in microns, instead of the whole die")
 args = parser.parse_args()
 
 # read
@@ -41,8 +44,11 @@ overlay = {
     "names": dict(fill_color=0x000000, frame_color=0x000000, dither_pattern=0, width=1),
     "clock trunk": dict(fill_color=0xff0000, frame_color=0xff0000, dither_pattern=0, width=5),
     "trunk buffers": dict(fill_color=0xffe000, frame_color=0x000000, dither_pattern=0, width=2),
+    "patched nets": dict(fill_color=0x0050ff, frame_color=0x0050ff, dither_pattern=0, width=3),
+    "used spares": dict(fill_color=0x00c000, frame_color=0x000000, dither_pattern=0, width=2),
 }
-outlines, names, trunk, buffers = (layout.layer(db.LayerInfo(1000 + number, 0, name)) for number, name in enumerate(overlay))
+outlines, names, trunk, buffers, patched, used = (layout.layer(db.LayerInfo(1000 + number, 0, name))
+                                                  for number, name in enumerate(overlay))
 
 # trunk wires
 trunk_name = re.compile(args.trunk)
@@ -59,6 +65,29 @@ for instance in top.each_inst():
     if trunk_name.search(str(instance.property("instance"))):
         middle = instance.bbox().center()
         top.shapes(buffers).insert(db.Box(middle.x - mark, middle.y - mark, middle.x + mark, middle.y + mark))
+
+# a metal-only change: its nets, and its cells marked like the buffers
+def names_in(path):
+    found = {line.split()[0] for line in open(path) if line.strip()}
+    if not found:
+        raise SystemExit(f"layout_picture: {path} names nothing")
+    return found
+
+if args.nets:
+    patch_nets = names_in(args.nets)
+    for layer in wiring:
+        for shape in top.shapes(layer).each():
+            if str(shape.property("net")) in patch_nets:
+                top.shapes(patched).insert(shape)
+if args.cells:
+    patch_cells = names_in(args.cells)
+    seen = 0
+    for instance in top.each_inst():
+        if str(instance.property("instance")) in patch_cells:
+            seen += 1
+            top.shapes(used).insert(instance.bbox().enlarged(mark // 3, mark // 3))
+    if seen != len(patch_cells):
+        raise SystemExit(f"layout_picture: {len(patch_cells) - seen} of the cells in {args.cells} are not in the layout")
 
 # partitions and strip
 # Names are drawn as polygons, because the viewer draws text at a fixed
@@ -104,5 +133,8 @@ while not layer.at_end():
     layer.next()
 view.set_config("grid-visible", "false")
 view.set_config("background-color", "#ffffff")
-view.zoom_fit()
+if args.window:
+    view.zoom_box(db.DBox(*args.window))
+else:
+    view.zoom_fit()
 view.save_image(args.png, *args.size)
