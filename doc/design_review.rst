@@ -187,6 +187,25 @@ prove them equivalent within its time, so we give the argument from the RTL
 in each row. Two of them (M7 and M11) do show after a partition reset of a
 single cycle, which is shorter than the interface allows.
 
+We then ran each through the equivalence checker against the RTL of
+a520a53, sequentially from a reset of 8 cycles
+(``tools/mutant_proof/prove.sh``). The unit is the module that holds the
+fault, or the partition where its readers lie in other modules. Its inputs
+are free but for ``scan_en``, held at 0, and the interface's rules (Resets;
+Channel partition ports): every later reset lasts at least 8 cycles, and
+the configuration bus carries one access at a time, its fields held to the
+cycle after ``cfg_ack``. A proof on a module therefore holds at the
+partition's ports, and one on the partition at the top's. For M5 and M6 the
+SRAMs are read through a model whose array is the same in both designs and
+whose idle clock edges may give any word. The checker proved M7 and M11 for
+all cycles after the reset. M5, M6, M8, M9 and M10 stayed undecided within
+300 s each, so their arguments stand alone. Without the reset rule the
+checker shows M7 and M11 after a one-cycle reset. Without the bus rule it
+reports M5 at ``cfg_rdata``, with a master that changes ``cfg_addr`` during
+an access, though its trace of that is incomplete. The same setup finds
+partition mutant 92, which the bench caught (the mixer's ``first_rows``
+reset to 1), at ``first_out`` two cycles after the reset.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 30 8 30 26
@@ -239,7 +258,8 @@ single cycle, which is shorter than the interface allows.
        active-buffer words before its first old code is taken.
      - none
      - No change. The fault only costs power.
-     - equivalent (argument)
+     - equivalent (argument); the equivalence checker on ``csu_channel``
+       with the SRAM model: undecided after 292 s
    * - M6
      - The clock gate of the second RAM of waveform buffer A held open. The
        macro then sees a clock edge in idle cycles and its read output is
@@ -247,7 +267,8 @@ single cycle, which is shorter than the interface allows.
        without its own read of that RAM.
      - none
      - No change. The fault only costs power.
-     - equivalent (argument)
+     - equivalent (argument); the equivalence checker on ``csu_channel``
+       with the SRAM model: undecided after 291 s
    * - M7
      - The mixer's ``first_phase`` lost its reset. It then takes
        ``first_input`` at the first reset edge, and is zero from the second
@@ -259,7 +280,9 @@ single cycle, which is shorter than the interface allows.
      - none
      - No change. The interface holds a partition's reset for at least 8
        cycles and the core reset for at least 36.
-     - equivalent (argument)
+     - proved by the equivalence checker on ``nco_mixer`` for all cycles
+       after the reset (130 s); with one-cycle resets allowed it differs
+       at ``first_out`` four cycles after one
    * - M8
      - In the Q decimator, segment 0 of ``delay4`` loads in every cycle
        except that of ``step[3]``, instead of only in it. The segment is read
@@ -271,7 +294,8 @@ single cycle, which is shorter than the interface allows.
        is followed by the first slot of a sweep, whose delays read as zero.
      - none
      - No change.
-     - equivalent (argument)
+     - equivalent (argument); the equivalence checker on
+       ``cic_decimator``: undecided after 275 s
    * - M9
      - The channel registers' ``run_abandoned`` never set. The flag is set
        by a ``sweep_start`` that meets an update, and the same
@@ -282,7 +306,8 @@ single cycle, which is shorter than the interface allows.
        and UPDATE_CYCLES therefore come out the same.
      - none
      - No change. The flag is redundant with the abort.
-     - equivalent (argument)
+     - equivalent (argument); the equivalence checker on ``csu_channel``:
+       undecided after 292 s
    * - M10
      - The lanes' ``old_step`` without its terms ``token_valid[7]`` and
        ``~is_init``. The comparison ``old_word == old_next`` can hold only
@@ -293,7 +318,8 @@ single cycle, which is shorter than the interface allows.
        0. So the signal itself never changes.
      - none
      - No change.
-     - equivalent (argument)
+     - equivalent (argument); the equivalence checker on
+       ``update_lanes``: undecided after 288 s
    * - M11
      - The fit's ``product_last`` lost its reset. As for M7, it can differ
        only after the first reset edge, and its only load, ``sums_last``, is
@@ -301,7 +327,9 @@ single cycle, which is shorter than the interface allows.
        ``fit_valid`` would let the pulse through.
      - none
      - No change. The reset lengths are as for M7.
-     - equivalent (argument)
+     - proved by the equivalence checker on ``lsq_fit`` for all cycles
+       after the reset (50 s); with one-cycle resets allowed it gives a
+       ``fit_valid`` pulse four cycles after one
 
 Review of release 1.0
 ---------------------
@@ -359,3 +387,63 @@ the RTL, which stays that of 8dc536b.
      - low
      - Releases are named by commit.
      - README
+
+Risks of release 1.2
+--------------------
+
+Release 1.2 makes the retrace park in metal on release 1.1's partition
+(record 016). These are the risks of such a change and what covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Spare reach: the change's gates lie between the channel registers
+       and the player, about 35 um apart, and a spare group holds one gate
+       of each function, so long wires and slow selects could break timing
+       or the 70 ps slew limit. The first plan missed setup by 84 ps and
+       reached 193 ps of slew.
+     - high
+     - The flop sits by the player, three spare buffers carry its value and
+       its next state across, the idle select comes from cycle_count[14]
+       rather than the load slot, and nets near their slew limit take one
+       load at most. Setup and hold are those of release 1.1.
+     - record 016; sign-off's slack and electrical checks, run 84 and the
+       release runs
+   * - C2
+     - Scan: the spare flop has no scan input, so the new register would be
+       untestable, and a chain through it must still shift.
+     - medium
+     - A spare AO22 with scan_en as its select (a spare AOI21 gives the
+       inverted select) puts it on chain 3 in front of
+       ``u_update_lanes.old_arrive``. The scan trace follows such a
+       multiplexer, and chain 3 is 1,978 flops long.
+     - ``make scan-channel`` and ``make scan-top`` (shift of every chain);
+       ``tb/scan/spare_splice.py`` for the trace's refusals
+   * - C3
+     - Clock sink: the spare flop's clock was tied low, and a clock pin
+       joined to the tree in metal adds a sink that the tree builder never
+       balanced.
+     - medium
+     - Its clock pin joins the leaf ``clk_leaf_east2_3_out``, whose nearest
+       register is 10.7 um away. The leaf gains 10 um of wire. Sign-off's
+       frozen check names no clock sink, since it keeps the layers and the
+       placement and not the tree, and its clock checks pass.
+     - sign-off's clocks and slack checks; ``make check-clock-insertion``
+       and ``make check-clock-transition``
+   * - C4
+     - The metal masks: the router re-routes a net whole when it is held
+       below its old wire, and moves neighbours to make room, so a patch
+       can spread over every metal layer.
+     - medium
+     - New nets keep to M2-M3 and each touched old net to M2 up to its own
+       highest layer. The patch changes M1 to M5 and V1 to V4; sign-off's
+       frozen check holds V5 and above and every cell unchanged.
+     - ``[frozen]`` in ``signoff/csu_channel.toml``;
+       ``scripts/route_diff.py``; record 016

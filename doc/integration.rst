@@ -416,17 +416,81 @@ pin is tied low, so they are neither clock sinks nor registers of ``clk``.
 A fix that uses them must connect them by ECO routing and repeat the
 sign-off.
 
+Release 1.2: the retrace park
+------------------------------
+
+Release 1.2 adds one bit to the channel register map. Nothing else of the
+interface changes, and the top's registers are as before.
+
+=======  ========  ====  =====  =============================================
+address  name      dir   reset  bits
+=======  ========  ====  =====  =============================================
+0x000    CONTROL   RW    0      [0] loop_enable, [1] record_hold,
+                                [2] retrace_park (new in release 1.2)
+=======  ========  ====  =====  =============================================
+
+With retrace_park set and a complete buffer active, ``dacK_load`` strobes
+every retrace slot n from 2,048 on, 8n + 4 cycles after ``sweep_sync``,
+with IDLE_CODE on ``dacK_code``, until the next sweep or slot 4,095 (the
+interface, Sample and sweep timing). With it clear the port is as in
+release 1.1.
+
+The change is made in metal on release 1.1's partition. Every cell, its
+place and size, the fill and taps, the pins, the abstract's outline and the
+top's whole layout are release 1.1's. These masks change, in the partition
+only:
+
+=========  =================================================================
+mask       change
+=========  =================================================================
+M1, V1     pin access of the used spares and the moved pins
+M2, V2     most of the new wiring (150 um added)
+M3, V3     new wiring (111 um added)
+M4, V4     branches of nets that already ran on M4 (30 um added)
+M5         branches of nets that already ran on M5 (14 um added, 8 um gone)
+=========  =================================================================
+
+V5 and every layer above it, and all base layers, are unchanged, as
+sign-off's frozen check holds. The SoC's GDS merge takes the new partition
+GDS six times, as before.
+
+The change uses 17 of the partition's 520 spare cells, in three groups next
+to the channel registers and the player. The spare list after the change
+(``csu_channel_spares.csv`` in the hand-off) marks them used:
+
+===============  =========  ===================  ======================================
+group            place      used                 function
+===============  =========  ===================  ======================================
+``spare_026_*``  47, 106    AO22, AOI21, BUFx4f, CONTROL bit 2's next state, its
+                            two INVx1, NAND2,    write strobe and its read-back
+                            NOR2, OAI21
+``spare_031_*``  60, 122    BUFx4f               the register's value to the registers
+``spare_032_*``  79, 122    DFFHQNx1, AO22,      the register, its scan multiplexer,
+                            AOI21, BUFx4f, two   the player's strobe and idle select
+                            INVx1, NAND2, NOR2
+===============  =========  ===================  ======================================
+
+The partition's inverter ``_43058_``, whose place on the read path the
+change took, now has its input on ``spare_026``'s tie cell and its output
+open; it is not in the spare list, which holds the ``spare_*`` cells alone.
+503 spare cells stay free in each partition. The new register is on scan
+chain 3, which is now 1,978 flops long, and its clock pin is on the leaf
+``clk_leaf_east2_3_out`` of the partition's tree.
+
 Sign-off status
 ---------------
 
-Release 1.1 is commit 0404fc7, whose layout and sign-off inputs are those of
-95bdb28. ``make signoff`` on a clean checkout of 95bdb28 (run 80) gave
-SIGNOFF PASS at both levels, passed every check of ``make checks``, shifted
-every scan chain of both routed netlists and wrote the views above, and
-``signoff run --release`` then passed at both levels (run 81). The later
-commits change only the partition's floorplan check, which now counts the
-spare flops apart, and documents. Nothing is signed off with a miss. The
-ADC inputs keep at least 14.2 ps of setup at SS and 11.3 ps of hold at FF,
+Release 1.2 is commit ac0e2b5, whose layout and sign-off inputs are
+those of d9b016d. ``make signoff`` on a clean checkout of d9b016d (run 86)
+rebuilt release 1.1, patched the partition, gave SIGNOFF PASS for the
+partition and SIGNOFF OPEN for the top, passed every check of ``make
+checks``, shifted every scan chain of both routed netlists and wrote the
+views above. The top is open on sign-off's frozen check alone, which
+refuses a start equal to the final layout, and the top's layout is release
+1.1's byte for byte (``make check-top-unchanged``; README, Open items).
+``signoff run --release`` then passed for the partition and failed for
+the top on that row alone (run 87). Every figure of the table below is release 1.1's. The ADC
+inputs keep at least 14.2 ps of setup at SS and 11.3 ps of hold at FF,
 so the SoC can take the ADC window as given above with that margin on our
 side. Every pin of both levels' clock networks stays at 42 ps or under at
 every corner (41.5 ps at most, ``make check-clock-transition``).
@@ -434,7 +498,7 @@ every corner (41.5 ps at most, ``make check-clock-transition``).
 Sign-off's timer reads the DAC and sweep outputs too kindly. It takes the
 clock at the reference register of an output budget at its late arrival
 for setup, where the early one is the bound, so its output setup figures
-(+88.5 ps at SS in run 80) are about 60 ps better than the layout tool's on
+(+88.5 ps at SS in runs 80 and 86) are about 60 ps better than the layout tool's on
 the same inputs (runs/013_dac_correlation.rst). Our flat timing of both
 levels (``make check-flat-timing``) stands in for those ports. It holds
 every path to 5 ps and reads the DAC and sweep outputs at +27.1 ps of setup
@@ -442,9 +506,10 @@ at SS and +35.0 ps of hold at FF, and those are the figures to take as our
 side's margin on the DAC window.
 
 =================================  ===========================  ===========================
-Figure                             Run 56, release 1.0          Run 80, release 1.1
+Figure                             Run 56, release 1.0          Runs 80 and 86, 1.1 and 1.2
 =================================  ===========================  ===========================
-sign-off, partition and top        SIGNOFF PASS, SIGNOFF PASS   SIGNOFF PASS, SIGNOFF PASS
+sign-off, partition and top        SIGNOFF PASS, SIGNOFF PASS   1.1: PASS, PASS; 1.2: PASS,
+                                                                OPEN (frozen, pending)
 ADC setup at SS, worst bit         +14.7 ps                     +14.2 ps
 ADC hold at FF, worst bit          +13.2 ps                     +11.3 ps
 DAC and sweep setup at SS, flat    +8.8 ps                      +27.1 ps

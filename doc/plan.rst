@@ -642,9 +642,10 @@ check                           spares
 ==============================  ==============================================
 equivalence (own and sign-off)  they drive nothing, so no compared cone holds
                                 them, and the routed netlists prove equal
-scan trace and shift            the trace follows SDFH and SDFL flops only, so
-                                the DFFHQNx1 spares stay off the chains, and
-                                the chain lengths are those of the scan stitch
+scan trace and shift            the trace follows SDFH and SDFL flops, and a
+                                DFFHQNx1 only behind a scan multiplexer, so
+                                free spare flops stay off the chains; a used
+                                one is counted apart from the stitch's flops
 clock insertion and transition  a spare flop's clock pin is tied low, so it is
                                 no register of ``clk`` and no clock pin
 sign-off timing                 the spare flops are listed as registers whose
@@ -653,6 +654,41 @@ SLVT share                      they count among the logic cells, all RVT
 cell count                      sign-off counts them among the logic cells,
                                 and the README gives them apart
 ==============================  ==============================================
+
+Metal-only changes
+------------------
+
+A change after tape-out starts from the routed, filled database of the
+release it patches, rebuilt from that release's commit (``make base`` takes
+release 1.1's tree out of git and builds it with its own Makefile). The
+steps, each a make target, are these.
+
+1. The new RTL is synthesized, and its next states are compared with those
+   of the release's routed netlist by random vectors
+   (``scripts/cone_diff.py``). The plan of the change lists the registers
+   and outputs that it alters, and ``make patch-scope`` fails unless the
+   comparison finds exactly those.
+2. The plan (``flow/channel/park_patch.tcl`` for release 1.2) writes each
+   new gate as a spare function with its inputs, and names each pin of an
+   old cell that moves. ``flow/channel/patch.tcl`` maps each gate onto the
+   nearest free spare of its function, takes the used inputs off the tie
+   cell, joins a new flop's clock pin to the nearest leaf of ``clk`` and
+   puts the flop on a scan chain through a spare AO22 with scan_en as its
+   select. No cell is added, removed, moved or resized.
+3. Only the nets whose pins changed are routed. Old nets keep their wires
+   and gain branches, each held to M2 up to the highest layer its wire
+   already uses, and new nets keep to M2 and M3. ``scripts/route_diff.py``
+   lists every net and layer that changed.
+4. The patched database is checked and extracted, and the partition's
+   views are written again from it, one corner a session. The top stays as
+   the release built it.
+
+Sign-off holds the change with ``[frozen]``: every cell, its place and
+size, the pins and ports and the layers the change may not touch. Its equiv
+check proves the patched netlist against the new RTL's synthesized one.
+A pin that a spare gate leaves out of its function stays on the group's
+tie cell, so an AOI21 with A1 and A2 low serves as an inverter, and with
+A1 and A2 joined as a NOR2.
 
 RTL freeze
 ----------

@@ -91,6 +91,12 @@ run  level        RTL, flow          stage         WNS (ps)   TNS (ns)    hold  
 79   both         8dc536b, fd4b418   sign-off      +14.2      0.00        +8.9 FF   0         0      \-           `015_release_1_1`_ [19]_
 80   both         8dc536b, 95bdb28   make signoff  +14.2      0.00        +9.2 FF   0         0      \-           `015_release_1_1`_ [10]_
 81   both         8dc536b, 95bdb28   release       +14.2      0.00        +9.2 FF   0         0      \-           `015_release_1_1`_ [20]_
+82   both         8dc536b, 0404fc7   route         \-         \-          \-        \-        0      \-           `016_release_1_2`_ [21]_
+83   csu_channel  a520a53, fea4805   patch         +13.8      0.00        +28.7     \-        0      7,904        `016_release_1_2`_ [22]_
+84   csu_channel  a520a53, fea4805   sign-off      +19.4      0.00        +11.5 FF  \-        0      7,904        `016_release_1_2`_ [23]_
+85   shendi_csu   a520a53, fea4805   sign-off      +14.2      0.00        +9.2 FF   \-        0      \-           `016_release_1_2`_ [24]_
+86   both         a520a53, d9b016d   make signoff  +14.2      0.00        +9.2 FF   \-        0      \-           `016_release_1_2`_ [25]_
+87   both         a520a53, d9b016d   release       +14.2      0.00        +9.2 FF   \-        0      \-           `016_release_1_2`_ [26]_
 ===  ===========  =================  ============  =========  ==========  ========  ========  =====  ===========  ==========================
 
 .. [1] synthesized cell area, SRAMs included
@@ -113,6 +119,12 @@ run  level        RTL, flow          stage         WNS (ps)   TNS (ns)    hold  
 .. [18] the whole sign-off of the partition with spares, from release 1.0's stitched placement on four threads: SIGNOFF PASS
 .. [19] the partition with spares and the trunk relay, sign-off's slack and electrical checks, its views; the top on them; the top's figures given, and the own flat, clock insertion and transition checks
 .. [20] ``signoff run --release`` of both levels on the tree of run 80
+.. [21] ``make base``: release 1.1 rebuilt from its commit at both levels, DEF and GDS digests equal to release 1.1's own build
+.. [22] the metal-only patch on run 82's partition, routing and plan trials; the flow's own figures at SS on its extraction, the kept plan given
+.. [23] the whole sign-off of the patched partition in the working tree: SIGNOFF PASS, frozen included
+.. [24] the whole sign-off of the top (release 1.1's) on run 84's views: every check passed but frozen, which refused a start equal to the final layout
+.. [25] ``make signoff`` on a clean checkout: partition SIGNOFF PASS, top SIGNOFF OPEN on the frozen row of signoff/pending; the top's setup and hold given (the partition: +19.4 ps and +11.5 ps FF)
+.. [26] ``signoff run --release`` of both levels on the tree of run 86
 
 .. _001_channel_first_place: 001_channel_first_place.rst
 .. _002_lanes_choice: 002_lanes_choice.rst
@@ -129,3 +141,4 @@ run  level        RTL, flow          stage         WNS (ps)   TNS (ns)    hold  
 .. _013_dac_correlation: 013_dac_correlation.rst
 .. _014_top_cells: 014_top_cells.rst
 .. _015_release_1_1: 015_release_1_1.rst
+.. _016_release_1_2: 016_release_1_2.rst

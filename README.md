@@ -22,26 +22,72 @@ the M7 to M9 straps hidden (`make pictures`).*
 south pin: record SRAMs along the west edge, waveform SRAMs along the east
 edge.*
 
-**Status.** Closed, and released as 1.1 at commit 0404fc7. `make signoff`
-on a clean checkout of 95bdb28, whose layout and sign-off inputs 0404fc7
-keeps unchanged, rebuilt both levels to GDS, gave SIGNOFF PASS for the
-partition (28 checks) and the top (29 checks) in one tree, passed every own
-check, shifted every scan chain of both routed netlists and wrote the
-hand-off views (run 80, runs/make_signoff.txt). `signoff run --release` then
-passed at both levels (run 81). 0404fc7 adds only the partition floorplan
-check's count of spare flops, and the later commits only documents. Every
-margin aimed at is met: at least 9.2 ps of setup and hold at every corner
-and mode in sign-off at both levels, 14.2 ps of setup and 11.3 ps of hold on
-the ADC inputs, 9.1 ps in flat timing across both levels and 27.1 ps on the
-DAC and sweep outputs there, clock insertion 582.3 ps against 636 ps, skew
-41.4 ps, and no clock pin over 42 ps. Nothing is open in signoff/pending.
-The RTL is that of 8dc536b, the frozen RTL of 641ae3d without the fit's
-24-bit limit, which can never act (doc/plan.rst, Least-squares fit).
-Releases are named by commit; the repository holds no release tags.
+<img src="doc/images/csu_channel_patch_detail.png" width="540" alt="release 1.2 patch on the partition">
 
-## Changes since release 1.0
+*Release 1.2's patch around the channel registers and the player (x 40 to
+88 um, y 98 to 128 um): the 17 used spare cells in green and the wiring of
+the 36 nets that it changed in blue (`make picture-patch`, which also draws
+the whole partition in doc/images/csu_channel_patch.png).*
 
-Release 1.0 is commit 08fefee (runs 56 and 57). Release 1.1 changes the
+**Status.** Release 1.2 is commit ac0e2b5; the later commits change only
+documents and recorded reports. It adds the retrace park
+(CONTROL bit 2) as a metal-only change on release 1.1's partition, and
+takes release 1.1's top unchanged. `make signoff` on a clean checkout of
+d9b016d, whose layout and sign-off inputs ac0e2b5 keeps, rebuilt
+release 1.1 from its commit, patched the partition, and gave SIGNOFF PASS
+for the partition (29 checks, `[frozen]` included) and SIGNOFF OPEN for the
+top, passed every own check, shifted every scan chain of both routed
+netlists and wrote the hand-off views (run 86, runs/make_signoff.txt). The
+top is open on one row of signoff/pending alone: sign-off's frozen check
+stops when its start equals the final layout, which is what release 1.2
+asks of the top; `make check-top-unchanged` stands in and passes, and every
+other check of the top passes. `signoff run --release` then passed for the partition (30 checks) and
+failed for the top on that frozen row alone, since a release run allows
+nothing open (run 87; runs/reports). Every margin
+aimed at is met, with the figures of release 1.1: at least 9.2 ps of setup
+and hold at every corner and mode in sign-off at both levels, 14.2 ps of
+setup and 11.3 ps of hold on the ADC inputs, 9.1 ps in flat timing across
+both levels and 27.1 ps on the DAC and sweep outputs there, clock insertion
+582.3 ps against 636 ps, skew 41.4 ps, and no clock pin over 42 ps. The RTL
+is that of 8dc536b with the park (a520a53). Releases are named by commit;
+the repository holds no release tags.
+
+## Changes since release 1.1
+
+Release 1.1 is commit 0404fc7. Release 1.2 changes the function and the
+partition's metal, nothing else (runs/016_release_1_2.rst).
+
+- Function: CONTROL bit 2, `retrace_park`. With it set and a complete
+  buffer active, every retrace slot from 2,048 strobes `dac_load` with
+  IDLE_CODE, so the laser current parks before the next sweep (interface,
+  Channel registers and Sample and sweep timing). The model and both
+  benches have it (`+test=park`).
+- Masks: M1 to M5 and V1 to V4 of the partition change. Every cell, its
+  place and size, the fill and taps, the pins and every layer from V5 up
+  are release 1.1's, as sign-off's frozen check holds. The top's layout is
+  release 1.1's byte for byte.
+- Spares: 17 of the partition's 520 spare cells, in three groups between
+  the channel registers and the player: the register (DFFHQNx1), its scan
+  multiplexer, three strong buffers and twelve gates. The new register is
+  on scan chain 3, and its clock pin on a leaf of the partition's tree.
+  One old inverter whose place the read-back took is left as a spare.
+- Figures that moved: the partition's synthesized netlist is the new RTL's
+  (36,719 cells, 7,906 registers), scan chain 3 is one flop longer (1,978),
+  and 36 nets of the partition changed their wiring (305 um of wire added,
+  39 um removed).
+  Slack, clock, power and IR figures are those of release 1.1.
+
+Release 1.1 is still built from this tree: `make base` takes its tree out
+of git at 0404fc7 into build/release_1.1/tree and builds both levels there
+with their own Makefile (about five minutes on eight cores; the tree needs
+the git history back to 0404fc7). Its routed DEFs and GDS equal those of
+release 1.1's own build (build/release_1.1/digests.txt, record 016).
+`CHANNEL_LAYOUT=flow` and `TOP_LAYOUT=flow` lay the RTL out afresh instead,
+for a release with new base layers.
+
+## Changes of release 1.1
+
+Release 1.0 is commit 08fefee (runs 56 and 57). Release 1.1 changed the
 layout, not the RTL.
 
 - Spare cells at both levels: 52 groups of ten cells in each partition and
@@ -75,7 +121,7 @@ layout, not the RTL.
 
 ## Targets and measured results
 
-Figures are from `make signoff` on a clean checkout of 95bdb28 (run 80):
+Figures are from `make signoff` on a clean checkout of d9b016d (run 86):
 `signoff run signoff/csu_channel.toml --record`, then `signoff run
 signoff/shendi_csu.toml --record`, then `make checks`, the scan shift and
 `make handoff`. Timing is at SS with the grade (5% OCV, 7% aging late,
@@ -100,20 +146,30 @@ signoff/shendi_csu.toml --record`, then `make checks`, the scan shift and
 | spare cells | (about 1% of each level's logic cells) | 520 a partition, 460 at the top; every register within 11.3 um (partition) and 15.6 um (top) of a group | placement log, `make handoff` |
 | power on the workload | (estimate, SRAMs at 3 mW) | 45.4 mW a partition, 281.2 mW in all | sign-off |
 | coverage | 90% of lines and branches | partition 100% and 100%, top 100% and 99.9% | sign-off |
-| mutants | 85% (70% in control logic) | partition 93.3% and 80%, top 100% and 95%; the survivors are argued equivalent in doc/design_review.rst | sign-off |
-| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, 28 and 29 checks, and `--release` | runs 80 and 81 |
+| mutants | 85% (70% in control logic) | partition 93.3% and 80%, top 100% and 95%; of the seven survivors the equivalence checker proves M7 and M11 from reset under the interface's rules, and M5, M6, M8, M9 and M10 stay argued (doc/design_review.rst) | sign-off, `tools/mutant_proof/prove.sh` |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (29 checks); top SIGNOFF OPEN on the frozen check alone (signoff/pending, `tool:`), every other check passed; `--release`: partition passed, top failed on the frozen row | runs 86 and 87 |
+| metal-only change | the top's layout and the partition's base layers those of release 1.1 | partition: no cell added, removed, moved or resized, V5 and above unchanged (sign-off's frozen check); top: DEF and netlists equal to release 1.1's (`make check-top-unchanged`) | sign-off, own check |
 
 ## Open items
 
-Nothing that the specification or the sign-off asks for is open. These are
-the limits of what was shown:
+- The top's `[frozen]` check, in signoff/pending with a reason starting
+  `tool:`. Sign-off stops with "frozen.start is the final layout itself"
+  when the start DEF equals the final one byte for byte, which is exactly
+  what release 1.2 asks of the top. A copy of the start differing by one
+  comment line ran the check and passed all five items, but is not used.
+  `make check-top-unchanged` stands in (SHA-256 of the top's DEF, layout
+  netlist and synthesized netlist against release 1.1's), and the top
+  signs off OPEN, so its `--release` run fails on that row.
+
+These are the limits of what was shown:
 
 - The SRAM `fakeram_256x64` has one typical Liberty view and an empty
   layout, so SRAM timing, power and IR drop are estimates, and the SoC's
   merge must put the real SRAM into the GDS (doc/integration.rst).
-- Seven mutants survive, six of the partition and one of the top. Each is
-  argued equivalent from the RTL in doc/design_review.rst (Mutation runs);
-  the arguments are not formal proofs.
+- Seven mutants survive, six of the partition and one of the top. The
+  equivalence checker proves two (M7 and M11) for every cycle after an
+  interface-length reset; the other five ended undecided within 300 s each
+  and rest on the arguments in doc/design_review.rst (Mutation runs).
 - Sign-off's output setup figures for the DAC and sweep ports are about
   60 ps too kind (+88.5 ps in run 80), because its timer takes the clock of
   a reference-pin output budget late for setup and early for hold. It
@@ -125,6 +181,14 @@ the limits of what was shown:
   the missed ends in the top's FF ECO stays off (runs/014_top_cells.rst).
 - The worst clock pin of the partition, the buffer beside an SRAM's clock
   pin, keeps 0.5 ps under the 42 ps aimed at (41.5 ps at SS).
+- The list of registers that the park alters comes from a comparison by
+  65,536 random vectors (`scripts/cone_diff.py`), not a proof; the patch
+  itself is proved by sign-off's equiv and rtl checks and by
+  `make equiv-final-channel`.
+- The patch changes five metal and four via masks of the partition,
+  because the router adds a net's branches on the layers that net already
+  uses; holding every branch to M2 and M3 made the router route old nets
+  again whole, higher up (record 016).
 
 ## Delivery
 
@@ -165,22 +229,26 @@ The test command, which CI runs from a clean checkout:
     make ci
 
 It runs the model check; the benches, mutants and coverage of both levels
-and the four-state checks; then the partition from RTL to its routed
-database, GDS and hand-off views, with the floorplan and grade checks,
-`signoff run --early` on the placed partition, the sign-off's layout and
-timing checks on the routed partition, the equivalence of its placed and
-routed netlists with the RTL and a scan shift through every chain; then
-the top the same way on the partition's routed views, with the check of the
-bump plan and the equivalence of its synthesized, placed and routed
-netlists.
+and the four-state checks; then `make base`, which rebuilds release 1.1 at
+both levels from its commit, with its floorplan, grade and bump checks;
+then the partition's patch: the scope of the change against the
+comparison of netlists (and its bad input), the patched database, its GDS
+and hand-off views, the sign-off's layout, timing, frozen, equiv and rtl
+checks, the equivalence of the patched netlist with the RTL, a scan shift
+through every chain and the spare list; then the top, which is release
+1.1's, to its GDS on the patched partition, with the sign-off's layout,
+timing and frozen checks (open on the pending row), the equivalence of its
+synthesized and routed netlists and a scan shift. The tree must be a git
+clone with the history back to release 1.1 (commit 0404fc7).
 
 The whole sign-off is `make signoff`: it rebuilds both levels to GDS, runs
 `signoff run signoff/csu_channel.toml --record` and then `signoff run
 signoff/shendi_csu.toml --record` in the same tree, then `make checks`, a
 scan shift through every chain of both routed netlists and `make handoff`,
-and stops at the first failure with a plain message. It writes what it
-saw, with the commit, to build/signoff/summary.txt (42 minutes on eight
-cores in run 80). The release run follows it on the same tree:
+and stops at the first failure with a plain message; a level that ends
+OPEN, with what failed in signoff/pending, is written down and the run goes
+on. It writes what it saw, with the commit, to build/signoff/summary.txt
+(43 minutes on eight cores in run 86, release 1.1's rebuild included). The release run follows it on the same tree:
 `signoff run signoff/csu_channel.toml --release`, then the same for
 signoff/shendi_csu.toml.
 
@@ -189,9 +257,15 @@ Make targets by stage: `place-channel`, `cts-channel`, `route-channel`,
 `cts-top`, `route-top`, `finish-top`, `gds-top`, `views-top` for the top;
 `scan-channel`, `scan-top`, `equiv-final-channel`, `equiv-final-top`,
 `checks`, `port-latency` (the clock latency at the port registers for the
-integration notes) and `pictures`. `make check-clock-layers-fault`,
-`make equiv-final-channel-fault` and `make spare-list-fault` run own checks
-on the bad inputs of tests/cases, which they must fail.
+integration notes) and `pictures`; `base`, `patch-scope`, `patch-channel`
+and `picture-patch` for the metal-only change (doc/plan.rst, Metal-only
+changes). From release 1.2, `finish-channel` and the partition's final
+database come from the patch, and the top's final database is release
+1.1's; `CHANNEL_LAYOUT=flow` and `TOP_LAYOUT=flow` give the full flow back.
+`make check-clock-layers-fault`, `make equiv-final-channel-fault`,
+`make equiv-patch-fault`, `make patch-scope-fault`,
+`make check-top-unchanged-fault` and `make spare-list-fault` run own checks
+on bad inputs, which they must fail.
 
 `make handoff` gathers what the SoC takes of both levels in build/handoff:
 for each level its GDS, abstract and routed netlist, its spare-cell list, a
