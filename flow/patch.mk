@@ -13,7 +13,9 @@ BASE_CHANNEL := $(BASE_TREE)/build/csu_channel
 BASE_TOP := $(BASE_TREE)/build/shendi_csu
 BASE_DIGESTS := $(BASE)/digests.txt
 
+# A shallow clone fetches its history first, where its origin allows.
 $(BASE_TREE)/Makefile:
+	@git cat-file -e $(BASE_COMMIT)^{commit} 2>/dev/null || git fetch -q --unshallow 2>/dev/null || true
 	@git cat-file -e $(BASE_COMMIT)^{commit} 2>/dev/null || \
 	    { echo "base: commit $(BASE_COMMIT) is not in this clone; release 1.2 needs the history back to release 1.1"; exit 1; }
 	rm -rf $(BASE_TREE)
