@@ -30,7 +30,8 @@ the 36 nets that it changed in blue (`make picture-patch`, which also draws
 the whole partition in doc/images/csu_channel_patch.png).*
 
 **Status.** Release 1.2 is commit ac0e2b5; the later commits change only
-documents and recorded reports. It adds the retrace park
+documents and recorded reports, and let `make base` fetch the history in a
+shallow clone. It adds the retrace park
 (CONTROL bit 2) as a metal-only change on release 1.1's partition, and
 takes release 1.1's top unchanged. `make signoff` on a clean checkout of
 d9b016d, whose layout and sign-off inputs ac0e2b5 keeps, rebuilt
