@@ -75,14 +75,45 @@ patch-scope-fault: $(PATCH)/cone_diff.txt
 
 # The scan stitch's flop counts, which the scan trace holds the chains to,
 # are release 1.1's.
+#
+# PATCH_ROUTE = held (the default) routes the new connections in a scratch
+# session with every old wire held (flow/channel/patch_route.tcl) and
+# splices them into the edited database, so that only PATCH_LAYERS and the
+# pin layer and vias below change. PATCH_ROUTE = incremental routes the
+# touched nets in the patch session itself, where the router also adds
+# branches on the layers that an old net already uses.
+PATCH_ROUTE ?= held
+PATCH_TOP_LAYER := $(lastword $(subst -, ,$(PATCH_LAYERS)))
+ifeq ($(PATCH_ROUTE),held)
+$(CHANNEL)/13_patch.odb: flow/channel/patch.tcl flow/channel/patch_route.tcl flow/channel/patch_join.tcl \
+                         scripts/patch_splice.py $(PATCH_PLAN) $(CHANNEL_SETUP) $(BASE_CHANNEL)/final.odb \
+                         $(PATCH)/cone_diff.txt
+	@mkdir -p $(CHANNEL)/logs
+	cp $(BASE_CHANNEL)/logs/6_scan_stitch.log $(CHANNEL)/logs/6_scan_stitch.log
+	PATCH_ROUTE=held PATCH_BASE=$(BASE_CHANNEL)/final.odb PATCH_PLAN=$(PATCH_PLAN) PATCH_LAYERS=$(PATCH_LAYERS) \
+	    $(LAYOUT) flow/channel/patch.tcl 2>&1 | tee $(CHANNEL)/logs/13_edit.log
+	python3 scripts/patch_splice.py trim $(CHANNEL)/13_edit.def $(CHANNEL)/reports/13_edit_nets.txt \
+	    $(CHANNEL)/13_edit_trim.def $(PATCH_TOP_LAYER) > $(CHANNEL)/reports/13_edit_trim.txt
+	tail -1 $(CHANNEL)/reports/13_edit_trim.txt
+	PATCH_DEF=$(CHANNEL)/13_edit_trim.def PATCH_NETS=$(CHANNEL)/reports/13_edit_nets.txt PATCH_LAYERS=$(PATCH_LAYERS) \
+	    PATCH_SCRATCH=$(CHANNEL)/13_route_scratch.def $(LAYOUT) flow/channel/patch_route.tcl 2>&1 \
+	    | tee $(CHANNEL)/logs/13_route.log
+	python3 scripts/patch_splice.py splice $(CHANNEL)/13_edit_trim.def $(CHANNEL)/13_route_scratch.def \
+	    $(CHANNEL)/reports/13_edit_nets.txt $(CHANNEL)/13_spliced.def
+	PATCH_SPLICED=$(CHANNEL)/13_spliced.def PATCH_NETS=$(CHANNEL)/reports/13_edit_nets.txt \
+	    $(LAYOUT) flow/channel/patch_join.tcl 2>&1 | tee $(CHANNEL)/logs/13_join.log
+	python3 scripts/route_diff.py $(BASE_CHANNEL)/final.def $(CHANNEL)/13_patch.def \
+	    --out $(CHANNEL)/reports/13_patch_route_diff.txt | tail -1
+else
 $(CHANNEL)/13_patch.odb: flow/channel/patch.tcl $(PATCH_PLAN) $(CHANNEL_SETUP) $(BASE_CHANNEL)/final.odb \
                          $(PATCH)/cone_diff.txt
 	@mkdir -p $(CHANNEL)/logs
 	cp $(BASE_CHANNEL)/logs/6_scan_stitch.log $(CHANNEL)/logs/6_scan_stitch.log
-	PATCH_BASE=$(BASE_CHANNEL)/final.odb PATCH_PLAN=$(PATCH_PLAN) PATCH_LAYERS=$(PATCH_LAYERS) \
+	PATCH_ROUTE=incremental PATCH_BASE=$(BASE_CHANNEL)/final.odb PATCH_PLAN=$(PATCH_PLAN) PATCH_LAYERS=$(PATCH_LAYERS) \
 	    $(LAYOUT) flow/channel/patch.tcl 2>&1 | tee $(CHANNEL)/logs/13_patch.log
 	python3 scripts/route_diff.py $(BASE_CHANNEL)/final.def $(CHANNEL)/13_patch.def \
 	    --out $(CHANNEL)/reports/13_patch_route_diff.txt | tail -1
+endif
 
 patch-channel: $(CHANNEL)/13_patch.odb
 

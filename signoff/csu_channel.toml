@@ -12,8 +12,8 @@ gds = "build/csu_channel/final.gds"
 [frozen]
 start = "build/release_1.1/tree/build/csu_channel/final.def"
 keep = ["placement", "base_layers", "pins", "pin_order", "outline", "ports"]
-layers = ["V0", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = "the retrace park of release 1.2 on spare cells: the router adds branches to nets that run up to M5, and M6 and above stay as they were"
+layers = ["V0", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = "the retrace park of release 1.2 on spare cells: its new wires run on M2 and M3 with every old wire held, so M1 to M3, V1 and V2 change and every other layer stays as it was"
 
 [[macro]]
 name = "fakeram_256x64"

@@ -84,3 +84,11 @@ patch_chain park_reg park_n_far
 patch_changes new {u_regs.control_park$_SDFFE_PP0P_}
 patch_changes register {u_regs.rdata[2]$_SDFF_PP0_ u_waveform_player.code[*]$_SDFFE_PP0P_ u_waveform_player.load$_SDFF_PP0_}
 patch_changes output {scan_out[*]}
+
+# Held routing puts the new wires on M2 and M3 alone. There the read-back's
+# input from the AND5 _42898_ (12.9 um) and park_play from the spare NOR2
+# (12.5 um) came 1.7 to 2.4 ps over the 70 ps slew limit at SS, with 10 to
+# 12% more wire capacitance per um than routes of the same nets partly on M4
+# and M5. Both keep twice the least spacing from other wires while they are
+# routed (record 016).
+patch_spaced {_10721_ park_play}

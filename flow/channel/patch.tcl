@@ -3,9 +3,13 @@
 # PATCH_BASE is release 1.1's final database and PATCH_PLAN the gates of the
 # change (flow/channel/park_patch.tcl). No cell is added, removed, moved or
 # resized: each gate takes the nearest free spare of its function, whose
-# inputs leave their tie cell, and only the nets whose pins change are
-# routed, the new ones on PATCH_LAYERS. The session writes 13_patch.odb and
-# a record of every spare used and every connection made.
+# inputs leave their tie cell. With PATCH_ROUTE = held the session writes
+# the edited database (13_edit) and the list of every touched net's pins,
+# gained, kept and lost (reports/13_edit_nets.txt), which
+# flow/channel/patch_route.tcl routes with every old wire held. With
+# PATCH_ROUTE = incremental it routes the touched nets itself, the new ones
+# on PATCH_LAYERS, and writes 13_patch.odb. Either way it writes a record of
+# every spare used and every connection made (reports/13_patch.txt).
 source flow/channel/setup.tcl
 set reports $results/reports
 file mkdir $reports
@@ -17,6 +21,12 @@ proc setting {name} {
 set base [setting PATCH_BASE]
 set plan_file [setting PATCH_PLAN]
 lassign [split [setting PATCH_LAYERS] -] bottom_layer top_layer
+# PATCH_ROUTE: "incremental" routes the touched nets in this session;
+# "held" writes the edited database for flow/channel/patch_route.tcl,
+# which routes the new connections with every old wire held.
+set route_mode incremental
+if {[info exists ::env(PATCH_ROUTE)] && $::env(PATCH_ROUTE) ne ""} { set route_mode $::env(PATCH_ROUTE) }
+if {$route_mode ni {incremental held}} { error "patch: PATCH_ROUTE is incremental or held, not $route_mode" }
 
 read_db $base
 set_dont_use [lmap cell $dont_use_cells { string map {SDF SDFL} $cell }]
@@ -36,6 +46,8 @@ proc patch_disconnect {inst pin} { lappend ::rewires [list $inst $pin ""] }
 proc patch_clock {gate} { lappend ::clocked $gate }
 proc patch_chain {gate net} { lappend ::chains [list $gate $net] }
 proc patch_changes {kind names} {}
+set spaced {}
+proc patch_spaced {nets} { lappend ::spaced {*}$nets }
 
 source $plan_file
 
@@ -82,12 +94,20 @@ puts "patch: free spares [join [lmap {kind list} $spares { format %s=%d $kind [l
 # net of the base, or one the patch makes
 set touched {}
 set lost {}
+# pins of each touched net as release 1.1 has them
+set base_pins {}
+proc remember_pins {net} {
+    set name [$net getName]
+    if {[dict exists $::base_pins $name]} return
+    dict set ::base_pins $name [lmap iterm [$net getITerms] { format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+}
 proc patch_net {name} {
     set net [$::block findNet $name]
     if {$net eq "NULL"} {
         set net [odb::dbNet_create $::block $name]
         puts "patch: new net $name"
     }
+    remember_pins $net
     dict set ::touched $name 1
     return $net
 }
@@ -99,7 +119,9 @@ proc move_pin {iterm net} {
     set held [$inst isDoNotTouch]
     $inst setDoNotTouch 0
     set old [$iterm getNet]
+    remember_pins $net
     if {$old ne "NULL"} {
+        remember_pins $old
         dict set ::touched [$old getName] 1
         dict set ::lost [$old getName] 1
         set old_held [$old isDoNotTouch]
@@ -156,7 +178,7 @@ proc chain_hop {inst leaf} {
 }
 
 # The global router follows the edits from here on.
-global_route -start_incremental
+if {$route_mode eq "incremental"} { global_route -start_incremental }
 
 # Scan enable: of the scan-enable nets of the ten scan flops nearest the
 # new flop, the one with the fewest loads
@@ -247,6 +269,7 @@ foreach gate $gates {
         lappend connections "$pin=[$target getName]"
     }
     set out [patch_net $output]
+    remember_pins $out
     set held [$best isDoNotTouch]
     $best setDoNotTouch 0
     [$best findITerm [dict get $spare_outputs $kind]] connect $out
@@ -270,6 +293,7 @@ foreach rewire $rewires {
     set iterm [[find_inst $inst] findITerm $pin]
     set old [[$iterm getNet] getName]
     if {$net eq ""} {
+        remember_pins [$iterm getNet]
         dict set touched $old 1
         dict set lost $old 1
         $iterm disconnect
@@ -287,6 +311,59 @@ foreach name [dict keys $touched] {
         dict unset touched $name
         lappend record "net: $name removed, no pins left"
     }
+}
+
+# Held routing: the edited database, and for each touched net the pins
+# that it gained and lost, go to flow/channel/patch_route.tcl.
+if {$route_mode eq "held"} {
+    # a pin's shapes on the routing layers, in the block's frame
+    proc pin_shapes {iterm} {
+        set transform [[$iterm getInst] getTransform]
+        set shapes {}
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach box [$mpin getGeometry] {
+                set layer [$box getTechLayer]
+                if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+                set rect [$box getBox]
+                $transform apply $rect
+                lappend shapes [format %s:%d,%d,%d,%d [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+            }
+        }
+        return $shapes
+    }
+    set out [open $reports/13_edit_nets.txt w]
+    puts $out "# pins of each net that the patch touched, against [file tail $base] (shapes in dbu)"
+    puts $out "# net NAME STATE LENGTH_UM"
+    puts $out "# pin kept|new|gone INST PIN LAYER:X1,Y1,X2,Y2 ..."
+    puts $out "# spaced NAME: the new wire of that net keeps twice the least spacing"
+    foreach name $spaced { puts $out "spaced $name" }
+    foreach name [lsort [dict keys $touched]] {
+        set net [$block findNet $name]
+        set was [dict get $base_pins $name]
+        set now {}
+        if {$net ne "NULL"} {
+            set now [lmap iterm [$net getITerms] { format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+        }
+        set length 0
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} { set length [expr {[[$net getWire] getLength] / double($dbu)}] }
+        set state [expr {$net eq "NULL" ? "removed" : ($length == 0 ? "new" : "old")}]
+        puts $out [format "net %s %s %.3f" $name $state $length]
+        foreach pin [lsort -unique [concat $was $now]] {
+            set status [expr {$pin ni $was ? "new" : ($pin ni $now ? "gone" : "kept")}]
+            set split [string last / $pin]
+            set inst_name [string range $pin 0 $split-1]
+            set pin_name [string range $pin $split+1 end]
+            set iterm [[find_inst $inst_name] findITerm $pin_name]
+            puts $out "pin $status $inst_name $pin_name [join [pin_shapes $iterm]]"
+        }
+    }
+    close $out
+    set out [open $reports/13_patch.txt w]
+    puts $out "patch of [file tail $base] by [file tail $plan_file], new connections routed on $bottom_layer to $top_layer with every old wire held"
+    foreach line $record { puts $out $line }
+    close $out
+    save_stage 13_edit
+    exit 0
 }
 
 # routing of the touched nets
