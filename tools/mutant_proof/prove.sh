@@ -61,6 +61,9 @@ write_job() {
         if [ "$setup" = sram_model ]; then
             echo "control_rule: off"
         fi
+        if [ -n "$unset" ]; then
+            echo "unset_registers: $unset"
+        fi
         echo "hints: ['in/stages']"
         echo "report_json: report.json"
         echo "log_file: eqcheck.log"
@@ -78,6 +81,7 @@ for name in "${names[@]}"; do
     setup=$(key "$spec" setup)
     budget=$(key "$spec" budget)
     constants=$(key "$spec" constants)
+    unset=$(key "$spec" unset)
     edit=$here/$(key "$spec" edit).patch
     if [ "$edit" = "$here/.patch" ]; then
         edit=$spec
