@@ -199,7 +199,11 @@ partition's ports, and one on the partition at the top's. For M5 and M6 the
 SRAMs are read through a model whose array is the same in both designs and
 whose idle clock edges may give any word. The checker proved M7 and M11 for
 all cycles after the reset. M5, M6, M8, M9 and M10 stayed undecided within
-300 s each, so their arguments stand alone. Without the reset rule the
+300 s each, and again with 1,800 s each and the checker's suggestion that
+registers without reset take their values once the reset is seen (a
+weaker claim): INCONCLUSIVE after 1,368 to 1,688 s, with no relation
+between the registers found; partition mutant 92 was still found there.
+Their arguments stand alone. Without the reset rule the
 checker shows M7 and M11 after a one-cycle reset. Without the bus rule it
 reports M5 at ``cfg_rdata``, with a master that changes ``cfg_addr`` during
 an access, though its trace of that is incomplete. The same setup finds
@@ -259,7 +263,8 @@ reset to 1), at ``first_out`` two cycles after the reset.
      - none
      - No change. The fault only costs power.
      - equivalent (argument); the equivalence checker on ``csu_channel``
-       with the SRAM model: undecided after 292 s
+       with the SRAM model: undecided after 292 s, and after 1,457 s with
+       registers without reset set after the reset
    * - M6
      - The clock gate of the second RAM of waveform buffer A held open. The
        macro then sees a clock edge in idle cycles and its read output is
@@ -268,7 +273,8 @@ reset to 1), at ``first_out`` two cycles after the reset.
      - none
      - No change. The fault only costs power.
      - equivalent (argument); the equivalence checker on ``csu_channel``
-       with the SRAM model: undecided after 291 s
+       with the SRAM model: undecided after 291 s, and after 1,537 s with
+       registers without reset set after the reset
    * - M7
      - The mixer's ``first_phase`` lost its reset. It then takes
        ``first_input`` at the first reset edge, and is zero from the second
@@ -295,7 +301,8 @@ reset to 1), at ``first_out`` two cycles after the reset.
      - none
      - No change.
      - equivalent (argument); the equivalence checker on
-       ``cic_decimator``: undecided after 275 s
+       ``cic_decimator``: undecided after 275 s, and after 1,368 s with
+       registers without reset set after the reset
    * - M9
      - The channel registers' ``run_abandoned`` never set. The flag is set
        by a ``sweep_start`` that meets an update, and the same
@@ -307,7 +314,8 @@ reset to 1), at ``first_out`` two cycles after the reset.
      - none
      - No change. The flag is redundant with the abort.
      - equivalent (argument); the equivalence checker on ``csu_channel``:
-       undecided after 292 s
+       undecided after 292 s, and after 1,437 s with registers without
+       reset set after the reset
    * - M10
      - The lanes' ``old_step`` without its terms ``token_valid[7]`` and
        ``~is_init``. The comparison ``old_word == old_next`` can hold only
@@ -319,7 +327,8 @@ reset to 1), at ``first_out`` two cycles after the reset.
      - none
      - No change.
      - equivalent (argument); the equivalence checker on
-       ``update_lanes``: undecided after 288 s
+       ``update_lanes``: undecided after 288 s, and after 1,688 s with
+       registers without reset set after the reset
    * - M11
      - The fit's ``product_last`` lost its reset. As for M7, it can differ
        only after the first reset edge, and its only load, ``sums_last``, is
@@ -432,7 +441,7 @@ Release 1.2 makes the retrace park in metal on release 1.1's partition
        balanced.
      - medium
      - Its clock pin joins the leaf ``clk_leaf_east2_3_out``, whose nearest
-       register is 10.7 um away. The leaf gains 10 um of wire. Sign-off's
+       register is 10.7 um away. The leaf gains 15 um of wire, on M2 and M3. Sign-off's
        frozen check names no clock sink, since it keeps the layers and the
        placement and not the tree, and its clock checks pass.
      - sign-off's clocks and slack checks; ``make check-clock-insertion``
@@ -442,8 +451,13 @@ Release 1.2 makes the retrace park in metal on release 1.1's partition
        below its old wire, and moves neighbours to make room, so a patch
        can spread over every metal layer.
      - medium
-     - New nets keep to M2-M3 and each touched old net to M2 up to its own
-       highest layer. The patch changes M1 to M5 and V1 to V4; sign-off's
-       frozen check holds V5 and above and every cell unchanged.
+     - The new connections are routed with every old wire held as fixed
+       wiring, on M2 and M3 alone, and spliced into the database; an old
+       net gains its pins through a branch from its nearest reachable old
+       pin. The patch changes M1 to M3, V1 and V2, no other net's wire
+       moves, and sign-off's frozen check holds V3 and above and every
+       cell unchanged. Two weak-driver nets keep double spacing to stay
+       under the slew limit on those layers.
      - ``[frozen]`` in ``signoff/csu_channel.toml``;
-       ``scripts/route_diff.py``; record 016
+       ``scripts/route_diff.py``; sign-off's electrical, routing and drc
+       checks; record 016

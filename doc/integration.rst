@@ -443,15 +443,15 @@ only:
 =========  =================================================================
 mask       change
 =========  =================================================================
-M1, V1     pin access of the used spares and the moved pins
-M2, V2     most of the new wiring (150 um added)
-M3, V3     new wiring (111 um added)
-M4, V4     branches of nets that already ran on M4 (30 um added)
-M5         branches of nets that already ran on M5 (14 um added, 8 um gone)
+M1, V1     landings on the pins of the used spares and the moved pins (67
+           vias added, 40 gone)
+M2, V2     most of the new wiring (169.9 um added, 5.8 um gone)
+M3         new wiring (124.8 um added, 4.8 um gone)
 =========  =================================================================
 
-V5 and every layer above it, and all base layers, are unchanged, as
-sign-off's frozen check holds. The SoC's GDS merge takes the new partition
+V3 and every layer above it, and all base layers, are unchanged, as
+sign-off's frozen check holds, and ``scripts/route_diff.py`` finds no wire
+moved of a net that the patch does not touch. The SoC's GDS merge takes the new partition
 GDS six times, as before.
 
 The change uses 17 of the partition's 520 spare cells, in three groups next
@@ -480,16 +480,16 @@ chain 3, which is now 1,978 flops long, and its clock pin is on the leaf
 Sign-off status
 ---------------
 
-Release 1.2 is commit ac0e2b5, whose layout and sign-off inputs are
-those of d9b016d. ``make signoff`` on a clean checkout of d9b016d (run 86)
-rebuilt release 1.1, patched the partition, gave SIGNOFF PASS for the
-partition and SIGNOFF OPEN for the top, passed every check of ``make
+Release 1.2 is commit 2a55de9. ``make signoff`` on a clean checkout of it
+(run 90) rebuilt release 1.1, patched the partition, gave SIGNOFF PASS for
+the partition and SIGNOFF OPEN for the top, passed every check of ``make
 checks``, shifted every scan chain of both routed netlists and wrote the
 views above. The top is open on sign-off's frozen check alone, which
 refuses a start equal to the final layout, and the top's layout is release
 1.1's byte for byte (``make check-top-unchanged``; README, Open items).
 ``signoff run --release`` then passed for the partition and failed for
-the top on that row alone (run 87). Every figure of the table below is release 1.1's. The ADC
+the top on that row alone (run 91). Every figure of the table below is release
+1.1's but the partition's hold at FF, +11.8 ps against +11.5 ps. The ADC
 inputs keep at least 14.2 ps of setup at SS and 11.3 ps of hold at FF,
 so the SoC can take the ADC window as given above with that margin on our
 side. Every pin of both levels' clock networks stays at 42 ps or under at

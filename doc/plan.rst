@@ -675,10 +675,15 @@ steps, each a make target, are these.
    cell, joins a new flop's clock pin to the nearest leaf of ``clk`` and
    puts the flop on a scan chain through a spare AO22 with scan_en as its
    select. No cell is added, removed, moved or resized.
-3. Only the nets whose pins changed are routed. Old nets keep their wires
-   and gain branches, each held to M2 up to the highest layer its wire
-   already uses, and new nets keep to M2 and M3. ``scripts/route_diff.py``
-   lists every net and layer that changed.
+3. Only the new connections are routed, with every old wire held. A lost
+   pin's landing and the wire that led to it alone come off first. In a
+   scratch session every other net's wire becomes fixed special wiring, a
+   new net is routed whole, and an old net that gained pins routes a
+   branch from its nearest reachable old pin, all on M2 and M3; the wiring
+   is then spliced into the edited database
+   (``flow/channel/patch_route.tcl``, ``scripts/patch_splice.py``). So the
+   change stays on M1 to M3, V1 and V2, and no other net's wire moves.
+   ``scripts/route_diff.py`` lists every net and layer that changed.
 4. The patched database is checked and extracted, and the partition's
    views are written again from it, one corner a session. The top stays as
    the release built it.

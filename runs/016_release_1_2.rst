@@ -1,4 +1,4 @@
-Runs 82 to 87: the retrace park as a metal-only change, release 1.2
+Runs 82 to 91: the retrace park as a metal-only change, release 1.2
 ===================================================================
 
 Release 1.2 adds CONTROL bit 2, ``retrace_park`` (interface, Channel
@@ -94,12 +94,14 @@ doc/images/csu_channel_patch_detail.png the patch's corner, with the used
 spares marked and the wiring of every changed net drawn over the layout
 (``make picture-patch``).
 
-Routing (run 83)
-----------------
+Routing (runs 83 and 89)
+------------------------
 
 Only the nets whose pins changed are routed. We judged each way of routing
 them by ``scripts/route_diff.py`` on the DEFs of release 1.1 and the patch,
 which lists every net whose wiring changed and the layers it changed on.
+Tries a to g (run 83) routed the touched nets in the patch session itself,
+incrementally; try h (run 89) is the one kept.
 
 ===  =========================================================  ============================================
 try  routing of the touched nets                                layers changed
@@ -113,18 +115,60 @@ d    b, all touched nets held to M2-M3                          M1 to M6: a net 
 e    d, and guides over the old wires                           as d
 f    old nets freed again before detailed routing, with        M1 to M6 (branches on M4 to M6)
      guides; also with the touched nets routed first
-g    each old net held to M2 up to its own top layer, new       M1 to M5, V1 to V4
-     nets to M2-M3 (kept)
+g    each old net held to M2 up to its own top layer, new       M1 to M5, V1 to V4; three neighbours moved
+     nets to M2-M3 (kept)                                       (release 1.2 as first signed off, run 86)
+h    held routing: every old wire fixed, the new connections    M1 to M3, V1, V2; no neighbour moved
+     routed on M2-M3 in a scratch session and spliced in
 ===  =========================================================  ============================================
 
-The kept rule leaves M6 and above untouched. Of the 36 nets whose wiring
-changed, 17 are new, 16 are old nets that gained or lost a pin (three of
-them the spare groups' tie nets), and three are neighbours that the router
-moved by under 0.05 um of wire: ``_05226_`` and ``net1728`` on M1 to M3,
-``_12487_`` on M2 to M4. The net ``_10881_``, which lost its only pins, is
-gone. The patch adds 150 um of M2, 111 um of M3, 30 um of M4 and 14 um of
-M5 and removes 18, 13, 0.1 and 8 um of them
-(``reports/13_patch_route_diff.txt`` in the partition's build).
+Try h (``PATCH_ROUTE = held``, the default) works in four steps, all in
+``make patch-channel``:
+
+1. ``flow/channel/patch.tcl`` makes the edits of the plan as before and
+   writes the edited database with, for every touched net, the pins it
+   kept, gained and lost and their shapes (``reports/13_edit_nets.txt``).
+2. ``scripts/patch_splice.py trim`` takes off each lost pin's landing, the
+   via on that pin, and the wire that led to that pin alone, as far as it
+   stays on M3 and below (``reports/13_edit_trim.txt``).
+3. ``flow/channel/patch_route.tcl`` reads that DEF into a scratch session
+   and makes every net that it does not route special, with its wire near
+   the patch as fixed special wiring, so that the router can move none of
+   it. A new net is routed whole. An old net that gained pins routes a
+   branch net of its own from its nearest old pin to the new pins, with
+   the old wire as the branch's own fixed wiring, so that the router keeps
+   clear of it only where it meets other nets. Where the router finds no
+   access to that old pin it takes the next nearest: ``net3333``'s branch
+   starts from ``u_regs.chirp_rate_reg[2]``'s D pin, since
+   ``u_regs.start_freq_reg[2]``'s D had none. All layers but M2 and M3
+   are closed to the new wires.
+4. ``scripts/patch_splice.py splice`` adds the scratch session's wiring to
+   the edited DEF, a branch's after its net's own, and
+   ``flow/channel/patch_join.tcl`` reads the result into the patched
+   database, where the router's check finds no violation.
+
+The scratch session's own check counts 144 violations, every one between
+an old net's pins and the same net's wire held by its branch, or a piece
+of that held wire; in the joined database they are one net and the check
+finds none.
+
+In the first held route (run 89), two new wires from weak drivers came
+over the 70 ps slew limit at SS in the layout tool's own extraction: the
+read-back's input ``_10721_`` from the AND5 ``_42898_`` (72.3 ps at the
+driver, 72.4 ps at the OAI) and ``park_play`` from the spare NOR2 (71.7 to
+71.8 ps). Their wires had 2.85 and 2.71 fF over 12.9 and 12.5 um, 10 to 12%
+more a micron than the routes of try g, which ran partly on M4 and M5. The
+plan now names both with ``patch_spaced``, and the scratch session routes
+them with twice the least spacing to other wires, through a rule of that
+session alone; the spliced wire has the default width. In the release's
+layout (run 90) their wires have 2.08 and 2.37 fF over 13.1 and 13.3 um,
+and their drivers' slew is 61.1 and 67.6 ps there.
+
+Of the 33 nets whose wiring changed, 17 are new and 16 are old nets that
+gained or lost pins, the three spare groups' tie nets among them; the net
+``_10881_``, which lost its only pins, is gone. No other net's wire moved,
+and M4 and above are release 1.1's. The whole change and its wire by layer
+are in ``reports/13_patch_route_diff.txt`` in the partition's build, and
+below for the release run.
 
 Timing of the plan (run 83)
 ---------------------------
@@ -154,10 +198,11 @@ whose copy two spare inverters make in the group, cycle_count[14], taken
 from its flop's QN, and the scan enable, where the spare AOI21 adds one pin
 where an inverter and the multiplexer would have added two.
 
-Sign-off (runs 84 and 85)
--------------------------
+Sign-off (runs 84, 85 and 89)
+-----------------------------
 
-Run 84 is the whole sign-off of the patched partition in the working tree:
+Runs 84 and 85 signed off the patch of try g. Run 84 is the whole sign-off
+of the patched partition in the working tree:
 SIGNOFF PASS, 30 checks, with ``[frozen]`` holding every cell, its place
 and size, fill and taps, the pins and ports and every layer from V5 up
 (cells added, removed, resized and moved 0; nets rerouted 36). Setup is
@@ -180,6 +225,16 @@ the top's final DEF, layout netlist and synthesized netlist with release
 1.1's by SHA-256, and ``make check-top-unchanged-fault`` shows it fail on a
 DEF with one cell moved by one database unit.
 
+Run 89 is the whole sign-off of the held routing's first layout in the
+working tree, before its scratch session gave the old wires to the branch
+nets as their own: SIGNOFF PASS, 30 checks, ``[frozen]`` now holding V3,
+M4, V4 and M5 too (21 items; nets rerouted 33), drc and lvs passed, setup
++19.4 ps at SS and hold +11.8 ps at FF. The release's layout (run 90) is
+that of the scripts as committed, whose routes differ in a few nets.
+
+The top's frozen check was tried again in runs 88 and 90 with sign-off
+1.6d, on a replaced machine: it stops as before.
+
 Our own equivalence check of the patched partition first ran against the
 new RTL's reference, with the new synthesis's hints and with release 1.1's,
 with the reset named and with the spare flop renamed to the RTL register:
@@ -191,18 +246,29 @@ the RTL (``make equiv-final-channel``); ``make equiv-patch-fault`` shows it
 refuse a copy whose idle select takes the park register in place of
 cycle_count[14] (NOT-EQUIVALENT).
 
-Release runs (runs 86 and 87)
------------------------------
+Release runs (runs 86 to 91)
+----------------------------
 
-Run 86 is ``make signoff`` on a clean checkout of d9b016d, eight cores, 43
-minutes with release 1.1's rebuild: SIGNOFF PASS for the partition (29
-checks), SIGNOFF OPEN for the top on the frozen row alone, every own check
-passed, 4 and 26 chains shifted, and the hand-off of 25 files written.
+Run 86 is ``make signoff`` on a clean checkout of d9b016d, the patch of try
+g: SIGNOFF PASS for the partition (29 checks), SIGNOFF OPEN for the top on
+the frozen row alone, every own check passed, 4 and 26 chains shifted, and
+the hand-off of 25 files written; run 87, ``signoff run --release`` on its
+tree, passed the partition (30 checks) and failed the top on the frozen
+row alone. Run 88 is ``make signoff`` at a645f87 on a replaced machine (55
+minutes): release 1.1's rebuild gave the digests above again, and every
+figure and verdict of run 86 came back.
+
+Run 90 is ``make signoff`` on a clean checkout of 2a55de9, the held
+routing, eight cores, 41 minutes with release 1.1's rebuild: SIGNOFF PASS
+for the partition (29 checks, frozen's 21 items among them), SIGNOFF OPEN
+for the top on the frozen row alone, every own check passed, 4 and 26
+chains shifted, and the hand-off of 25 files written
+(runs/make_signoff.txt, runs/reports).
 
 ================================  ======================  ======================
-figure                            release 1.1 (run 80)    release 1.2 (run 86)
+figure                            release 1.1 (run 80)    release 1.2 (run 90)
 ================================  ======================  ======================
-partition setup SS / hold FF      +19.4 / +11.5 ps        +19.4 / +11.5 ps
+partition setup SS / hold FF      +19.4 / +11.5 ps        +19.4 / +11.8 ps
 top setup SS / hold FF            +14.2 / +9.2 ps         +14.2 / +9.2 ps
 flat setup SS / hold FF           +11.0 / +9.1 ps         +11.0 / +9.1 ps
 DAC and sweep outputs, flat       +27.1 / +35.0 ps        +27.1 / +35.0 ps
@@ -213,18 +279,27 @@ IR drop                           0.306% + 2.324%         0.306% + 2.324%
 partition synthesized cells       36,938                  36,719
 scan chain 3 of the partition     1,977 flops             1,978 flops
 spare cells used, partition       0                       17 of 520
+partition masks changed           \-                      M1, M2, M3, V1, V2
 ================================  ======================  ======================
 
-The figures that sign-off reads from the layout did not move by 0.1 ps.
-In the layout tool at SS the paths through the patch's nets keep at least
-21.2 ps (the read-back into ``rdata[2]``), then 35.4 ps (into the new flop)
-and 110.9 ps (the code register's select), against the partition's worst
-of 13.8 ps there, and the nets that gained loads stay under their slew
-limit (``reports/13_final_patch_paths.txt`` in the partition's build).
+The patch of run 90 changes 33 nets: 294.7 um of wire added (169.9 um of
+M2, 124.8 um of M3) and 10.6 um removed (5.8 and 4.8 um); M1 changes only
+in the via landings on pins (67 added, 40 gone). The clock leaf
+``clk_leaf_east2_3_out`` grew from 20.7 to 35.9 um. In the layout tool at
+SS the partition's worst path keeps +13.8 ps, as in release 1.1, no net
+breaks its slew or load limit, and the setup paths through the patch's
+nets keep at least 22.5 ps (the read-back into ``rdata[2]``), then 30.1 ps
+(into the new flop) and 98.7 ps (the code register, through its select)
+(``reports/13_final_patch_paths.txt`` in the partition's build; try g:
+21.2, 35.4 and 110.9 ps). Against run 86 the
+partition's hold at FF rose from +11.5 to +11.8 ps; every other figure
+that sign-off reads is unchanged to 0.1 ps.
 
-Run 87 is ``signoff run --release`` of both levels on run 86's tree. The
+Run 91 is ``signoff run --release`` of both levels on run 90's tree
+(``--out build/release_run/NAME``). The
 partition passed (30 checks). The top failed on the frozen row alone,
-since a release run allows nothing open; its other 30 checks passed.
+since a release run allows nothing open; its other 30 checks passed
+(runs/reports).
 
 Not done or not shown
 ---------------------
@@ -236,6 +311,9 @@ Not done or not shown
   tree, so ``[frozen]`` has no ``except``.
 - The list of altered next states rests on random vectors; the patch
   itself is proved by equivalence.
-- Five metal and four via masks change, where a patch on M1 to M3 alone
-  would have been cheaper; we found no router setting that adds branches
-  only on the patch's layers without routing old nets again whole.
+- M1 and V1 change wherever a pin gains or loses a landing, so a metal-only
+  patch here changes at least M1, V1 and M2; the held routing adds V2 and
+  M3. Its scratch session lets the router reach an old net only at a pin,
+  so a branch runs from a pin and not from the nearest point of the old
+  wire: the old nets grew by 114.1 um against try g's 100.9 um, and the
+  whole patch by 284.1 um of net wire against 266.2 um.

@@ -97,6 +97,10 @@ run  level        RTL, flow          stage         WNS (ps)   TNS (ns)    hold  
 85   shendi_csu   a520a53, fea4805   sign-off      +14.2      0.00        +9.2 FF   \-        0      \-           `016_release_1_2`_ [24]_
 86   both         a520a53, d9b016d   make signoff  +14.2      0.00        +9.2 FF   \-        0      \-           `016_release_1_2`_ [25]_
 87   both         a520a53, d9b016d   release       +14.2      0.00        +9.2 FF   \-        0      \-           `016_release_1_2`_ [26]_
+88   both         a520a53, a645f87   make signoff  +14.2      0.00        +9.2 FF   \-        0      \-           `016_release_1_2`_ [27]_
+89   csu_channel  a520a53, a645f87+  sign-off      +19.4      0.00        +11.8 FF  \-        0      7,904        `016_release_1_2`_ [28]_
+90   both         a520a53, 2a55de9   make signoff  +14.2      0.00        +9.2 FF   \-        0      \-           `016_release_1_2`_ [29]_
+91   both         a520a53, 2a55de9   release       +14.2      0.00        +9.2 FF   \-        0      \-           `016_release_1_2`_ [30]_
 ===  ===========  =================  ============  =========  ==========  ========  ========  =====  ===========  ==========================
 
 .. [1] synthesized cell area, SRAMs included
@@ -125,6 +129,10 @@ run  level        RTL, flow          stage         WNS (ps)   TNS (ns)    hold  
 .. [24] the whole sign-off of the top (release 1.1's) on run 84's views: every check passed but frozen, which refused a start equal to the final layout
 .. [25] ``make signoff`` on a clean checkout: partition SIGNOFF PASS, top SIGNOFF OPEN on the frozen row of signoff/pending; the top's setup and hold given (the partition: +19.4 ps and +11.5 ps FF)
 .. [26] ``signoff run --release`` of both levels on the tree of run 86
+.. [27] ``make signoff`` on a clean checkout on a replaced machine: release 1.1's digests and every figure and verdict of run 86 again
+.. [28] held routing of the patch, its first layout, in the working tree on a645f87 with the uncommitted scripts that became 2a55de9: trials against the slew limit, then the whole sign-off of the partition, SIGNOFF PASS, frozen holding V3 and above
+.. [29] ``make signoff`` on a clean checkout of the held routing: partition SIGNOFF PASS, top SIGNOFF OPEN on the frozen row of signoff/pending; the top's setup and hold given (the partition: +19.4 ps and +11.8 ps FF)
+.. [30] ``signoff run --release`` of both levels on the tree of run 90
 
 .. _001_channel_first_place: 001_channel_first_place.rst
 .. _002_lanes_choice: 002_lanes_choice.rst

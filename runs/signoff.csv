@@ -5,13 +5,13 @@ csu_channel,core_area_um2,21723
 csu_channel,die_area_um2,22404.2
 csu_channel,excepted_endpoints,0
 csu_channel,exceptions,2
-csu_channel,hold_slack_ns,0.011538
+csu_channel,hold_slack_ns,0.011767
 csu_channel,period_ns,0.709
-csu_channel,power_mw,45.409
-csu_channel,setup_slack_ns,0.019443
+csu_channel,power_mw,45.4102
+csu_channel,setup_slack_ns,0.019444
 csu_channel,synth_cells,36719
 csu_channel,timed_endpoints,34506
-csu_channel,wire_length_um,246573
+csu_channel,wire_length_um,246590
 shendi_csu,bench_update_cycles,1059
 shendi_csu,bench_xchan_latency_cycles,19
 shendi_csu,cell_area_um2,5696.39
@@ -22,7 +22,7 @@ shendi_csu,exceptions,12
 shendi_csu,hold_slack_ns,0.009163
 shendi_csu,max_delays_ns,0.709
 shendi_csu,period_ns,0.709
-shendi_csu,power_mw,281.174
+shendi_csu,power_mw,281.182
 shendi_csu,setup_slack_ns,0.014207
 shendi_csu,synth_cells,21689
 shendi_csu,timed_endpoints,19478

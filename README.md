@@ -26,32 +26,33 @@ edge.*
 
 *Release 1.2's patch around the channel registers and the player (x 40 to
 88 um, y 98 to 128 um): the 17 used spare cells in green and the wiring of
-the 36 nets that it changed in blue (`make picture-patch`, which also draws
+the 33 nets that it changed in blue (`make picture-patch`, which also draws
 the whole partition in doc/images/csu_channel_patch.png).*
 
-**Status.** Release 1.2 is commit ac0e2b5; the later commits change only
-documents and recorded reports, and let `make base` fetch the history in a
-shallow clone. It adds the retrace park
-(CONTROL bit 2) as a metal-only change on release 1.1's partition, and
-takes release 1.1's top unchanged. `make signoff` on a clean checkout of
-d9b016d, whose layout and sign-off inputs ac0e2b5 keeps, rebuilt
-release 1.1 from its commit, patched the partition, and gave SIGNOFF PASS
-for the partition (29 checks, `[frozen]` included) and SIGNOFF OPEN for the
-top, passed every own check, shifted every scan chain of both routed
-netlists and wrote the hand-off views (run 86, runs/make_signoff.txt). The
-top is open on one row of signoff/pending alone: sign-off's frozen check
-stops when its start equals the final layout, which is what release 1.2
-asks of the top; `make check-top-unchanged` stands in and passes, and every
-other check of the top passes. `signoff run --release` then passed for the partition (30 checks) and
-failed for the top on that frozen row alone, since a release run allows
-nothing open (run 87; runs/reports). Every margin
-aimed at is met, with the figures of release 1.1: at least 9.2 ps of setup
-and hold at every corner and mode in sign-off at both levels, 14.2 ps of
-setup and 11.3 ps of hold on the ADC inputs, 9.1 ps in flat timing across
-both levels and 27.1 ps on the DAC and sweep outputs there, clock insertion
-582.3 ps against 636 ps, skew 41.4 ps, and no clock pin over 42 ps. The RTL
-is that of 8dc536b with the park (a520a53). Releases are named by commit;
-the repository holds no release tags.
+**Status.** Release 1.2 is commit 2a55de9; the later commits change only
+documents, recorded reports and the mutant proofs in tools/. It adds the
+retrace park (CONTROL bit 2) as a metal-only change on release 1.1's
+partition, on M1 to M3, V1 and V2 alone, and takes release 1.1's top
+unchanged. `make signoff` on a clean checkout of 2a55de9 rebuilt release
+1.1 from its commit, patched the partition, and gave SIGNOFF PASS for the
+partition (29 checks, `[frozen]` included) and SIGNOFF OPEN for the top,
+passed every own check, shifted every scan chain of both routed netlists
+and wrote the hand-off views (run 90, runs/make_signoff.txt). The top is
+open on one row of signoff/pending alone: sign-off's frozen check stops
+when its start equals the final layout, which is what release 1.2 asks of
+the top; `make check-top-unchanged` stands in and passes, and every other
+check of the top passes. `signoff run --release` on
+that tree then passed for the partition (30 checks) and failed for the top
+on that frozen row alone, since a release run allows nothing open (run 91;
+runs/reports). Every margin aimed at
+is met: at least 9.2 ps of setup and hold at every corner and mode in
+sign-off at both levels, 14.2 ps of setup and 11.3 ps of hold on the ADC
+inputs, 9.1 ps in flat timing across both levels and 27.1 ps on the DAC
+and sweep outputs there, clock insertion 582.3 ps against 636 ps, skew
+41.4 ps, and no clock pin over 42 ps. CI (`.ci/run`) passed its 22 steps
+on a clean clone of 2a55de9 in 41 minutes on six cores. The RTL is that
+of 8dc536b with the park (a520a53). Releases are named by commit; the
+repository holds no release tags.
 
 ## Changes since release 1.1
 
@@ -63,10 +64,12 @@ partition's metal, nothing else (runs/016_release_1_2.rst).
   IDLE_CODE, so the laser current parks before the next sweep (interface,
   Channel registers and Sample and sweep timing). The model and both
   benches have it (`+test=park`).
-- Masks: M1 to M5 and V1 to V4 of the partition change. Every cell, its
-  place and size, the fill and taps, the pins and every layer from V5 up
-  are release 1.1's, as sign-off's frozen check holds. The top's layout is
-  release 1.1's byte for byte.
+- Masks: M1, M2, M3, V1 and V2 of the partition change. Every cell, its
+  place and size, the fill and taps, the pins and every layer from V3 up
+  are release 1.1's, as sign-off's frozen check holds, and no wire of a
+  net that the patch does not touch moved. The new connections are routed
+  with every old wire held and spliced in (doc/plan.rst, Metal-only
+  changes). The top's layout is release 1.1's byte for byte.
 - Spares: 17 of the partition's 520 spare cells, in three groups between
   the channel registers and the player: the register (DFFHQNx1), its scan
   multiplexer, three strong buffers and twelve gates. The new register is
@@ -74,9 +77,10 @@ partition's metal, nothing else (runs/016_release_1_2.rst).
   One old inverter whose place the read-back took is left as a spare.
 - Figures that moved: the partition's synthesized netlist is the new RTL's
   (36,719 cells, 7,906 registers), scan chain 3 is one flop longer (1,978),
-  and 36 nets of the partition changed their wiring (305 um of wire added,
-  39 um removed).
-  Slack, clock, power and IR figures are those of release 1.1.
+  33 nets of the partition changed their wiring (294.7 um of wire added
+  on M2 and M3, 10.6 um removed), and the partition's hold at FF is
+  +11.8 ps (+11.5 ps in release 1.1). The other slack, clock, power and IR
+  figures are those of release 1.1.
 
 Release 1.1 is still built from this tree: `make base` takes its tree out
 of git at 0404fc7 into build/release_1.1/tree and builds both levels there
@@ -122,7 +126,7 @@ layout, not the RTL.
 
 ## Targets and measured results
 
-Figures are from `make signoff` on a clean checkout of d9b016d (run 86):
+Figures are from `make signoff` on a clean checkout of 2a55de9 (run 90):
 `signoff run signoff/csu_channel.toml --record`, then `signoff run
 signoff/shendi_csu.toml --record`, then `make checks`, the scan shift and
 `make handoff`. Timing is at SS with the grade (5% OCV, 7% aging late,
@@ -130,7 +134,7 @@ signoff/shendi_csu.toml --record`, then `make checks`, the scan shift and
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, partition | 709 ps | setup +19.4 ps (SS), hold +11.5 ps (FF), every corner and mode; 19.1 ps spread among its registers in flat timing | sign-off, `make check-clock-insertion` |
+| core clock, partition | 709 ps | setup +19.4 ps (SS), hold +11.8 ps (FF), every corner and mode; 19.1 ps spread among its registers in flat timing | sign-off, `make check-clock-insertion` |
 | core clock, top | 709 ps | setup +14.2 ps (SS), hold +9.2 ps (FF), every corner and mode; ADC inputs +14.2 ps setup and +11.3 ps hold; clock latency L 507.8 ps; 27.8 ps spread among the top's own registers | sign-off, `make check-clock-insertion` |
 | flat timing across both levels | 709 ps, 5 ps kept | setup +11.0 ps, hold +28.2 ps (SS) and +9.1 ps (FF), both modes; DAC and sweep outputs +27.1 ps setup (SS) and +35.0 ps hold (FF) | `make check-flat-timing` |
 | clock insertion | 646 ps from the southwest corner (636 aimed at) | 582.3 ps | `make check-clock-insertion` |
@@ -147,9 +151,9 @@ signoff/shendi_csu.toml --record`, then `make checks`, the scan shift and
 | spare cells | (about 1% of each level's logic cells) | 520 a partition, 460 at the top; every register within 11.3 um (partition) and 15.6 um (top) of a group | placement log, `make handoff` |
 | power on the workload | (estimate, SRAMs at 3 mW) | 45.4 mW a partition, 281.2 mW in all | sign-off |
 | coverage | 90% of lines and branches | partition 100% and 100%, top 100% and 99.9% | sign-off |
-| mutants | 85% (70% in control logic) | partition 93.3% and 80%, top 100% and 95%; of the seven survivors the equivalence checker proves M7 and M11 from reset under the interface's rules, and M5, M6, M8, M9 and M10 stay argued (doc/design_review.rst) | sign-off, `tools/mutant_proof/prove.sh` |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (29 checks); top SIGNOFF OPEN on the frozen check alone (signoff/pending, `tool:`), every other check passed; `--release`: partition passed, top failed on the frozen row | runs 86 and 87 |
-| metal-only change | the top's layout and the partition's base layers those of release 1.1 | partition: no cell added, removed, moved or resized, V5 and above unchanged (sign-off's frozen check); top: DEF and netlists equal to release 1.1's (`make check-top-unchanged`) | sign-off, own check |
+| mutants | 85% (70% in control logic) | partition 93.3% and 80%, top 100% and 95%; of the seven survivors the equivalence checker proves M7 and M11 from reset under the interface's rules, and M5, M6, M8, M9 and M10 stay argued, undecided within 300 s and again within 1,800 s (doc/design_review.rst) | sign-off, `tools/mutant_proof/prove.sh` |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (29 checks); top SIGNOFF OPEN on the frozen check alone (signoff/pending, `tool:`), every other check passed; `--release`: partition passed, top failed on the frozen row | runs 90 and 91 |
+| metal-only change | the top's layout and the partition's base layers those of release 1.1 | partition: no cell added, removed, moved or resized, V3 and above unchanged, only M1 to M3, V1 and V2 changed (sign-off's frozen check, `scripts/route_diff.py`); top: DEF and netlists equal to release 1.1's (`make check-top-unchanged`) | sign-off, own check |
 
 ## Open items
 
@@ -169,8 +173,10 @@ These are the limits of what was shown:
   merge must put the real SRAM into the GDS (doc/integration.rst).
 - Seven mutants survive, six of the partition and one of the top. The
   equivalence checker proves two (M7 and M11) for every cycle after an
-  interface-length reset; the other five ended undecided within 300 s each
-  and rest on the arguments in doc/design_review.rst (Mutation runs).
+  interface-length reset; the other five ended undecided within 300 s each,
+  and again within 1,800 s each with the checker's weaker setting for
+  registers without reset, and rest on the arguments in
+  doc/design_review.rst (Mutation runs).
 - Sign-off's output setup figures for the DAC and sweep ports are about
   60 ps too kind (+88.5 ps in run 80), because its timer takes the clock of
   a reference-pin output budget late for setup and early for hold. It
@@ -186,10 +192,11 @@ These are the limits of what was shown:
   65,536 random vectors (`scripts/cone_diff.py`), not a proof; the patch
   itself is proved by sign-off's equiv and rtl checks and by
   `make equiv-final-channel`.
-- The patch changes five metal and four via masks of the partition,
-  because the router adds a net's branches on the layers that net already
-  uses; holding every branch to M2 and M3 made the router route old nets
-  again whole, higher up (record 016).
+- The patch's branches to old nets start from an old pin of the net, not
+  from the nearest point of its wire, since the routing session reaches
+  an old net only at its pins; its old nets grew by 114 um of wire, 13 um
+  more than when the router could add branches anywhere, at the price of
+  M4, M5, V3 and V4 (record 016).
 
 ## Delivery
 
@@ -249,7 +256,7 @@ scan shift through every chain of both routed netlists and `make handoff`,
 and stops at the first failure with a plain message; a level that ends
 OPEN, with what failed in signoff/pending, is written down and the run goes
 on. It writes what it saw, with the commit, to build/signoff/summary.txt
-(43 minutes on eight cores in run 86, release 1.1's rebuild included). The release run follows it on the same tree:
+(41 minutes on eight cores in run 90, release 1.1's rebuild included). The release run follows it on the same tree:
 `signoff run signoff/csu_channel.toml --release`, then the same for
 signoff/shendi_csu.toml.
 
