@@ -252,6 +252,7 @@ handoff: $(HANDOFF_FILES)
 # ---------------------------------------------------------------- own sign-off checks
 
 include flow/checks.mk
+include flow/lowleak.mk
 
 # ---------------------------------------------------------------- equivalence and CI
 

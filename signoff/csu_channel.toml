@@ -7,8 +7,8 @@ def = "build/csu_channel/final.def"
 gds = "build/csu_channel/final.gds"
 
 # Release 1.2 is a metal-only change on release 1.1's routed partition,
-# which flow/patch.mk rebuilds from its commit. The patch may change M1 to
-# M5 and V1 to V4; the check holds every other layer unchanged.
+# which flow/patch.mk rebuilds from its commit. The patch changes M1 to M3,
+# V1 and V2; the check holds every other layer unchanged.
 [frozen]
 start = "build/release_1.1/tree/build/csu_channel/final.def"
 keep = ["placement", "base_layers", "pins", "pin_order", "outline", "ports"]

@@ -2,6 +2,7 @@
 
 set design csu_channel
 set results build/$design
+if {[info exists ::env(CHANNEL_RESULTS)]} { set results $::env(CHANNEL_RESULTS) }
 set platform $::env(FLOW_HOME)/platforms/asap7
 set_thread_count $::env(FLOW_THREADS)
 
