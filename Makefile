@@ -10,6 +10,10 @@ BUILD   := build
 GRADE   := $(BUILD)/grade/grade.tcl
 CHANNEL := $(BUILD)/csu_channel
 TOP     := $(BUILD)/shendi_csu
+# release 1.3, threshold swaps on release 1.2's routed levels (flow/lowleak.mk)
+LOWLEAK_CHANNEL := $(BUILD)/csu_channel_lowleak
+LOWLEAK_TOP     := $(BUILD)/shendi_csu_lowleak
+LOWLEAK_VIEWS   := $(LOWLEAK_CHANNEL)/views/routed
 
 # The top reads the partition's routed views; CHANNEL_VIEWS=build/csu_channel/views
 # gives it the placement views for a floorplan or placement trial.
@@ -179,8 +183,21 @@ include flow/patch.mk
 
 # Each level's folder holds its GDS, abstract, netlist, the timing view and
 # SPEF of every corner and the SDC of each sign-off mode. The grade set-up,
-# which the SDCs source, and a manifest go beside them.
+# which the SDCs source, and a manifest go beside them. The views are
+# release 1.3's; HANDOFF_RELEASE=1.2 writes release 1.2's.
 HANDOFF := $(BUILD)/handoff
+HANDOFF_RELEASE ?= 1.3
+ifeq ($(HANDOFF_RELEASE),1.3)
+HANDOFF_CHANNEL := $(LOWLEAK_CHANNEL)
+HANDOFF_ROUTED := $(LOWLEAK_VIEWS)
+HANDOFF_TOP := $(LOWLEAK_TOP)
+else ifeq ($(HANDOFF_RELEASE),1.2)
+HANDOFF_CHANNEL := $(CHANNEL)
+HANDOFF_ROUTED := $(CHANNEL)/views/routed
+HANDOFF_TOP := $(TOP)
+else
+$(error HANDOFF_RELEASE is 1.3 or 1.2, not $(HANDOFF_RELEASE))
+endif
 handoff_files = $(addprefix $(HANDOFF)/$(1)/,$(1).gds $(1).lef $(1).v $(1)_spares.csv $(1)_func.sdc $(1)_shift.sdc \
     $(foreach corner,$(CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef))
 HANDOFF_FILES := $(call handoff_files,csu_channel) $(call handoff_files,shendi_csu) $(HANDOFF)/grade.tcl
@@ -192,36 +209,36 @@ define handoff_copy
 	cp $(1) $@
 endef
 
-$(HANDOFF)/csu_channel/%: $(ROUTED)/%
+$(HANDOFF)/csu_channel/%: $(HANDOFF_ROUTED)/%
 	$(call handoff_copy,$<)
 
-$(HANDOFF)/csu_channel/csu_channel.gds: $(CHANNEL)/final.gds
+$(HANDOFF)/csu_channel/csu_channel.gds: $(HANDOFF_CHANNEL)/final.gds
 	$(call handoff_copy,$<)
 
-$(HANDOFF)/csu_channel/csu_channel.v: $(CHANNEL)/final.odb
-	$(call handoff_copy,$(CHANNEL)/final.v)
+$(HANDOFF)/csu_channel/csu_channel.v: $(HANDOFF_CHANNEL)/final.odb
+	$(call handoff_copy,$(HANDOFF_CHANNEL)/final.v)
 
-$(HANDOFF)/shendi_csu/%: $(TOP_VIEWS)/%
+$(HANDOFF)/shendi_csu/%: $(HANDOFF_TOP)/views/%
 	$(call handoff_copy,$<)
 
-$(HANDOFF)/shendi_csu/shendi_csu.gds: $(TOP)/final.gds
+$(HANDOFF)/shendi_csu/shendi_csu.gds: $(HANDOFF_TOP)/final.gds
 	$(call handoff_copy,$<)
 
-$(HANDOFF)/shendi_csu/shendi_csu.v: $(TOP)/final.odb
-	$(call handoff_copy,$(TOP)/final.v)
+$(HANDOFF)/shendi_csu/shendi_csu.v: $(HANDOFF_TOP)/final.odb
+	$(call handoff_copy,$(HANDOFF_TOP)/final.v)
 
 # spare cells of the final database, which a later metal-only fix reads
-$(HANDOFF)/csu_channel/csu_channel_spares.csv: flow/spare_list.tcl $(CHANNEL)/final.odb
+$(HANDOFF)/csu_channel/csu_channel_spares.csv: flow/spare_list.tcl $(HANDOFF_CHANNEL)/final.odb
 	@mkdir -p $(@D)
-	SPARES_DB=$(CHANNEL)/final.odb SPARES_LIST=$@ $(LAYOUT) flow/spare_list.tcl > $(CHANNEL)/logs/spare_list.log 2>&1 \
-	    || { tail -3 $(CHANNEL)/logs/spare_list.log; exit 1; }
-	@grep '^spare list:' $(CHANNEL)/logs/spare_list.log
+	SPARES_DB=$(HANDOFF_CHANNEL)/final.odb SPARES_LIST=$@ $(LAYOUT) flow/spare_list.tcl > $(HANDOFF_CHANNEL)/logs/spare_list.log 2>&1 \
+	    || { tail -3 $(HANDOFF_CHANNEL)/logs/spare_list.log; exit 1; }
+	@grep '^spare list:' $(HANDOFF_CHANNEL)/logs/spare_list.log
 
-$(HANDOFF)/shendi_csu/shendi_csu_spares.csv: flow/spare_list.tcl $(TOP)/final.odb
+$(HANDOFF)/shendi_csu/shendi_csu_spares.csv: flow/spare_list.tcl $(HANDOFF_TOP)/final.odb
 	@mkdir -p $(@D)
-	SPARES_DB=$(TOP)/final.odb SPARES_LIST=$@ $(LAYOUT) flow/spare_list.tcl > $(TOP)/logs/spare_list.log 2>&1 \
-	    || { tail -3 $(TOP)/logs/spare_list.log; exit 1; }
-	@grep '^spare list:' $(TOP)/logs/spare_list.log
+	SPARES_DB=$(HANDOFF_TOP)/final.odb SPARES_LIST=$@ $(LAYOUT) flow/spare_list.tcl > $(HANDOFF_TOP)/logs/spare_list.log 2>&1 \
+	    || { tail -3 $(HANDOFF_TOP)/logs/spare_list.log; exit 1; }
+	@grep '^spare list:' $(HANDOFF_TOP)/logs/spare_list.log
 
 # A bad input from tests/cases, which the list must refuse: a copy of the
 # routed partition with one spare's inputs left floating.
@@ -242,7 +259,7 @@ $(HANDOFF)/grade.tcl: $(GRADE)
 handoff: $(HANDOFF_FILES)
 	@for file in $^; do test -s $$file || { echo "make handoff: $$file is missing or empty"; exit 1; }; done
 	@commit="$$(git rev-parse HEAD)$$(git diff --quiet HEAD -- . ':!runs/signoff.csv' || echo ' with uncommitted changes')"; \
-	cd $(HANDOFF) && { echo "hand-off of csu_channel and shendi_csu at $$commit"; echo "bytes sha256 file"; \
+	cd $(HANDOFF) && { echo "hand-off of csu_channel and shendi_csu, release $(HANDOFF_RELEASE), at $$commit"; echo "bytes sha256 file"; \
 	    for file in $(HANDOFF_FILES:$(HANDOFF)/%=%); do \
 	        echo "$$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1) $$file"; done; } > MANIFEST.txt
 	@echo "make handoff: $(words $(HANDOFF_FILES)) files and MANIFEST.txt in $(HANDOFF)"
@@ -336,11 +353,14 @@ equiv-place-top: $(TOP)/8_place.v
 
 # ---------------------------------------------------------------- sign-off of both levels
 
-# Rebuilds both levels to GDS, signs off the partition and then the top in
-# this tree (the top's levels check reads the partition's own run under
-# build/signoff), then runs the own checks, shifts every scan chain of both
-# routed netlists and writes the hand-off views. It stops at the first step that
-# fails, and writes what it saw, with the commit, to $(SIGNOFF_SUMMARY).
+# Rebuilds both levels of release 1.2 to GDS, signs off the partition and
+# then the top in this tree (the top's levels check reads the partition's
+# own run under build/signoff), runs the own checks and shifts every scan
+# chain of both routed netlists. It then swaps thresholds on both levels
+# for release 1.3 (flow/lowleak.mk), signs off both swapped levels, runs
+# the own checks, the scan shift and the leakage table on them, and writes
+# release 1.3's hand-off views. It stops at the first step that fails, and
+# writes what it saw, with the commit, to $(SIGNOFF_SUMMARY).
 SIGNOFF_SUMMARY ?= $(BUILD)/signoff/summary.txt
 SIGNOFF_CHECKS = $(addprefix $(CHECKS)/,flat_timing.txt scan_ports.txt clock_insertion.txt utilization.txt \
     top_channels.txt slvt_share.txt ir_drop_sum.txt clock_layers_csu_channel.txt clock_layers_shendi_csu.txt \
@@ -371,10 +391,27 @@ signoff:
 	@$(MAKE) --no-print-directory scan-channel scan-top 2>&1 | tee $(BUILD)/signoff/scan.log; status=$${PIPESTATUS[0]}; \
 	grep -h '^SCAN \(PASS\|FAIL\)' $(BUILD)/signoff/scan.log | sed 's/^/scan shift: /' >> $(SIGNOFF_SUMMARY); \
 	if [ $$status -ne 0 ]; then echo "make signoff: the scan shift of a level failed (build/scan)"; exit 1; fi
+	@$(MAKE) --no-print-directory lowleak-channel-layout || { echo "make signoff: the partition's swap failed"; exit 1; }
+	$(call signoff_level,csu_channel_lowleak)
+	@$(MAKE) --no-print-directory lowleak-channel || { echo "make signoff: the partition's release 1.3 views failed"; exit 1; }
+	@$(MAKE) --no-print-directory lowleak-top || { echo "make signoff: the top's swap failed"; exit 1; }
+	$(call signoff_level,shendi_csu_lowleak)
+	@$(MAKE) --no-print-directory lowleak-top-views || { echo "make signoff: the top's release 1.3 views failed"; exit 1; }
+	@$(MAKE) --no-print-directory checks-lowleak 2>&1 | tee $(BUILD)/signoff/checks_lowleak.log; status=$${PIPESTATUS[0]}; \
+	grep -h ': \(pass\|FAIL\)' $(LOWLEAK_CHECK_FILES) | sed 's/^/release 1.3 /' >> $(SIGNOFF_SUMMARY); \
+	if [ $$status -ne 0 ]; then echo "make signoff: an own check of release 1.3 failed ($(LOWLEAK_CHECKS))"; exit 1; fi
+	@$(MAKE) --no-print-directory timer-correlation 2>&1 | tee $(BUILD)/signoff/timers.log; status=$${PIPESTATUS[0]}; \
+	if [ $$status -ne 0 ]; then echo "make signoff: the timer correlation of release 1.3 failed"; exit 1; fi
+	@$(MAKE) --no-print-directory scan-lowleak 2>&1 | tee $(BUILD)/signoff/scan_lowleak.log; status=$${PIPESTATUS[0]}; \
+	grep -h '^SCAN \(PASS\|FAIL\)' $(BUILD)/signoff/scan_lowleak.log | sed 's/^/release 1.3 scan shift: /' >> $(SIGNOFF_SUMMARY); \
+	if [ $$status -ne 0 ]; then echo "make signoff: the scan shift of a release 1.3 level failed"; exit 1; fi
+	@$(MAKE) --no-print-directory lowleak-leakage 2>&1 | tee $(BUILD)/signoff/leakage.log; status=$${PIPESTATUS[0]}; \
+	grep -h '%.*lower\|^leakage_table' $(BUILD)/signoff/leakage.log | sed 's/^ */release 1.3 leakage: /' >> $(SIGNOFF_SUMMARY); \
+	if [ $$status -ne 0 ]; then echo "make signoff: release 1.3's leakage table failed or missed its target"; exit 1; fi
 	@$(MAKE) --no-print-directory handoff 2>&1 | tee $(BUILD)/signoff/handoff.log; status=$${PIPESTATUS[0]}; \
 	tail -1 $(BUILD)/signoff/handoff.log >> $(SIGNOFF_SUMMARY); \
 	if [ $$status -ne 0 ]; then echo "make signoff: the hand-off views failed"; exit 1; fi
-	@echo "finished $$(date -u '+%Y-%m-%d %H:%M UTC'): sign-off of both levels as above, own checks and scan shift passed, views written" | tee -a $(SIGNOFF_SUMMARY)
+	@echo "finished $$(date -u '+%Y-%m-%d %H:%M UTC'): sign-off of both releases' levels as above, own checks and scan shift passed, release 1.3's views written" | tee -a $(SIGNOFF_SUMMARY)
 
 .PHONY: signoff
 

@@ -695,6 +695,58 @@ A pin that a spare gate leaves out of its function stays on the group's
 tie cell, so an AOI21 with A1 and A2 low serves as an inverter, and with
 A1 and A2 joined as a NOR2.
 
+Threshold swaps
+---------------
+
+Release 1.3 spends setup slack on leakage. On the routed, filled database
+of each level, as make rebuilds it for release 1.2, a cell may take the
+twin of the same function and drive with a higher threshold (SLVT to LVT,
+LVT to RVT). The kit's three LEFs give such twins the same size, pins and
+obstructions but for the implant layers, which ``scripts/vt_twins.py``
+checks for every pair that a swap uses; so no wire or via changes, and the
+GDS differs in the implant layers alone (``scripts/gds_layers.py``).
+
+``flow/lowleak/vt_swap.tcl`` reads the database with sign-off's SS
+extraction and the grade's derates, OCV and uncertainty, and swaps SLVT to
+LVT and then LVT to RVT, each cell in order of leakage saved per ps that
+its twin adds (both from the Liberty means), with the timing updated after
+every trial. A swap stays only if the paths through the cell and through
+the cells that drive it keep the guard, the level's worst path keeps it
+too (a slower side input slows a gate's output transition and with it a
+setup time downstream), and the nets around it stay under 65 ps of
+transition. The partition is timed in the flow's mode and the top in
+sign-off's functional mode, in which scan_en and test_mode are held.
+
+=========================  ==================================================
+left as it is               reason
+=========================  ==================================================
+clock trunk and tree        its delay and slew set the insertion, skew and
+buffers                     clock transition figures, and the tree was built
+                            and balanced with these cells
+clock gates and registers   their flavour moves the tree's leaves (clock pin
+                            load, clock-to-output); release 1.3 reaches its
+                            target without them
+spares and ties             RVT and LVT already, and a spare must keep its
+                            place in a later metal-only fix
+cells the timer leaves      scan_en and test_mode buffers under case
+untimed                     analysis: the timer gives their nets no slew, so
+                            a swap there can't be checked (their slower
+                            twins broke the 70 ps limit once)
+the partition's port paths  their budgets stand in for the top, which flat
+                            timing replaces; they may lose 1 ps through the
+                            cells that drive into a swapped cell
+the top's port paths        swapped down to 10 ps, since flat timing reads
+below 10 ps                 the ADC inputs 3.2 ps worse than sign-off
+=========================  ==================================================
+
+Fillers next to a swapped cell take its new flavour where they had its old
+one. No cell is added, removed, moved or given another drive. Each swapped
+level has its own build folder, views and sign-off configuration, which
+holds every metal and via layer to release 1.2's with ``[frozen]``; release
+1.2's build and sign-off stay as they were. The partition's release 1.3
+views take sign-off's extraction of the swapped partition, as the top's
+views do.
+
 RTL freeze
 ----------
 

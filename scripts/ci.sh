@@ -59,14 +59,30 @@ step channel_route        make gds-channel views
 step channel_layout       signoff_step channel_layout signoff/csu_channel.toml --only $LAYOUT_CHECKS,frozen,equiv,rtl
 step channel_final_equiv  make equiv-final-channel
 step channel_scan         make scan-channel
-step channel_spares       make build/handoff/csu_channel/csu_channel_spares.csv spare-list-fault
+step channel_spares       make build/ci/handoff_1.2/csu_channel/csu_channel_spares.csv spare-list-fault \
+                              HANDOFF_RELEASE=1.2 HANDOFF=build/ci/handoff_1.2
 
 # top: release 1.1's, on the patched partition's views
 step top_route            make gds-top
 step top_layout           signoff_step top_layout signoff/shendi_csu.toml --only $LAYOUT_CHECKS,frozen
 step top_equivalence      make equiv-top equiv-final-top
 step top_scan             make scan-top
-step top_spares           make build/handoff/shendi_csu/shendi_csu_spares.csv
+step top_spares           make build/ci/handoff_1.2/shendi_csu/shendi_csu_spares.csv \
+                              HANDOFF_RELEASE=1.2 HANDOFF=build/ci/handoff_1.2
+
+# release 1.3: threshold swaps on both routed levels, each on the extraction
+# of the layout run above, with every metal and via layer held
+step swap_twins           make twins twins-fault gds-layers-fault
+step channel_swap         make lowleak-channel-layout SIGNOFF_CHANNEL=build/ci/channel_layout
+step channel_swap_layout  signoff_step channel_swap_layout signoff/csu_channel_lowleak.toml --only $LAYOUT_CHECKS,frozen,equiv
+step channel_swap_views   make lowleak-channel LOWLEAK_SIGNOFF_CHANNEL=build/ci/channel_swap_layout
+step top_swap             make lowleak-top SIGNOFF_TOP=build/ci/top_layout
+step top_swap_layout      signoff_step top_swap_layout signoff/shendi_csu_lowleak.toml --only $LAYOUT_CHECKS,frozen
+step swap_gds_layers      make check-lowleak-gds CHECKS=build/ci/checks_lowleak
+step swap_equivalence     make equiv-final-lowleak
+step swap_scan            make scan-lowleak
+step swap_spares          make build/ci/handoff_1.3/csu_channel/csu_channel_spares.csv \
+                              build/ci/handoff_1.3/shendi_csu/shendi_csu_spares.csv HANDOFF=build/ci/handoff_1.3
 
 echo "ci: ${passed} passed, ${failed} failed"
 [ "$failed" -eq 0 ]

@@ -6,7 +6,8 @@ import sys
 from collections import defaultdict
 
 PARTITIONS = 6
-CLASSES = ["sram", "clock_tree", "clock_gate", "register", "hold", "logic", "spare", "tie", "physical"]
+# A partition counts at the chip with its own run, not in the strip.
+CLASSES = ["partition", "sram", "clock_tree", "clock_gate", "register", "hold", "logic", "spare", "tie", "physical"]
 FLAVORS = ["SL", "L", "R", ""]
 # Every standard cell may be swapped but the clock tree, the spares and the ties.
 SWAPPABLE = {"clock_gate", "register", "hold", "logic"}
@@ -46,6 +47,9 @@ def read_level(power_path, cells_path):
         name = row["instance"].replace("\\", "")
         if row["class"] not in CLASSES:
             raise TableError(f"{cells_path}: unknown class '{row['class']}' of {name}")
+        if row["class"] == "partition":
+            power.pop(name, None)
+            continue
         if name not in power:
             raise TableError(f"{cells_path}: {name} has no power in {power_path}")
         master, leakage = power.pop(name)

@@ -11,8 +11,15 @@ set ::clock_tree_built 1
 read_sdc constraints/$design.sdc
 
 # The kit has one RC corner (rcx_patterns.rules), so the SPEF of every
-# corner holds the same parasitics.
-refresh_constraints [list extracted_wires $views/csu_channel_$corner.spef]
+# corner holds the same parasitics. CHANNEL_VIEW_SPEF takes sign-off's
+# extraction of this corner in place of the flow's.
+if {[info exists ::env(CHANNEL_VIEW_SPEF)] && $::env(CHANNEL_VIEW_SPEF) ne ""} {
+    if {![file exists $::env(CHANNEL_VIEW_SPEF)]} { error "views: no extraction '$::env(CHANNEL_VIEW_SPEF)' (CHANNEL_VIEW_SPEF)" }
+    file copy -force $::env(CHANNEL_VIEW_SPEF) $views/csu_channel_$corner.spef
+    refresh_constraints [list read_spef $views/csu_channel_$corner.spef]
+} else {
+    refresh_constraints [list extracted_wires $views/csu_channel_$corner.spef]
+}
 
 write_timing_model -library_name csu_channel_$corner -cell_name csu_channel $views/csu_channel_$corner.lib
 

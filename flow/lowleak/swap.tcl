@@ -55,6 +55,7 @@ proc pins_slack {pins} {
 # Class of every instance
 # The clock tree is every cell whose output carries a clock, which the
 # timer knows after the SDC is read; clock gates and registers come first.
+# Hardened blocks are SRAMs or, at the top, partitions.
 proc classify_cells {} {
     set block [ord::get_db_block]
     set classes {}
@@ -63,7 +64,7 @@ proc classify_cells {} {
         set cell [$master getName]
         set name [$inst getName]
         if {[$master isBlock]} {
-            set class sram
+            set class [expr {[string match fakeram* $cell] ? "sram" : "partition"}]
         } elseif {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP} || [regexp {^(FILLER|TAPCELL|DECAP)} $cell]} {
             set class physical
         } elseif {[string match spare_* $name]} {
@@ -102,7 +103,7 @@ proc port_path_cells {classes {blocks_too 0}} {
     }
     if {$blocks_too} {
         foreach inst [$block getInsts] {
-            if {[dict get $classes [$inst getName]] ne "sram" && [[$inst getMaster] isBlock]} {
+            if {[dict get $classes [$inst getName]] eq "partition"} {
                 foreach iterm [$inst getITerms] {
                     set net [$iterm getNet]
                     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
@@ -123,7 +124,7 @@ proc port_path_cells {classes {blocks_too 0}} {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             set class [dict get $classes [$inst getName]]
-            if {$class in {register clock_gate sram physical} || [[$inst getMaster] isBlock]} continue
+            if {$class in {register clock_gate sram partition physical}} continue
             dict set found [$inst getName] 1
             foreach out [$inst getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend starts [$out getNet] }
@@ -142,7 +143,7 @@ proc port_path_cells {classes {blocks_too 0}} {
             if {![$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
             set class [dict get $classes [$inst getName]]
-            if {$class in {register clock_gate sram physical} || [[$inst getMaster] isBlock]} continue
+            if {$class in {register clock_gate sram partition physical}} continue
             dict set found [$inst getName] 1
             foreach in [$inst getITerms] {
                 if {[$in isInputSignal] && [$in getNet] ne "NULL" && [[$in getNet] getSigType] ni {POWER GROUND}} {
@@ -164,7 +165,7 @@ proc write_cell_table {file classes} {
         set class [dict get $classes $name]
         set master [[$inst getMaster] getName]
         set slack INF
-        if {$class ni {physical sram}} {
+        if {$class ni {physical sram partition}} {
             set worst [pins_slack [output_pins $name]]
             if {$worst < 1e29} { set slack [format %.2f $worst] }
         }
@@ -201,19 +202,27 @@ proc net_slew {pin} {
 
 # Swap one step up in threshold, in order of leakage saved per ps that the
 # twin's delay adds, and keep a swap only if every path through the cell
-# and through the cells that drive it keeps GUARD ps (or, on a port path,
-# loses at most PORT_LOSS ps from where it started), and its nets stay
-# within SLEW_LIMIT ps. The timer updates after every swap. The worst path
+# and through the cells that drive it keeps GUARD ps, and its nets stay
+# within SLEW_LIMIT ps. A port path's cells keep their flavour, and it may
+# lose at most PORT_LOSS ps from where it started through the cells that
+# drive into a swapped cell; with PORT_GUARD given, its cells may be
+# swapped too, as long as it keeps PORT_GUARD ps. Untimed cells keep their
+# flavour. The timer updates after every swap. The worst path
 # of the level is held to GUARD too, because the timer merges slews: a
 # slower side input slows the output transition of a gate, and with it the
 # setup time of a register downstream on a path that the swap is not on.
-proc swap_step {from to classes allowed twins guard port_paths port_start port_loss slew_limit log} {
+proc swap_step {from to classes allowed twins guard port_paths port_start port_loss slew_limit log {port_guard ""}} {
     set db [ord::get_db]
     set block [ord::get_db_block]
     set candidates {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[dict get $classes $name] ni $allowed || [dict exists $port_paths $name]} continue
+        if {[dict get $classes $name] ni $allowed} continue
+        if {$port_guard eq "" && [dict exists $port_paths $name]} continue
+        # A cell that the timer leaves untimed, such as a buffer of scan_en
+        # under case analysis, keeps its flavour: the timer gives its nets
+        # no slew to check.
+        if {[pins_slack [output_pins $name]] >= 1e29} continue
         set master [[$inst getMaster] getName]
         if {[flavor_of $master] ne $from} continue
         set twin [regsub "_$from\$" $master _$to]
@@ -251,7 +260,11 @@ proc swap_step {from to classes allowed twins guard port_paths port_start port_l
             set slack [pins_slack $timer]
             if {$slack >= 1e29} continue
             if {[dict exists $port_start $pin]} {
-                set floor [expr {[dict get $port_start $pin] - $port_loss}]
+                if {$port_guard ne ""} {
+                    set floor $port_guard
+                } else {
+                    set floor [expr {[dict get $port_start $pin] - $port_loss}]
+                }
             } else {
                 set floor $guard
             }

@@ -1,4 +1,11 @@
-# Setup and hold of a routed level at one corner (FLOW_CORNER), on sign-off's extraction
+# Setup and hold of a routed level at one corner (FLOW_CORNER), on sign-off's
+# extraction, in the flow's mode or sign-off's functional one (REPORT_MODE
+# flow or func), as the swap stage times that level
+if {$::env(REPORT_MODE) eq "func"} {
+    set ::SIGNOFF_MODE func
+} elseif {$::env(REPORT_MODE) ne "flow"} {
+    error "timing_report: REPORT_MODE is flow or func, not $::env(REPORT_MODE)"
+}
 if {$::env(REPORT_LEVEL) eq "top"} {
     source flow/top/setup.tcl
     read_db $::env(REPORT_DB)

@@ -13,6 +13,12 @@ read_db $::env(SWAP_START)
 set_dont_use [lmap cell $dont_use_cells { string map {SDF SDFL} $cell }]
 set ::clock_tree_built 1
 if {$::env(SWAP_LEVEL) eq "top"} {
+    # The top is timed in sign-off's functional mode, with scan_en and
+    # test_mode held at 0. The flow's mode leaves them free, and the
+    # partition's timing view then times scan_en into every partition at
+    # one cycle (-110 ps at u_channel5), a path that no sign-off mode has,
+    # and which would hide every other change of the worst slack.
+    set ::SIGNOFF_MODE func
     read_sdc $constraints
     set_propagated_clock [all_clocks]
 } else {
@@ -29,12 +35,15 @@ write_cell_table $reports/cells_before.tsv $classes
 report_near_critical $reports/swap_before.txt
 
 # Port paths
-# Cells on a path from or to a port, and at the top from or to a
-# partition's pin, keep their flavour. Their paths are judged by the level
-# above or by flat timing, which reads the top's ADC inputs 3.2 ps worse
-# than sign-off, so the cells that drive into a swapped cell may cost such
-# a path PORT_LOSS ps at most.
-set port_paths [port_path_cells $classes [expr {$::env(SWAP_LEVEL) eq "top"}]]
+# Cells on a path from or to a port keep their flavour. Their paths are
+# judged by the level above or by flat timing, which reads the top's ADC
+# inputs 3.2 ps worse than sign-off, so the cells that drive into a swapped
+# cell may cost such a path PORT_LOSS ps at most. SWAP_BLOCK_PINS=1 counts
+# the partitions' pins at the top as ports too; by default the top times
+# the paths through them against the swapped partition's own views, as
+# sign-off does, and holds them to the guard.
+set block_pins [expr {[info exists ::env(SWAP_BLOCK_PINS)] && $::env(SWAP_BLOCK_PINS) eq "1"}]
+set port_paths [port_path_cells $classes $block_pins]
 set port_start [port_start_slack $port_paths]
 puts "port paths: [dict size $port_paths] cells"
 
@@ -42,10 +51,12 @@ set guard $::env(SWAP_GUARD_PS)
 set port_loss $::env(SWAP_PORT_LOSS_PS)
 set allowed $::env(SWAP_CLASSES)
 set slew_limit $::env(SWAP_SLEW_PS)
+set port_guard [expr {[info exists ::env(SWAP_PORT_GUARD_PS)] ? $::env(SWAP_PORT_GUARD_PS) : ""}]
+if {$port_guard ne ""} { puts "port paths: their cells may be swapped, down to $port_guard ps" }
 set twins [read_twins $::env(SWAP_TWINS)]
 set log [open $reports/swaps.txt w]
 foreach {from to} {SL L L R} {
-    swap_step $from $to $classes $allowed $twins $guard $port_paths $port_start $port_loss $slew_limit $log
+    swap_step $from $to $classes $allowed $twins $guard $port_paths $port_start $port_loss $slew_limit $log $port_guard
 }
 close $log
 
