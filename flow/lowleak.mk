@@ -47,14 +47,40 @@ swap_settings = SWAP_PORT_LOSS_PS=$(SWAP_PORT_LOSS_PS) SWAP_SLEW_PS=$(SWAP_SLEW_
 
 # ---------------------------------------------------------------- partition
 
-$(LOWLEAK_CHANNEL)/final.odb: flow/lowleak/vt_swap.tcl flow/lowleak/swap.tcl $(CHANNEL_SETUP) $(TWINS) \
-                              $(CHANNEL)/final.odb $(SIGNOFF_CHANNEL)/parasitics/SS.spef
-	@mkdir -p $(LOWLEAK_CHANNEL)/logs
-	SWAP_LEVEL=channel SWAP_RESULTS=$(LOWLEAK_CHANNEL) SWAP_START=$(CHANNEL)/final.odb \
-	    SWAP_SPEF=$(SIGNOFF_CHANNEL)/parasitics/SS.spef SWAP_GUARD_PS=$(SWAP_GUARD_PS) $(swap_settings) \
-	    $(LAYOUT) flow/lowleak/vt_swap.tcl > $(LOWLEAK_CHANNEL)/logs/swap.log 2>&1 \
-	    || { tail -20 $(LOWLEAK_CHANNEL)/logs/swap.log; exit 1; }
-	@grep -h '^swap_step\|^swapped\|^follow_fillers\|^port paths' $(LOWLEAK_CHANNEL)/logs/swap.log
+# Flat timing of both levels reads some of the partition's paths slower in
+# some copies than the partition's own session does (where a gate's inputs
+# switch together, which hangs on when the top's signals arrive). So the
+# swap runs again, up to four times, with every partition cell on a flat
+# path under SWAP_FLAT_FLOOR_PS kept at its old flavour, until no new cell
+# is kept. Flat timing here takes release 1.2's top.
+SWAP_FLAT_FLOOR_PS ?= 6
+LOWLEAK_KEEP := $(LOWLEAK_CHANNEL)/reports/flat_keep.txt
+
+$(LOWLEAK_CHANNEL)/final.odb: flow/lowleak/vt_swap.tcl flow/lowleak/swap.tcl flow/lowleak/flat_keep.tcl \
+                              flow/checks/flat_session.tcl $(CHANNEL_SETUP) $(TWINS) $(CHANNEL)/final.odb \
+                              $(SIGNOFF_CHANNEL)/parasitics/SS.spef $(SIGNOFF_TOP)/parasitics/SS.spef
+	@mkdir -p $(LOWLEAK_CHANNEL)/logs $(LOWLEAK_CHANNEL)/reports
+	@rm -f $(LOWLEAK_KEEP) $(LOWLEAK_CHANNEL)/logs/swap_*.log $(LOWLEAK_CHANNEL)/logs/flat_keep_*.log; \
+	touch $(LOWLEAK_KEEP); \
+	for pass in 1 2 3 4; do \
+	    SWAP_LEVEL=channel SWAP_RESULTS=$(LOWLEAK_CHANNEL) SWAP_START=$(CHANNEL)/final.odb \
+	        SWAP_SPEF=$(SIGNOFF_CHANNEL)/parasitics/SS.spef SWAP_GUARD_PS=$(SWAP_GUARD_PS) SWAP_KEEP=$(LOWLEAK_KEEP) \
+	        $(swap_settings) $(LAYOUT) flow/lowleak/vt_swap.tcl > $(LOWLEAK_CHANNEL)/logs/swap_$$pass.log 2>&1 \
+	        || { tail -20 $(LOWLEAK_CHANNEL)/logs/swap_$$pass.log; exit 1; }; \
+	    grep -h '^kept cells\|^swap_step\|^swapped\|^follow_fillers' $(LOWLEAK_CHANNEL)/logs/swap_$$pass.log \
+	        | sed "s/^/pass $$pass: /"; \
+	    CHECK_MODE=func CHECK_CORNER=SS FLAT_TOP_NETLIST=$(SIGNOFF_TOP)/layout/final.v \
+	        FLAT_TOP_SPEF=$(SIGNOFF_TOP)/parasitics/SS.spef FLAT_CHANNEL_NETLIST=$(LOWLEAK_CHANNEL)/final.v \
+	        FLAT_CHANNEL_SPEF=$(SIGNOFF_CHANNEL)/parasitics/SS.spef KEEP_FLOOR_PS=$(SWAP_FLAT_FLOOR_PS) \
+	        KEEP_IN=$(LOWLEAK_KEEP) KEEP_OUT=$(LOWLEAK_KEEP).new \
+	        $(LAYOUT) flow/lowleak/flat_keep.tcl > $(LOWLEAK_CHANNEL)/logs/flat_keep_$$pass.log 2>&1 \
+	        || { tail -20 $(LOWLEAK_CHANNEL)/logs/flat_keep_$$pass.log; exit 1; }; \
+	    grep -h '^flat_keep' $(LOWLEAK_CHANNEL)/logs/flat_keep_$$pass.log | sed "s/^/pass $$pass: /"; \
+	    if cmp -s $(LOWLEAK_KEEP) $(LOWLEAK_KEEP).new; then rm $(LOWLEAK_KEEP).new; break; fi; \
+	    mv $(LOWLEAK_KEEP).new $(LOWLEAK_KEEP); \
+	    if [ $$pass = 4 ]; then echo "release 1.3: the kept cells still grew after four passes"; exit 1; fi; \
+	done
+	cp $(LOWLEAK_CHANNEL)/logs/swap_$$(ls $(LOWLEAK_CHANNEL)/logs/swap_*.log | wc -l).log $(LOWLEAK_CHANNEL)/logs/swap.log
 	python3 scripts/vt_twins.py $(KIT_LEF_FILES) --corner SS --out $(LOWLEAK_CHANNEL)/reports/twins_used.tsv \
 	    --used $(LOWLEAK_CHANNEL)/reports/swap_pairs.txt
 
@@ -192,8 +218,13 @@ check-lowleak-gds: $(LOWLEAK_CHANNEL)/final.gds $(LOWLEAK_TOP)/final.gds
 # The laid-out netlists against the RTL, scan off: the partition through
 # release 1.2's synthesized netlist, as for release 1.2, and the top with
 # the swapped partition's timing view for its black boxes.
+# The proofs take their hints from the synthesis runs of release 1.2.
 equiv-final-lowleak: $(LOWLEAK_CHANNEL)/final.odb $(LOWLEAK_TOP)/final.odb equiv-channel
 	@mkdir -p $(LOWLEAK_CHANNEL)/logs $(LOWLEAK_TOP)/logs
+	rm -rf $(LOWLEAK_CHANNEL)/synth $(LOWLEAK_TOP)/synth
+	mkdir -p $(LOWLEAK_CHANNEL)/synth $(LOWLEAK_TOP)/synth
+	cp -r $(CHANNEL)/synth/stages $(LOWLEAK_CHANNEL)/synth/stages
+	cp -r $(TOP)/synth/stages $(LOWLEAK_TOP)/synth/stages
 	EQUIV_GOLDEN=$(abspath $(CHANNEL)/synth.v) $(EQUIVALENCE) csu_channel $(CHANNEL_FILES) $(LOWLEAK_CHANNEL) \
 	    $(LOWLEAK_CHANNEL)/final.v 2>&1 | tee $(LOWLEAK_CHANNEL)/logs/equiv_final.log
 	BLOCK_LIB=$(LOWLEAK_VIEWS)/csu_channel_SS.lib EQUIV_THREADS=$(THREADS) $(EQUIVALENCE) shendi_csu $(TOP_FILES) \

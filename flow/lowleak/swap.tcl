@@ -1,5 +1,16 @@
 # Threshold swaps on a routed level
 
+# Cells that keep their flavour whatever their slack, by name without escapes
+set ::swap_keep {}
+proc read_keep {file} {
+    set stream [open $file]
+    foreach name [split [string trim [read $stream]] \n] {
+        if {$name ne ""} { dict set ::swap_keep $name 1 }
+    }
+    close $stream
+    return [dict size $::swap_keep]
+}
+
 # Twin pairs from scripts/vt_twins.py: from master to {column value ...}
 proc read_twins {file} {
     set stream [open $file]
@@ -207,10 +218,11 @@ proc net_slew {pin} {
 # lose at most PORT_LOSS ps from where it started through the cells that
 # drive into a swapped cell; with PORT_GUARD given, its cells may be
 # swapped too, as long as it keeps PORT_GUARD ps. Untimed cells keep their
-# flavour. The timer updates after every swap. The worst path
-# of the level is held to GUARD too, because the timer merges slews: a
-# slower side input slows the output transition of a gate, and with it the
-# setup time of a register downstream on a path that the swap is not on.
+# flavour, and so do the cells in ::swap_keep. The timer updates after
+# every swap. The worst path of the level is held to GUARD too, because the
+# timer merges slews: a slower side input slows the output transition of a
+# gate, and with it the setup time of a register downstream on a path that
+# the swap is not on.
 proc swap_step {from to classes allowed twins guard port_paths port_start port_loss slew_limit log {port_guard ""}} {
     set db [ord::get_db]
     set block [ord::get_db_block]
@@ -219,6 +231,7 @@ proc swap_step {from to classes allowed twins guard port_paths port_start port_l
         set name [$inst getName]
         if {[dict get $classes $name] ni $allowed} continue
         if {$port_guard eq "" && [dict exists $port_paths $name]} continue
+        if {[dict exists $::swap_keep [string map {\\ {}} $name]]} continue
         # A cell that the timer leaves untimed, such as a buffer of scan_en
         # under case analysis, keeps its flavour: the timer gives its nets
         # no slew to check.

@@ -54,6 +54,10 @@ set slew_limit $::env(SWAP_SLEW_PS)
 set port_guard [expr {[info exists ::env(SWAP_PORT_GUARD_PS)] ? $::env(SWAP_PORT_GUARD_PS) : ""}]
 if {$port_guard ne ""} { puts "port paths: their cells may be swapped, down to $port_guard ps" }
 set twins [read_twins $::env(SWAP_TWINS)]
+# cells that flat timing needs at their old flavour (flow/lowleak/flat_keep.tcl)
+if {[info exists ::env(SWAP_KEEP)] && $::env(SWAP_KEEP) ne ""} {
+    puts "kept cells: [read_keep $::env(SWAP_KEEP)] from $::env(SWAP_KEEP)"
+}
 set log [open $reports/swaps.txt w]
 foreach {from to} {SL L L R} {
     swap_step $from $to $classes $allowed $twins $guard $port_paths $port_start $port_loss $slew_limit $log $port_guard
