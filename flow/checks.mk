@@ -102,7 +102,7 @@ check-slvt:
 
 check-ir-drop:
 	$(call python_check,ir_drop_sum,ir_drop_sum.py,--channel-report $(SIGNOFF_CHANNEL)/report.json \
-	    --top-report $(SIGNOFF_TOP)/report.json)
+	    --top-report $(SIGNOFF_TOP)/report.json $(if $(SIGNOFF_SUFFIX),--suffix $(SIGNOFF_SUFFIX)))
 
 # Both levels run, and the target fails after them if either missed.
 check-clock-layers: $(GRADE)

@@ -189,7 +189,7 @@ gds-layers-fault: $(CHANNEL)/final.gds
 LOWLEAK_CHECKS := $(BUILD)/checks_lowleak
 LOWLEAK_CHECK_VARS := CHECKS=$(LOWLEAK_CHECKS) CHECK_CHANNEL=$(LOWLEAK_CHANNEL) CHECK_TOP=$(LOWLEAK_TOP) \
     SIGNOFF_CHANNEL=$(LOWLEAK_SIGNOFF_CHANNEL) SIGNOFF_TOP=$(LOWLEAK_SIGNOFF_TOP) CHANNEL_VIEWS=$(LOWLEAK_VIEWS) \
-    CHECK_CHANNEL_LEF=$(LOWLEAK_VIEWS)/csu_channel.lef
+    CHECK_CHANNEL_LEF=$(LOWLEAK_VIEWS)/csu_channel.lef SIGNOFF_SUFFIX=_lowleak
 LOWLEAK_CHECK_FILES = $(addprefix $(LOWLEAK_CHECKS)/,flat_timing.txt scan_ports.txt clock_insertion.txt utilization.txt \
     top_channels.txt slvt_share.txt ir_drop_sum.txt clock_layers_csu_channel.txt clock_layers_shendi_csu.txt \
     clock_transition.txt gds_layers.txt)

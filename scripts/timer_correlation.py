@@ -136,18 +136,26 @@ def main():
 
     out = [f"timer correlation, {options.level}{' ' + options.label if options.label else ''} (ps)", ""]
     out.append(f"  {'':<14} {'layout tool':>12} {'sign-off':>10} {'flat':>8}")
+    note = "the whole flat check's worst" if options.level == "top" else "the worst partition path that the flat check lists"
     for check, side in (("setup", "max"), ("hold", "min")):
         corner = tool[check]["corner"]
         value = tool[check][check]
-        flat_wns = f"{flat[check][0]:8.1f}" if flat else f"{'-':>8}"
+        flat_wns = f"{'-':>8}"
+        if flat and options.level == "top":
+            flat_wns = f"{flat[check][0]:8.1f}"
+        elif flat:
+            # the partition's worst in flat timing: its worst listed path, if any is listed
+            inside = [slack for name, slack in flat[check][1].items() if re.match(r"u_channel\d+/", name)]
+            flat_wns = f"{min(inside):8.1f}" if inside else f"{'-':>8}"
         out.append(f"  {check + ' ' + corner:<14} {value:12.2f} {signoff[check][1][side]:10.2f} {flat_wns}")
+    out.append(f"  (flat: {note})")
     missing = 0
     for check, side in (("setup", "max"), ("hold", "min")):
         table = signoff[check][0][side]
         out += ["", f"  20 worst {check} endpoints of the layout tool at {tool[check]['corner']}",
                 f"  {'tool':>8} {'sign-off':>9} {'diff':>6} {'flat':>7}  endpoint"]
         diffs = []
-        for slack, end in tool[check]["ends"][:20]:
+        for slack, end in tool[check]["ends"][check][:20]:
             other = table.get(end)
             if other is None:
                 missing += 1

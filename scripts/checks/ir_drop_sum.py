@@ -13,8 +13,9 @@ class ReportError(Exception):
     pass
 
 
-def drop(path, level):
-    """The ir check's drop in percent of the supply, from one sign-off report."""
+def drop(path, level, suffix=""):
+    """The ir check's drop in percent of the supply, from the sign-off report
+    of LEVEL's configuration LEVEL + SUFFIX."""
     if not os.path.isfile(path):
         raise ReportError("no sign-off report %s" % path)
     try:
@@ -22,8 +23,8 @@ def drop(path, level):
             report = json.load(handle)
     except ValueError as error:
         raise ReportError("%s is not JSON: %s" % (path, error))
-    if report.get("name") != level:
-        raise ReportError("%s is the report of %r, not %s" % (path, report.get("name"), level))
+    if report.get("name") != level + suffix:
+        raise ReportError("%s is the report of %r, not %s" % (path, report.get("name"), level + suffix))
     check = report.get("checks", {}).get("ir")
     if "ir" in report.get("not_run", []) or not check:
         raise ReportError("%s has no ir check; it was not run" % path)
@@ -38,12 +39,14 @@ def main():
     parser.add_argument("--channel-report", required=True)
     parser.add_argument("--top-report", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--suffix", default="",
+                        help="the configurations' names after the level's, such as _lowleak for release 1.3")
     args = parser.parse_args()
 
     lines = []
     try:
-        figures = {"csu_channel": drop(args.channel_report, "csu_channel"),
-                   "shendi_csu": drop(args.top_report, "shendi_csu")}
+        figures = {"csu_channel": drop(args.channel_report, "csu_channel", args.suffix),
+                   "shendi_csu": drop(args.top_report, "shendi_csu", args.suffix)}
     except ReportError as error:
         lines.append("ir_drop_sum: FAIL  %s" % error)
         return finish(lines, args.report, 1)
