@@ -24,7 +24,8 @@ set stream [open $::env(REPORT_FILE) w]
 puts $stream [format "corner %s: worst setup %.2f ps, worst hold %.2f ps" $corner [sta::worst_slack -max] [sta::worst_slack -min]]
 foreach {delay label} {max setup min hold} {
     puts $stream "20 worst $label endpoints"
-    foreach path [find_timing_paths -path_delay $delay -group_path_count 20 -endpoint_path_count 1] {
+    set paths [find_timing_paths -path_delay $delay -group_path_count 20 -endpoint_path_count 1 -sort_by_slack]
+    foreach path [lrange $paths 0 19] {
         puts $stream [format "%8.2f %s" [get_property $path slack] [get_full_name [get_property $path endpoint]]]
     }
 }
