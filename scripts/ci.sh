@@ -71,9 +71,10 @@ step top_spares           make build/ci/handoff_1.2/shendi_csu/shendi_csu_spares
                               HANDOFF_RELEASE=1.2 HANDOFF=build/ci/handoff_1.2
 
 # release 1.3: threshold swaps on both routed levels, each on the extraction
-# of the layout run above, with every metal and via layer held
+# of the layout run above, with every metal and via layer held; the
+# partition's swap also reads the top's, for its flat timing
 step swap_twins           make twins twins-fault gds-layers-fault
-step channel_swap         make lowleak-channel-layout SIGNOFF_CHANNEL=build/ci/channel_layout
+step channel_swap         make lowleak-channel-layout SIGNOFF_CHANNEL=build/ci/channel_layout SIGNOFF_TOP=build/ci/top_layout
 step channel_swap_layout  signoff_step channel_swap_layout signoff/csu_channel_lowleak.toml --only $LAYOUT_CHECKS,frozen,equiv
 step channel_swap_views   make lowleak-channel LOWLEAK_SIGNOFF_CHANNEL=build/ci/channel_swap_layout
 step top_swap             make lowleak-top SIGNOFF_TOP=build/ci/top_layout
