@@ -72,17 +72,21 @@ step top_spares           make build/ci/handoff_1.2/shendi_csu/shendi_csu_spares
 
 # release 1.3: threshold swaps on both routed levels, each on the extraction
 # of the layout run above, with every metal and via layer held; the
-# partition's swap also reads the top's, for its flat timing
+# partition's swap also reads the top's, for its flat timing. Every make
+# call of these steps names the layout runs that stand in for sign-off's.
+SWAP_RUNS="SIGNOFF_CHANNEL=build/ci/channel_layout SIGNOFF_TOP=build/ci/top_layout
+    LOWLEAK_SIGNOFF_CHANNEL=build/ci/channel_swap_layout LOWLEAK_SIGNOFF_TOP=build/ci/top_swap_layout"
+swap_make() { make "$@" $SWAP_RUNS; }
 step swap_twins           make twins twins-fault gds-layers-fault
-step channel_swap         make lowleak-channel-layout SIGNOFF_CHANNEL=build/ci/channel_layout SIGNOFF_TOP=build/ci/top_layout
+step channel_swap         swap_make lowleak-channel-layout
 step channel_swap_layout  signoff_step channel_swap_layout signoff/csu_channel_lowleak.toml --only $LAYOUT_CHECKS,frozen,equiv
-step channel_swap_views   make lowleak-channel LOWLEAK_SIGNOFF_CHANNEL=build/ci/channel_swap_layout
-step top_swap             make lowleak-top SIGNOFF_TOP=build/ci/top_layout
+step channel_swap_views   swap_make lowleak-channel
+step top_swap             swap_make lowleak-top
 step top_swap_layout      signoff_step top_swap_layout signoff/shendi_csu_lowleak.toml --only $LAYOUT_CHECKS,frozen
-step swap_gds_layers      make check-lowleak-gds CHECKS=build/ci/checks_lowleak
-step swap_equivalence     make equiv-final-lowleak
-step swap_scan            make scan-lowleak
-step swap_spares          make build/ci/handoff_1.3/csu_channel/csu_channel_spares.csv \
+step swap_gds_layers      swap_make check-lowleak-gds CHECKS=build/ci/checks_lowleak
+step swap_equivalence     swap_make equiv-final-lowleak
+step swap_scan            swap_make scan-lowleak
+step swap_spares          swap_make build/ci/handoff_1.3/csu_channel/csu_channel_spares.csv \
                               build/ci/handoff_1.3/shendi_csu/shendi_csu_spares.csv HANDOFF=build/ci/handoff_1.3
 
 echo "ci: ${passed} passed, ${failed} failed"
