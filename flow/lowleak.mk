@@ -10,6 +10,13 @@ LOWLEAK_SIGNOFF_CHANNEL := $(BUILD)/signoff/csu_channel_lowleak
 LOWLEAK_SIGNOFF_TOP := $(BUILD)/signoff/shendi_csu_lowleak
 TWINS := $(BUILD)/lowleak/vt_twins_SS.tsv
 
+# Release 1.2's sign-off runs, whose extraction the swap reads. They have
+# names of their own, since make checks-lowleak sets SIGNOFF_CHANNEL and
+# SIGNOFF_TOP to release 1.3's runs, which would otherwise make the swap's
+# inputs look newer than its results and run it again after sign-off.
+SWAP_SIGNOFF_CHANNEL ?= $(BUILD)/signoff/csu_channel
+SWAP_SIGNOFF_TOP ?= $(BUILD)/signoff/shendi_csu
+
 # Guards, in ps of setup at SS in the layout tool's timer, which reads
 # both levels within 0.1 ps of sign-off on sign-off's extraction. Flat
 # timing reads the partition's paths as sign-off does, and the top's ADC
@@ -38,7 +45,7 @@ $(TWINS): scripts/vt_twins.py
 twins: $(TWINS)
 
 # release 1.2's extraction, from its sign-off run
-$(SIGNOFF_CHANNEL)/parasitics/SS.spef $(SIGNOFF_TOP)/parasitics/SS.spef:
+$(SWAP_SIGNOFF_CHANNEL)/parasitics/SS.spef $(SWAP_SIGNOFF_TOP)/parasitics/SS.spef:
 	@echo "release 1.3: $@ is missing; the swap reads sign-off's extraction of release 1.2 (signoff run signoff/NAME.toml)"
 	@exit 1
 
@@ -58,20 +65,20 @@ LOWLEAK_KEEP := $(LOWLEAK_CHANNEL)/reports/flat_keep.txt
 
 $(LOWLEAK_CHANNEL)/final.odb: flow/lowleak/vt_swap.tcl flow/lowleak/swap.tcl flow/lowleak/flat_keep.tcl \
                               flow/checks/flat_session.tcl $(CHANNEL_SETUP) $(TWINS) $(CHANNEL)/final.odb \
-                              $(SIGNOFF_CHANNEL)/parasitics/SS.spef $(SIGNOFF_TOP)/parasitics/SS.spef
+                              $(SWAP_SIGNOFF_CHANNEL)/parasitics/SS.spef $(SWAP_SIGNOFF_TOP)/parasitics/SS.spef
 	@mkdir -p $(LOWLEAK_CHANNEL)/logs $(LOWLEAK_CHANNEL)/reports
 	@rm -f $(LOWLEAK_KEEP) $(LOWLEAK_CHANNEL)/logs/swap_*.log $(LOWLEAK_CHANNEL)/logs/flat_keep_*.log; \
 	touch $(LOWLEAK_KEEP); \
 	for pass in 1 2 3 4; do \
 	    SWAP_LEVEL=channel SWAP_RESULTS=$(LOWLEAK_CHANNEL) SWAP_START=$(CHANNEL)/final.odb \
-	        SWAP_SPEF=$(SIGNOFF_CHANNEL)/parasitics/SS.spef SWAP_GUARD_PS=$(SWAP_GUARD_PS) SWAP_KEEP=$(LOWLEAK_KEEP) \
+	        SWAP_SPEF=$(SWAP_SIGNOFF_CHANNEL)/parasitics/SS.spef SWAP_GUARD_PS=$(SWAP_GUARD_PS) SWAP_KEEP=$(LOWLEAK_KEEP) \
 	        $(swap_settings) $(LAYOUT) flow/lowleak/vt_swap.tcl > $(LOWLEAK_CHANNEL)/logs/swap_$$pass.log 2>&1 \
 	        || { tail -20 $(LOWLEAK_CHANNEL)/logs/swap_$$pass.log; exit 1; }; \
 	    grep -h '^kept cells\|^swap_step\|^swapped\|^follow_fillers' $(LOWLEAK_CHANNEL)/logs/swap_$$pass.log \
 	        | sed "s/^/pass $$pass: /"; \
-	    CHECK_MODE=func CHECK_CORNER=SS FLAT_TOP_NETLIST=$(SIGNOFF_TOP)/layout/final.v \
-	        FLAT_TOP_SPEF=$(SIGNOFF_TOP)/parasitics/SS.spef FLAT_CHANNEL_NETLIST=$(LOWLEAK_CHANNEL)/final.v \
-	        FLAT_CHANNEL_SPEF=$(SIGNOFF_CHANNEL)/parasitics/SS.spef KEEP_FLOOR_PS=$(SWAP_FLAT_FLOOR_PS) \
+	    CHECK_MODE=func CHECK_CORNER=SS FLAT_TOP_NETLIST=$(SWAP_SIGNOFF_TOP)/layout/final.v \
+	        FLAT_TOP_SPEF=$(SWAP_SIGNOFF_TOP)/parasitics/SS.spef FLAT_CHANNEL_NETLIST=$(LOWLEAK_CHANNEL)/final.v \
+	        FLAT_CHANNEL_SPEF=$(SWAP_SIGNOFF_CHANNEL)/parasitics/SS.spef KEEP_FLOOR_PS=$(SWAP_FLAT_FLOOR_PS) \
 	        KEEP_IN=$(LOWLEAK_KEEP) KEEP_OUT=$(LOWLEAK_KEEP).new \
 	        $(LAYOUT) flow/lowleak/flat_keep.tcl > $(LOWLEAK_CHANNEL)/logs/flat_keep_$$pass.log 2>&1 \
 	        || { tail -20 $(LOWLEAK_CHANNEL)/logs/flat_keep_$$pass.log; exit 1; }; \
@@ -121,11 +128,11 @@ lowleak-channel: lowleak-channel-layout $(LOWLEAK_CHANNEL_VIEWS)
 # ---------------------------------------------------------------- top
 
 $(LOWLEAK_TOP)/final.odb: flow/lowleak/vt_swap.tcl flow/lowleak/swap.tcl $(TOP_SETUP) $(TWINS) $(TOP)/final.odb \
-                          $(SIGNOFF_TOP)/parasitics/SS.spef $(LOWLEAK_VIEWS)/csu_channel.lef $(LOWLEAK_VIEWS)/csu_channel_SS.lib
+                          $(SWAP_SIGNOFF_TOP)/parasitics/SS.spef $(LOWLEAK_VIEWS)/csu_channel.lef $(LOWLEAK_VIEWS)/csu_channel_SS.lib
 	@mkdir -p $(LOWLEAK_TOP)/logs
 	SWAP_LEVEL=top TOP_RESULTS=$(LOWLEAK_TOP) CHANNEL_LEF=$(LOWLEAK_VIEWS)/csu_channel.lef \
 	    CHANNEL_LIB=$(LOWLEAK_VIEWS)/csu_channel_SS.lib SWAP_RESULTS=$(LOWLEAK_TOP) SWAP_START=$(TOP)/final.odb \
-	    SWAP_SPEF=$(SIGNOFF_TOP)/parasitics/SS.spef SWAP_GUARD_PS=$(SWAP_TOP_GUARD_PS) SWAP_BLOCK_PINS=$(SWAP_BLOCK_PINS) \
+	    SWAP_SPEF=$(SWAP_SIGNOFF_TOP)/parasitics/SS.spef SWAP_GUARD_PS=$(SWAP_TOP_GUARD_PS) SWAP_BLOCK_PINS=$(SWAP_BLOCK_PINS) \
 	    SWAP_PORT_GUARD_PS=$(SWAP_TOP_PORT_GUARD_PS) \
 	    $(swap_settings) \
 	    $(LAYOUT) flow/lowleak/vt_swap.tcl > $(LOWLEAK_TOP)/logs/swap.log 2>&1 \
@@ -243,20 +250,20 @@ lowleak-leakage:
 	python3 scripts/leakage_table.py \
 	    --channel $(LOWLEAK_SIGNOFF_CHANNEL)/power/instances.tsv $(LOWLEAK_CHANNEL)/reports/cells_after.tsv \
 	    --top $(LOWLEAK_SIGNOFF_TOP)/power/instances.tsv $(LOWLEAK_TOP)/reports/cells_after.tsv \
-	    --channel-before $(SIGNOFF_CHANNEL)/power/instances.tsv $(LOWLEAK_CHANNEL)/reports/cells_before.tsv \
-	    --top-before $(SIGNOFF_TOP)/power/instances.tsv $(LOWLEAK_TOP)/reports/cells_before.tsv \
+	    --channel-before $(SWAP_SIGNOFF_CHANNEL)/power/instances.tsv $(LOWLEAK_CHANNEL)/reports/cells_before.tsv \
+	    --top-before $(SWAP_SIGNOFF_TOP)/power/instances.tsv $(LOWLEAK_TOP)/reports/cells_before.tsv \
 	    --report $(LOWLEAK_CHECKS)/leakage.txt > /dev/null
-	@tail -6 $(LOWLEAK_CHECKS)/leakage.txt
+	@sed -n '/^change of the cells/,/hold buffers came/p' $(LOWLEAK_CHECKS)/leakage.txt
 
 # A bad input: release 1.2's tables given as the release after too, a 0%
 # change, which the table must fail
 lowleak-leakage-fault:
 	@mkdir -p $(LOWLEAK_CHECKS)
 	@if python3 scripts/leakage_table.py \
-	        --channel $(SIGNOFF_CHANNEL)/power/instances.tsv $(LOWLEAK_CHANNEL)/reports/cells_before.tsv \
-	        --top $(SIGNOFF_TOP)/power/instances.tsv $(LOWLEAK_TOP)/reports/cells_before.tsv \
-	        --channel-before $(SIGNOFF_CHANNEL)/power/instances.tsv $(LOWLEAK_CHANNEL)/reports/cells_before.tsv \
-	        --top-before $(SIGNOFF_TOP)/power/instances.tsv $(LOWLEAK_TOP)/reports/cells_before.tsv \
+	        --channel $(SWAP_SIGNOFF_CHANNEL)/power/instances.tsv $(LOWLEAK_CHANNEL)/reports/cells_before.tsv \
+	        --top $(SWAP_SIGNOFF_TOP)/power/instances.tsv $(LOWLEAK_TOP)/reports/cells_before.tsv \
+	        --channel-before $(SWAP_SIGNOFF_CHANNEL)/power/instances.tsv $(LOWLEAK_CHANNEL)/reports/cells_before.tsv \
+	        --top-before $(SWAP_SIGNOFF_TOP)/power/instances.tsv $(LOWLEAK_TOP)/reports/cells_before.tsv \
 	        --report $(LOWLEAK_CHECKS)/leakage_fault.txt > $(LOWLEAK_CHECKS)/leakage_fault.log 2>&1; then \
 	    echo "lowleak-leakage-fault: FAIL  an unchanged release passed the 40% target"; exit 1; fi
 	@grep -h 'MISSED\|FAIL' $(LOWLEAK_CHECKS)/leakage_fault.log | head -3
@@ -281,13 +288,13 @@ timer_report = env REPORT_LEVEL=$$level REPORT_MODE=$$mode REPORT_DB=$$db REPORT
 timer-reports:
 	@mkdir -p $(LOWLEAK_TIMERS)
 	@set -e; views=; level=channel; for mode in flow func; do for corner in SS FF; do \
-	    db=$(CHANNEL)/final.odb; spef=$(SIGNOFF_CHANNEL)/parasitics/$$corner.spef; \
+	    db=$(CHANNEL)/final.odb; spef=$(SWAP_SIGNOFF_CHANNEL)/parasitics/$$corner.spef; \
 	    out=$(LOWLEAK_TIMERS)/channel_$${mode}_before_$$corner.txt; $(timer_report); head -1 $$out; \
 	    db=$(LOWLEAK_CHANNEL)/final.odb; spef=$(LOWLEAK_SIGNOFF_CHANNEL)/parasitics/$$corner.spef; \
 	    out=$(LOWLEAK_TIMERS)/channel_$${mode}_after_$$corner.txt; $(timer_report); head -1 $$out; \
 	done; done
 	@set -e; level=top; mode=func; for corner in SS FF; do \
-	    db=$(TOP)/final.odb; spef=$(SIGNOFF_TOP)/parasitics/$$corner.spef; views=$(CHANNEL)/views/routed; \
+	    db=$(TOP)/final.odb; spef=$(SWAP_SIGNOFF_TOP)/parasitics/$$corner.spef; views=$(CHANNEL)/views/routed; \
 	    out=$(LOWLEAK_TIMERS)/top_func_before_$$corner.txt; $(timer_report); head -1 $$out; \
 	    db=$(LOWLEAK_TOP)/final.odb; spef=$(LOWLEAK_SIGNOFF_TOP)/parasitics/$$corner.spef; views=$(LOWLEAK_VIEWS); \
 	    out=$(LOWLEAK_TIMERS)/top_func_after_$$corner.txt; $(timer_report); head -1 $$out; \
@@ -302,11 +309,11 @@ endef
 
 CORRELATIONS := channel_flow_before channel_flow_after channel_func_before channel_func_after top_func_before top_func_after
 timer-correlation: timer-reports
-	$(call correlation,channel,release 1.2 flow mode,$(LOWLEAK_TIMERS)/channel_flow_before,$(SIGNOFF_CHANNEL),$(CHECKS))
+	$(call correlation,channel,release 1.2 flow mode,$(LOWLEAK_TIMERS)/channel_flow_before,$(SWAP_SIGNOFF_CHANNEL),$(CHECKS))
 	$(call correlation,channel,release 1.3 flow mode,$(LOWLEAK_TIMERS)/channel_flow_after,$(LOWLEAK_SIGNOFF_CHANNEL),$(LOWLEAK_CHECKS))
-	$(call correlation,channel,release 1.2 func mode,$(LOWLEAK_TIMERS)/channel_func_before,$(SIGNOFF_CHANNEL),$(CHECKS))
+	$(call correlation,channel,release 1.2 func mode,$(LOWLEAK_TIMERS)/channel_func_before,$(SWAP_SIGNOFF_CHANNEL),$(CHECKS))
 	$(call correlation,channel,release 1.3 func mode,$(LOWLEAK_TIMERS)/channel_func_after,$(LOWLEAK_SIGNOFF_CHANNEL),$(LOWLEAK_CHECKS))
-	$(call correlation,top,release 1.2 func mode,$(LOWLEAK_TIMERS)/top_func_before,$(SIGNOFF_TOP),$(CHECKS))
+	$(call correlation,top,release 1.2 func mode,$(LOWLEAK_TIMERS)/top_func_before,$(SWAP_SIGNOFF_TOP),$(CHECKS))
 	$(call correlation,top,release 1.3 func mode,$(LOWLEAK_TIMERS)/top_func_after,$(LOWLEAK_SIGNOFF_TOP),$(LOWLEAK_CHECKS))
 	@for table in $(CORRELATIONS); do sed -n 1,6p $(LOWLEAK_TIMERS)/$$table.txt; done
 

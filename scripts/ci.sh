@@ -74,7 +74,7 @@ step top_spares           make build/ci/handoff_1.2/shendi_csu/shendi_csu_spares
 # of the layout run above, with every metal and via layer held; the
 # partition's swap also reads the top's, for its flat timing. Every make
 # call of these steps names the layout runs that stand in for sign-off's.
-SWAP_RUNS="SIGNOFF_CHANNEL=build/ci/channel_layout SIGNOFF_TOP=build/ci/top_layout
+SWAP_RUNS="SWAP_SIGNOFF_CHANNEL=build/ci/channel_layout SWAP_SIGNOFF_TOP=build/ci/top_layout
     LOWLEAK_SIGNOFF_CHANNEL=build/ci/channel_swap_layout LOWLEAK_SIGNOFF_TOP=build/ci/top_swap_layout"
 swap_make() { make "$@" $SWAP_RUNS; }
 step swap_twins           make twins twins-fault gds-layers-fault

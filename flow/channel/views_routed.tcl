@@ -15,7 +15,9 @@ read_sdc constraints/$design.sdc
 # extraction of this corner in place of the flow's.
 if {[info exists ::env(CHANNEL_VIEW_SPEF)] && $::env(CHANNEL_VIEW_SPEF) ne ""} {
     if {![file exists $::env(CHANNEL_VIEW_SPEF)]} { error "views: no extraction '$::env(CHANNEL_VIEW_SPEF)' (CHANNEL_VIEW_SPEF)" }
-    file copy -force $::env(CHANNEL_VIEW_SPEF) $views/csu_channel_$corner.spef
+    # cp, not file copy, which keeps the source's time to the second and
+    # so leaves the copy older than its source in make's eyes
+    exec cp $::env(CHANNEL_VIEW_SPEF) $views/csu_channel_$corner.spef
     refresh_constraints [list read_spef $views/csu_channel_$corner.spef]
 } else {
     refresh_constraints [list extracted_wires $views/csu_channel_$corner.spef]

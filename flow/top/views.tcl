@@ -14,7 +14,9 @@ read_sdc $constraints
 # 11 ps faster to a partition's clock pin, and the view's port arcs with it.
 set parasitics [setting TOP_VIEW_SPEF ""]
 if {![file exists $parasitics]} { error "views: no sign-off extraction '$parasitics' (TOP_VIEW_SPEF)" }
-file copy -force $parasitics $views/${design}_$corner.spef
+# cp, not file copy, which keeps the source's time to the second and so
+# leaves the copy older than its source in make's eyes
+exec cp $parasitics $views/${design}_$corner.spef
 refresh_constraints [list read_spef $views/${design}_$corner.spef]
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
