@@ -461,3 +461,78 @@ Release 1.2 makes the retrace park in metal on release 1.1's partition
      - ``[frozen]`` in ``signoff/csu_channel.toml``;
        ``scripts/route_diff.py``; sign-off's electrical, routing and drc
        checks; record 016
+
+Risks of release 1.3
+--------------------
+
+Release 1.3 swaps cells of both routed levels to twins of a higher
+threshold (record 018). These are the risks of such a change and what
+covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - Near-critical paths: a power recovery fills the slack, so many
+       endpoints end near the margin, and a hold-padding path may become
+       setup-critical.
+     - high
+     - Each level keeps 6 ps in the layout tool's timer, which reads
+       within 0.1 ps of sign-off's worst path at both levels on sign-off's
+       extraction; the top's port paths keep 10 ps. The endpoints within
+       10 and 20 ps and the hold buffers that came under 20 ps are
+       reported before and after.
+     - ``reports/swap_before.txt``, ``swap_after.txt`` of each level;
+       ``make lowleak-leakage``; sign-off's slack checks; record 018
+   * - D2
+     - The clock sinks' load: a register's or clock gate's flavour moves
+       its clock pin's load and the tree's leaves, and with it insertion,
+       skew and clock transition.
+     - medium
+     - No clock gate, register or clock-tree cell is swapped; sign-off's
+       frozen check holds the clock tree, and the clock figures are
+       release 1.2's.
+     - sign-off's frozen (clock_tree) and clocks checks; ``make
+       check-clock-insertion`` and ``make check-clock-transition`` on
+       release 1.3 (``make checks-lowleak``)
+   * - D3
+     - Correlation of the three timers: the swap stage, sign-off and the
+       flat check time paths differently, so a swap judged safe in one
+       fails in another. The layout tool adds delay where a gate's inputs
+       switch together, which sign-off does not, and flat timing sees the
+       top's arrival times at the partitions' pins: partition copies 4
+       and 5 read one path 14.6 ps slower than copies 0 to 3. The
+       partition's views from the flow's own extraction gave a minimum
+       period of 712.6 ps against 709 ps.
+     - high
+     - The partition's swap is repeated with the cells of flat paths under
+       6 ps kept (62 cells), the partition's views take sign-off's
+       extraction, and the correlation of worst paths and 20 worst
+       endpoints is reported before and after at both levels.
+     - ``make timer-correlation``; ``make check-flat-timing`` on release
+       1.3; sign-off's slack (min_period) check at the top; record 018
+   * - D4
+     - LEF equality: a twin whose size, pins or obstructions differ would
+       need new wiring or short to a neighbour.
+     - medium
+     - Every pair used is compared in the kit's three LEFs with the
+       implant layers set aside; the swap stage refuses pairs not found
+       equal. Every metal and via layer of both GDS files equals release
+       1.2's.
+     - ``scripts/vt_twins.py`` (``make twins-fault`` shows it refuse a
+       moved pin); ``scripts/gds_layers.py`` (``make gds-layers-fault``);
+       sign-off's frozen check of every metal and via layer, drc and lvs
+   * - D5
+     - Release 1.2's views kept apart: a release 1.3 build that writes
+       into release 1.2's folders would change release 1.2's sign-off.
+     - low
+     - Release 1.3 builds under ``build/csu_channel_lowleak`` and
+       ``build/shendi_csu_lowleak`` with configurations of its own;
+       ``make signoff`` signs off release 1.2 first on its own views.
+     - ``make signoff`` (four configurations, run 98); ``flow/lowleak.mk``

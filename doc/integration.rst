@@ -477,8 +477,72 @@ open; it is not in the spare list, which holds the ``spare_*`` cells alone.
 chain 3, which is now 1,978 flops long, and its clock pin is on the leaf
 ``clk_leaf_east2_3_out`` of the partition's tree.
 
+Release 1.3: threshold swaps
+----------------------------
+
+Release 1.3 changes no function, port, register, timing budget or
+constraint. On release 1.2's routed databases of both levels, cells of the
+logic and hold buffers with slack to spare take the twin of the same
+function and drive with a higher threshold (SLVT to LVT or RVT, LVT to
+RVT), and the fillers beside them follow (the design plan, section
+Threshold swaps). No cell is added, removed, moved or resized, and no wire
+or via moves. The clock trunks and trees, clock gates, registers, spares
+and ties keep their flavour, so the clock figures are release 1.2's.
+
+=========  =================================================================
+mask       change
+=========  =================================================================
+SLVT, LVT  the implant layers (GDS 97/0 and 98/0) of both levels; RVT cells
+implants   carry no implant layer of their own
+=========  =================================================================
+
+Every metal and via layer and every other layer of both GDS files equals
+release 1.2's (``scripts/gds_layers.py``, sign-off's frozen check of V0 to
+Pad), and the partition's abstract equals release 1.2's (run 98); the
+top's was not compared, and is written from a database whose outline,
+pins and metal are release 1.2's. The SoC's merge takes the new
+partition GDS six times and the new top GDS, as before.
+
+The Liberty views of release 1.3 are new at both levels, since their arcs
+and the partition's minimum period move with the swap: the partition's are
+written from sign-off's extraction of the swapped partition, each corner in
+a session of its own, as the top's always were. The spare lists are
+unchanged: a spare keeps its place and flavour.
+
+Power and leakage at SS of release 1.3, from sign-off's power check on the
+workload (run 98), against release 1.2's (run 90; run 98 gave the same):
+
+============  ==================  ==================  ============  =========
+level         power, 1.2 / 1.3    leakage, 1.2 / 1.3  IR drop, 1.3  share
+============  ==================  ==================  ============  =========
+csu_channel   45.41 / 44.35 mW    1.959 / 1.536 mW    0.303%        0.5%
+shendi_csu    281.18 / 274.45 mW  0.637 / 0.378 mW    2.269%        2.5%
+chip          281.18 / 274.45 mW  12.39 / 9.59 mW     2.572%        3.0%
+============  ==================  ==================  ============  =========
+
+The top's power counts each partition with its own run's total, so it is
+the chip's; its leakage covers the strip alone, and the chip's leakage is
+six partitions and the strip. The SRAMs' share is their typical Liberty
+leakage (1.03 mW a partition). Sign-off's setup at SS is +6.0 ps in the
+partition and +6.1 ps at the top (+19.4 and +14.2 ps in release 1.2); hold
+at FF is +11.8 and +9.2 ps, as before. The ADC inputs keep +8.3 ps of setup
+at SS and +15.1 ps of hold at FF in sign-off, and +6.7 and +17.0 ps in flat
+timing; the DAC and sweep outputs +12.0 ps of setup and +38.4 ps of hold in
+flat timing. Those are the margins on our side of the converter windows
+from release 1.3 on.
+
 Sign-off status
 ---------------
+
+Release 1.3 is commit 5f68bd4. ``make signoff`` on a clean checkout of it
+(run 98) rebuilt release 1.1 and 1.2 and signed off release 1.2 as below,
+then swapped both levels and gave SIGNOFF PASS for both release 1.3
+configurations, ``[frozen]`` included, passed every own check on release
+1.3 (``make checks-lowleak``), shifted every scan chain of both swapped
+netlists and wrote release 1.3's views, which ``make handoff`` now
+delivers. ``signoff run --release`` then passed for both (run 99). The
+clock figures of the table below hold for release 1.3 too; its timing,
+power and IR figures are in the section Release 1.3 above.
 
 Release 1.2 is commit 2a55de9. ``make signoff`` on a clean checkout of it
 (run 90) rebuilt release 1.1, patched the partition, gave SIGNOFF PASS for

@@ -101,6 +101,15 @@ run  level        RTL, flow          stage         WNS (ps)   TNS (ns)    hold  
 89   csu_channel  a520a53, a645f87+  sign-off      +19.4      0.00        +11.8 FF  \-        0      7,904        `016_release_1_2`_ [28]_
 90   both         a520a53, 2a55de9   make signoff  +14.2      0.00        +9.2 FF   \-        0      \-           `016_release_1_2`_ [29]_
 91   both         a520a53, 2a55de9   release       +14.2      0.00        +9.2 FF   \-        0      \-           `016_release_1_2`_ [30]_
+92   csu_channel  a520a53, 2a55de9+  swap          +6.0       0.00        +11.2 FF  \-        \-     7,904        `017_release_1_3_swap_trial`_ [31]_
+93   csu_channel  a520a53, 2a55de9+  sign-off      \-         \-          \-        \-        0      7,904        `017_release_1_3_swap_trial`_ [32]_
+94   both         a520a53, 45bf7d8   make signoff  +14.2      0.00        +9.2 FF   \-        0      \-           `018_release_1_3`_ [33]_
+95   csu_channel  a520a53, 45bf7d8+  swap          +6.0       0.00        +11.8 FF  \-        0      7,904        `018_release_1_3`_ [34]_
+96   shendi_csu   a520a53, 45bf7d8+  swap          +6.1       0.00        +9.2 FF   \-        0      \-           `018_release_1_3`_ [35]_
+97   both         a520a53, 5a340c8+  swap          +6.0       0.00        +9.1 FF   \-        \-     \-           `018_release_1_3`_ [36]_
+98   both         a520a53, 5f68bd4   make signoff  +6.0       0.00        +9.2 FF   \-        0      \-           `018_release_1_3`_ [37]_
+99   both         a520a53, 5f68bd4   release       +6.0       0.00        +9.2 FF   \-        0      \-           `018_release_1_3`_ [38]_
+100  both         a520a53, 27b606e   CI            \-         \-          \-        \-        \-     \-           `018_release_1_3`_ [39]_
 ===  ===========  =================  ============  =========  ==========  ========  ========  =====  ===========  ==========================
 
 .. [1] synthesized cell area, SRAMs included
@@ -133,6 +142,15 @@ run  level        RTL, flow          stage         WNS (ps)   TNS (ns)    hold  
 .. [28] held routing of the patch, its first layout, in the working tree on a645f87 with the uncommitted scripts that became 2a55de9: trials against the slew limit, then the whole sign-off of the partition, SIGNOFF PASS, frozen holding V3 and above
 .. [29] ``make signoff`` on a clean checkout of the held routing: partition SIGNOFF PASS, top SIGNOFF OPEN on the frozen row of signoff/pending; the top's setup and hold given (the partition: +19.4 ps and +11.8 ps FF)
 .. [30] ``signoff run --release`` of both levels on the tree of run 90
+.. [31] threshold swaps on run 90's routed partition in the working tree, three tries; the layout tool's setup at SS and hold at FF on sign-off's extraction
+.. [32] sign-off's frozen, drc and lvs checks alone on try 3 of run 92, and the GDS layer comparison; the slow-corner checks could not run, the kit's SS Liberty of the LVT AO cells being lost
+.. [33] ``make signoff`` on a clean clone on a replaced machine: every verdict and figure of run 90 again; the start of runs 95 to 97
+.. [34] the partition's swap in the working tree (try 3 of run 92 again) and its whole sign-off: every check passed but the record row; setup and hold of sign-off
+.. [35] the top's swap in the working tree, four tries (flow mode; functional mode with port paths kept; port paths down to 10 ps; untimed cells kept and the partition's views from sign-off's extraction); sign-off's figures of the last, which failed only levels and record
+.. [36] flat timing of both swapped levels, the partition swapped again with 62 cells kept, sign-off's layout checks, the top swapped on its views; flat timing's figures; the fault cases of the twin, GDS and leakage checks
+.. [37] ``make signoff`` on a clean checkout: release 1.2 as in run 90, then release 1.3: both levels SIGNOFF PASS, own checks, scan shift, leakage table and hand-off; the top's setup and hold given (the partition: +6.0 ps and +11.8 ps FF); the steps after sign-off ran the swap again with the same DEFs
+.. [38] ``signoff run --release`` of both release 1.3 configurations on the tree of run 98, from the working tree with its build
+.. [39] ``.ci/run`` on a clean clone: 32 steps passed in 59 minutes, beside run 98
 
 .. _001_channel_first_place: 001_channel_first_place.rst
 .. _002_lanes_choice: 002_lanes_choice.rst
@@ -150,3 +168,5 @@ run  level        RTL, flow          stage         WNS (ps)   TNS (ns)    hold  
 .. _014_top_cells: 014_top_cells.rst
 .. _015_release_1_1: 015_release_1_1.rst
 .. _016_release_1_2: 016_release_1_2.rst
+.. _017_release_1_3_swap_trial: 017_release_1_3_swap_trial.rst
+.. _018_release_1_3: 018_release_1_3.rst

@@ -29,32 +29,86 @@ edge.*
 the 33 nets that it changed in blue (`make picture-patch`, which also draws
 the whole partition in doc/images/csu_channel_patch.png).*
 
-**Status.** Release 1.2 is commit 2a55de9; the later commits change only
-documents, recorded reports and the mutant proofs in tools/. It adds the
-retrace park (CONTROL bit 2) as a metal-only change on release 1.1's
-partition, on M1 to M3, V1 and V2 alone, and takes release 1.1's top
-unchanged. `make signoff` on a clean checkout of 2a55de9 rebuilt release
-1.1 from its commit, patched the partition, and gave SIGNOFF PASS for the
-partition (29 checks, `[frozen]` included) and SIGNOFF OPEN for the top,
-passed every own check, shifted every scan chain of both routed netlists
-and wrote the hand-off views (run 90, runs/make_signoff.txt). The top is
-open on one row of signoff/pending alone: sign-off's frozen check stops
-when its start equals the final layout, which is what release 1.2 asks of
-the top; `make check-top-unchanged` stands in and passes, and every other
-check of the top passes. `signoff run --release` on
-that tree then passed for the partition (30 checks) and failed for the top
-on that frozen row alone, since a release run allows nothing open (run 91;
-runs/reports). Every margin aimed at
-is met: at least 9.2 ps of setup and hold at every corner and mode in
-sign-off at both levels, 14.2 ps of setup and 11.3 ps of hold on the ADC
-inputs, 9.1 ps in flat timing across both levels and 27.1 ps on the DAC
-and sweep outputs there, clock insertion 582.3 ps against 636 ps, skew
-41.4 ps, and no clock pin over 42 ps. CI (`.ci/run`) passed its 22 steps
-on a clean clone of 2a55de9 in 41 minutes on six cores. The RTL is that
-of 8dc536b with the park (a520a53). Releases are named by commit; the
-repository holds no release tags.
+**Status.** Release 1.3 is commit 5f68bd4; the later commits change only
+documents, recorded reports, CI and the make chain's rebuild rules
+(d760b50, which stops the chain from running the swap again after
+sign-off, as it did in run 98 with the same result). It turns release
+1.2's setup slack into leakage: on release 1.2's routed databases of both
+levels, 10,186 cells of the partition and 11,440 of the strip take the twin
+of a higher threshold, which differs from them in the implant layers alone,
+so every metal and via layer is release 1.2's. `make signoff` on a clean
+checkout of 5f68bd4 rebuilt release 1.1 from its commit, patched the
+partition, signed off release 1.2 as before (partition SIGNOFF PASS, top
+SIGNOFF OPEN on its frozen row), swapped both levels, and gave SIGNOFF PASS
+for both release 1.3 configurations, `[frozen]` included; it passed every
+own check on release 1.3's databases, shifted every scan chain and wrote
+release 1.3's hand-off views (run 98, runs/make_signoff.txt). `signoff run
+--release` then passed for both release 1.3 configurations (30 and 31
+checks, run 99; runs/reports), the top's once the partition's release run
+had judged the partition GDS that run 98 had written again; a first
+release run of the top, made before, failed on levels and record
+(runs/018_release_1_3.rst).
+The leakage at SS of the cells that may be swapped fell by 47.0% in the
+partition and 43.9% in the strip (46.7% over the chip), against the 40%
+aimed at; the chip leaks 9.59 mW in place of 12.39 mW, and SLVT cells are
+3.8% of its logic cells in place of 14.7% (runs/018_release_1_3.rst).
+Every margin aimed at is met: at least 6.0 ps of setup and 9.2 ps of hold
+at every corner and mode in sign-off at both levels, 6.0 ps of setup and
+9.1 ps of hold in flat timing across both levels, 8.3 ps of setup and
+15.1 ps of hold on the ADC inputs (6.7 and 17.0 ps flat), clock insertion
+582.3 ps against 636 ps, skew 41.4 ps and no clock pin over 42 ps, as in
+release 1.2. CI (`.ci/run`) passed its 32 steps on a clean clone of
+27b606e in 59 minutes on fifteen cores, beside `make signoff` (run 100).
+The RTL is that of 8dc536b with the park (a520a53). Releases are named by
+commit; the repository holds no release tags.
 
-## Changes since release 1.1
+Release 1.2 is commit 2a55de9, and release 1.1 is commit 0404fc7. `make
+signoff` still builds and signs off release 1.2 on its own views
+(`signoff/csu_channel.toml`, `signoff/shendi_csu.toml`) before release 1.3,
+and `make base` rebuilds release 1.1 from its commit. Release 1.2's top
+stays open on one row of signoff/pending: sign-off's frozen check stops
+when its start equals the final layout, which is what release 1.2 asks of
+the top; `make check-top-unchanged` stands in and passes.
+
+## Changes since release 1.2
+
+Release 1.3 changes neither the RTL, nor the benches, the model or the
+constraints (runs/018_release_1_3.rst; doc/plan.rst, Threshold swaps).
+
+- Masks: the SLVT and LVT implant layers of both levels (GDS 97/0 and
+  98/0). Every other layer of both GDS files is release 1.2's
+  (`scripts/gds_layers.py`), and sign-off's frozen check holds the logic,
+  placement, pins, outline, ports, clock tree and every metal and via
+  layer from V0 to Pad.
+- Cells: in the partition 10,186 (2,823 SLVT to LVT, 2,836 SLVT to RVT,
+  4,527 LVT to RVT; 10,184 logic cells and 2 hold buffers), in the strip
+  11,440 (2,198, 717 and 8,525; 10,844 logic cells and 596 hold
+  buffers). No clock-tree cell, clock gate, register, spare or tie changed,
+  and fillers beside a swapped cell took its flavour (23,552 and 39,271).
+  62 partition cells keep their flavour because flat timing needs them.
+- Leakage and power at SS (sign-off, the workload): the partition 1.959 to
+  1.536 mW of leakage and 45.41 to 44.35 mW in all, the strip 0.637 to
+  0.378 mW of leakage, the chip 12.39 to 9.59 mW of leakage and 281.18 to
+  274.45 mW in all. The cells that may be swapped leak 47.0%, 43.9% and
+  46.7% less (900.6 to 477.4 uW, 587.8 to 329.6 uW, 5,991 to 3,194 uW).
+  SLVT cells are 3.9%, 3.3% and 3.8% of the logic cells (15.3%, 10.6% and
+  14.7% before).
+- Slack that moved: setup at SS fell to +6.0 ps in the partition (+19.4)
+  and +6.1 ps at the top (+14.2), +6.0 ps in flat timing (+11.0), +8.3 ps
+  on the ADC inputs (+14.2) and +12.0 ps flat on the DAC and sweep
+  outputs (+27.1); hold at FF is release 1.2's (+11.8 and +9.2 ps, +9.1
+  ps flat), and the ADC inputs gained (+15.1 ps against +11.3). Setup endpoints within 10 ps: 0 to 450 in the
+  partition, 0 to 255 in the strip; within 20 ps: 1 to 867 and 23 to 578.
+- The partition's release 1.3 views are written from sign-off's extraction,
+  as the top's are; from the flow's own extraction its minimum period read
+  712.6 ps against the 709 ps clock.
+- CI builds the chain: release 1.1 from its commit, the patch and the swap
+  of both levels, with sign-off's layout and frozen checks, the GDS layer
+  comparison, equivalence, scan shift and spare lists of release 1.3.
+  The swap's ten steps added 16 minutes to CI (59 minutes in all, against
+  41 for release 1.2's 22 steps), against the 30 minutes aimed at.
+
+## Changes of release 1.2
 
 Release 1.1 is commit 0404fc7. Release 1.2 changes the function and the
 partition's metal, nothing else (runs/016_release_1_2.rst).
@@ -126,17 +180,19 @@ layout, not the RTL.
 
 ## Targets and measured results
 
-Figures are from `make signoff` on a clean checkout of 2a55de9 (run 90):
-`signoff run signoff/csu_channel.toml --record`, then `signoff run
-signoff/shendi_csu.toml --record`, then `make checks`, the scan shift and
-`make handoff`. Timing is at SS with the grade (5% OCV, 7% aging late,
+Figures are release 1.3's, from `make signoff` on a clean checkout of
+5f68bd4 (run 98): after release 1.2's two sign-off runs and checks,
+`signoff run signoff/csu_channel_lowleak.toml --record`, then `signoff run
+signoff/shendi_csu_lowleak.toml --record`, then `make checks-lowleak`, the
+scan shift and `make handoff`; release 1.2's figures, which run 98 gave
+again, are those of run 90 in runs/reports. Timing is at SS with the grade (5% OCV, 7% aging late,
 21 ps uncertainty), hold at FF too.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, partition | 709 ps | setup +19.4 ps (SS), hold +11.8 ps (FF), every corner and mode; 19.1 ps spread among its registers in flat timing | sign-off, `make check-clock-insertion` |
-| core clock, top | 709 ps | setup +14.2 ps (SS), hold +9.2 ps (FF), every corner and mode; ADC inputs +14.2 ps setup and +11.3 ps hold; clock latency L 507.8 ps; 27.8 ps spread among the top's own registers | sign-off, `make check-clock-insertion` |
-| flat timing across both levels | 709 ps, 5 ps kept | setup +11.0 ps, hold +28.2 ps (SS) and +9.1 ps (FF), both modes; DAC and sweep outputs +27.1 ps setup (SS) and +35.0 ps hold (FF) | `make check-flat-timing` |
+| core clock, partition | 709 ps | setup +6.0 ps (SS), hold +11.8 ps (FF), every corner and mode; 19.1 ps spread among its registers in flat timing | sign-off, `make check-clock-insertion` |
+| core clock, top | 709 ps | setup +6.1 ps (SS), hold +9.2 ps (FF), every corner and mode; ADC inputs +8.3 ps setup and +15.1 ps hold; clock latency L 507.8 ps; 27.8 ps spread among the top's own registers | sign-off, `make check-clock-insertion` |
+| flat timing across both levels | 709 ps, 5 ps kept | setup +6.0 ps, hold +27.8 ps (SS) and +9.1 ps (FF), both modes; ADC inputs +6.7 ps setup (SS) and +17.0 ps hold (FF); DAC and sweep outputs +12.0 ps setup (SS) and +38.4 ps hold (FF) | `make check-flat-timing` |
 | clock insertion | 646 ps from the southwest corner (636 aimed at) | 582.3 ps | `make check-clock-insertion` |
 | clock skew | 120 ps over all registers | 41.4 ps | `make check-clock-insertion` |
 | clock transition | 45 ps (42 aimed at) | at every clock pin: 41.5 ps (partition) and 36.6 ps (top) at SS, at most 37.3 ps at TT and FF; 18.4 and 20.8 ps at the registers' clock pins at TT (sign-off's clock slew) | `make check-clock-transition`, sign-off |
@@ -145,15 +201,17 @@ signoff/shendi_csu.toml --record`, then `make checks`, the scan shift and
 | cross-channel latency | at most 20 cycles | 19 | top bench workload |
 | partition utilization | 63% | 62.6% | `make check-utilization` |
 | plain top channels | at most 12 um | 6.48 um between partitions | `make check-top-channels` |
-| SLVT share | at most 28% of cells | 15.3% (partition), 10.6% (top), 14.7% over the chip | `make check-slvt` |
-| static IR drop | 3% (0.5% partition, 2.5% top) | 0.306% + 2.324% = 2.630% | `make check-ir-drop` |
+| SLVT share | at most 28% of cells | 3.9% (partition), 3.3% (top), 3.8% over the chip (15.3%, 10.6% and 14.7% in release 1.2) | `make check-slvt` |
+| static IR drop | 3% (0.5% partition, 2.5% top) | 0.303% + 2.269% = 2.572% | `make check-ir-drop` |
 | size | 322,000 placed cells | 49,145 logic cells and 520 spare cells a partition, 39,693 and 460 at the top; 338,143 in all, 3,580 of them spares | `make check-slvt`, spare lists |
 | spare cells | (about 1% of each level's logic cells) | 520 a partition, 460 at the top; every register within 11.3 um (partition) and 15.6 um (top) of a group | placement log, `make handoff` |
-| power on the workload | (estimate, SRAMs at 3 mW) | 45.4 mW a partition, 281.2 mW in all | sign-off |
+| power on the workload | (estimate, SRAMs at 3 mW) | 44.3 mW a partition, 274.4 mW in all (45.4 and 281.2 mW in release 1.2) | sign-off |
+| leakage at SS (release 1.3) | the cells that may be swapped 40% lower at each level | 47.0% lower in the partition (900.6 to 477.4 uW), 43.9% in the strip (587.8 to 329.6 uW), 46.7% over the chip; all leakage 1.536 mW a partition, 0.378 mW in the strip, 9.59 mW over the chip (12.39 mW in release 1.2) | sign-off's power check, `make lowleak-leakage` |
 | coverage | 90% of lines and branches | partition 100% and 100%, top 100% and 99.9% | sign-off |
 | mutants | 85% (70% in control logic) | partition 93.3% and 80%, top 100% and 95%; of the seven survivors the equivalence checker proves M7 and M11 from reset under the interface's rules, and M5, M6, M8, M9 and M10 stay argued, undecided within 300 s and again within 1,800 s (doc/design_review.rst) | sign-off, `tools/mutant_proof/prove.sh` |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (29 checks); top SIGNOFF OPEN on the frozen check alone (signoff/pending, `tool:`), every other check passed; `--release`: partition passed, top failed on the frozen row | runs 90 and 91 |
+| sign-off | SIGNOFF PASS at both levels | release 1.3: SIGNOFF PASS at both levels (28 and 29 checks, `[frozen]` included), and `--release` passed at both (30 and 31 checks); release 1.2 as before: partition SIGNOFF PASS, top SIGNOFF OPEN on the frozen check alone (signoff/pending, `tool:`) | runs 98 and 99; runs 90 and 91 |
 | metal-only change | the top's layout and the partition's base layers those of release 1.1 | partition: no cell added, removed, moved or resized, V3 and above unchanged, only M1 to M3, V1 and V2 changed (sign-off's frozen check, `scripts/route_diff.py`); top: DEF and netlists equal to release 1.1's (`make check-top-unchanged`) | sign-off, own check |
+| threshold swap (release 1.3) | every metal and via layer of both levels release 1.2's | no cell added, removed, moved or resized, logic, placement, pins, outline, ports and clock tree kept, every layer from V0 to Pad unchanged (sign-off's frozen check at both levels); of the GDS layers only the SLVT and LVT implants (97/0, 98/0) differ (`scripts/gds_layers.py`); every pair used equal in the kit's LEFs but for its implants (`scripts/vt_twins.py`) | sign-off, own checks |
 
 ## Open items
 
@@ -167,6 +225,30 @@ signoff/shendi_csu.toml --record`, then `make checks`, the scan shift and
   signs off OPEN, so its `--release` run fails on that row.
 
 These are the limits of what was shown:
+
+- Release 1.3's chain as committed at d760b50 has not yet run whole from a
+  clean checkout. In run 98 (5f68bd4) the steps after sign-off ran the
+  swap, the views and the GDS of both levels again, since a make call of
+  the own checks named release 1.3's runs where the swap reads release
+  1.2's, and the views' SPEF copies kept a time older than their sources.
+  The DEFs that it wrote again equal those that sign-off judged (the top's
+  up to the order of its region groups' members), and the GDS comparison,
+  the scan shift and the hand-off ran on them. d760b50 gives the swap's
+  inputs names of their own and copies the SPEFs with a new time.
+- The layout tool's timer adds delay where two inputs of a gate switch
+  together, which sign-off's does not. Flat timing, which runs in the
+  layout tool, reads some paths of partition copies 4 and 5 up to 14.6 ps
+  slower than copies 0 to 3, and the partition keeps 62 cells at their
+  old flavour for it; those cells were found against release 1.2's top,
+  and flat timing of both release 1.3 levels then read +6.0 ps
+  (runs/018_release_1_3.rst).
+- The ADC inputs keep +8.3 ps of setup in sign-off and +6.7 ps in flat
+  timing at SS (+14.2 and +11.0 ps in release 1.2), since their paths were
+  swapped down to 10 ps in the layout tool, which reads them 1.8 ps kinder
+  than sign-off after the swap.
+- No clock gate or register was swapped. Over the chip they leak 0.92 and
+  1.06 mW at SS, 1.39 mW of it in SLVT cells, which a swap that holds the
+  clock figures could still take.
 
 - The SRAM `fakeram_256x64` has one typical Liberty view and an empty
   layout, so SRAM timing, power and IR drop are estimates, and the SoC's
@@ -204,8 +286,8 @@ These are the limits of what was shown:
 |---|---|
 | GDS, netlists and constraints of both levels | `make handoff` writes them to build/handoff (built, not committed); constraints/ |
 | the grade set-up script | flow/grade/build_grade.tcl (`make grade`), copied into build/handoff |
-| clock-routing report by layer from the final databases | `make check-clock-layers`; its output from the release run in runs/reports/clock_layers.txt |
-| test inputs written by the project | tests/cases/ (bad inputs for the clock-routing report, the layout netlist's equivalence and the spare list) |
+| clock-routing report by layer from the final databases | `make check-clock-layers` (`make checks-lowleak` on release 1.3); its output on release 1.3's databases from run 98 in runs/reports/clock_layers.txt |
+| test inputs written by the project | tests/cases/ (bad inputs for the clock-routing report, the layout netlist's equivalence, the spare list, the twin check and the GDS layer comparison) |
 | test inputs taken from elsewhere | none; tests/fixtures/ does not exist |
 | RTL and its testbench, constraints by mode, scripts of every step, signoff/, doc/, runs/ | rtl/, tb/, constraints/, flow/, tools/, signoff/, doc/, runs/ |
 | integration notes | doc/integration.rst |
@@ -218,8 +300,8 @@ These are the limits of what was shown:
 | model/ | bit-exact reference model (SystemVerilog) and its own check |
 | tb/ | testbenches of both levels, the four-state checks, the scan-shift benches, the plant, the project's SRAM model |
 | constraints/ | one SDC a level, func and shift modes |
-| flow/ | grade set-up, the partition's and the top's layout stages from floorplan to GDS, the GDS merge, the floorplan checks, and the own sign-off checks (flow/checks) |
-| scripts/ | CI, layout pictures, the own checks in Python (scripts/checks) |
+| flow/ | grade set-up, the partition's and the top's layout stages from floorplan to GDS, the GDS merge, the floorplan checks, the own sign-off checks (flow/checks) and release 1.3's threshold swaps (flow/lowleak, flow/lowleak.mk) |
+| scripts/ | CI, layout pictures, the own checks in Python (scripts/checks), the patch and swap tools (twin check, GDS layer comparison, leakage table, timer correlation) |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools; see tools/README.rst |
 | signoff/ | sign-off configurations, the specification's limits, the bump plan and the pending list |
 | doc/ | plan (the specification), interface, constraints notes, integration notes, design review |
@@ -246,19 +328,32 @@ checks, the equivalence of the patched netlist with the RTL, a scan shift
 through every chain and the spare list; then the top, which is release
 1.1's, to its GDS on the patched partition, with the sign-off's layout,
 timing and frozen checks (open on the pending row), the equivalence of its
-synthesized and routed netlists and a scan shift. The tree must be a git
-clone with the history back to release 1.1 (commit 0404fc7).
+synthesized and routed netlists and a scan shift; then release 1.3: the
+twin check and the fault cases of the twin and GDS checks, the swap of
+the partition with its kept cells, its layout, frozen and equiv checks and
+views, the swap of the top with its layout and frozen checks, the GDS
+layer comparison of both levels, the equivalence of both swapped netlists
+with the RTL, their scan shift and their spare lists. The tree must be a
+git clone with the history back to release 1.1 (commit 0404fc7).
 
-The whole sign-off is `make signoff`: it rebuilds both levels to GDS, runs
-`signoff run signoff/csu_channel.toml --record` and then `signoff run
-signoff/shendi_csu.toml --record` in the same tree, then `make checks`, a
-scan shift through every chain of both routed netlists and `make handoff`,
-and stops at the first failure with a plain message; a level that ends
+The whole sign-off is `make signoff`: it rebuilds release 1.2's levels to
+GDS, runs `signoff run signoff/csu_channel.toml --record` and then `signoff
+run signoff/shendi_csu.toml --record` in the same tree, then `make checks`
+and a scan shift through every chain of both routed netlists; then it swaps
+the partition (`make lowleak-channel-layout`), runs `signoff run
+signoff/csu_channel_lowleak.toml --record`, writes the partition's release
+1.3 views, swaps the top (`make lowleak-top`), runs `signoff run
+signoff/shendi_csu_lowleak.toml --record`, writes the top's views, and runs
+`make checks-lowleak`, `make timer-correlation`, the scan shift of both
+swapped netlists, `make lowleak-leakage` and `make handoff` on release
+1.3. It stops at the first failure with a plain message; a level that ends
 OPEN, with what failed in signoff/pending, is written down and the run goes
 on. It writes what it saw, with the commit, to build/signoff/summary.txt
-(41 minutes on eight cores in run 90, release 1.1's rebuild included). The release run follows it on the same tree:
-`signoff run signoff/csu_channel.toml --release`, then the same for
-signoff/shendi_csu.toml.
+(102 minutes in run 98 beside CI, 61 of them for release 1.3). The release
+runs follow it on the same tree: `signoff run
+signoff/csu_channel_lowleak.toml --release`, then the same for
+signoff/shendi_csu_lowleak.toml; release 1.2's configurations stay as
+they were for release 1.2.
 
 Make targets by stage: `place-channel`, `cts-channel`, `route-channel`,
 `finish-channel`, `gds-channel`, `views` for the partition; `place-top`,
@@ -270,12 +365,19 @@ and `picture-patch` for the metal-only change (doc/plan.rst, Metal-only
 changes). From release 1.2, `finish-channel` and the partition's final
 database come from the patch, and the top's final database is release
 1.1's; `CHANNEL_LAYOUT=flow` and `TOP_LAYOUT=flow` give the full flow back.
-`make check-clock-layers-fault`, `make equiv-final-channel-fault`,
-`make equiv-patch-fault`, `make patch-scope-fault`,
-`make check-top-unchanged-fault` and `make spare-list-fault` run own checks
-on bad inputs, which they must fail.
+For release 1.3 (flow/lowleak.mk; doc/plan.rst, Threshold swaps):
+`twins`, `lowleak-channel-layout`, `lowleak-channel`, `lowleak-top`,
+`lowleak-top-views`, `checks-lowleak`, `equiv-final-lowleak`,
+`scan-lowleak`, `lowleak-leakage` and `timer-correlation`; they read
+release 1.2's sign-off runs under build/signoff. `make
+check-clock-layers-fault`, `make equiv-final-channel-fault`, `make
+equiv-patch-fault`, `make patch-scope-fault`, `make
+check-top-unchanged-fault`, `make spare-list-fault`, `make twins-fault`,
+`make gds-layers-fault` and `make lowleak-leakage-fault` run own checks on
+bad inputs, which they must fail.
 
-`make handoff` gathers what the SoC takes of both levels in build/handoff:
+`make handoff` gathers what the SoC takes of both levels of release 1.3
+(`HANDOFF_RELEASE=1.2` for release 1.2's) in build/handoff:
 for each level its GDS, abstract and routed netlist, its spare-cell list, a
 Liberty view and a SPEF at SS, TT and FF, and the SDC of the func and shift
 modes, with the grade set-up that the SDCs source. The top's views need a
