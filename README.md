@@ -249,7 +249,6 @@ These are the limits of what was shown:
 - No clock gate or register was swapped. Over the chip they leak 0.92 and
   1.06 mW at SS, 1.39 mW of it in SLVT cells, which a swap that holds the
   clock figures could still take.
-
 - The SRAM `fakeram_256x64` has one typical Liberty view and an empty
   layout, so SRAM timing, power and IR drop are estimates, and the SoC's
   merge must put the real SRAM into the GDS (doc/integration.rst).
@@ -349,7 +348,7 @@ swapped netlists, `make lowleak-leakage` and `make handoff` on release
 1.3. It stops at the first failure with a plain message; a level that ends
 OPEN, with what failed in signoff/pending, is written down and the run goes
 on. It writes what it saw, with the commit, to build/signoff/summary.txt
-(102 minutes in run 98 beside CI, 61 of them for release 1.3). The release
+(102 minutes in run 98 beside CI, 58 of them for release 1.3). The release
 runs follow it on the same tree: `signoff run
 signoff/csu_channel_lowleak.toml --release`, then the same for
 signoff/shendi_csu_lowleak.toml; release 1.2's configurations stay as
