@@ -424,3 +424,20 @@ equivalence, the scan shift and the spare lists) took 16 minutes. A first
 CI run on 5f68bd4 failed those that followed the partition's layout
 checks, whose make calls did not name the CI's layout runs; 27b606e names
 them.
+
+Weaknesses seen
+---------------
+
+- ``scripts/gds_layers.py`` fails on two equal GDS files of a single
+  1 um square (its tiling processor stops on an empty tile), so a design
+  smaller than one tile would read as changed; it failed, never passed,
+  on such an input.
+- The timer correlation lists the layout tool's 20 worst endpoints, and
+  the flat check lists its 10 worst paths, so the flat column of that
+  table is empty for most endpoints.
+- The 62 kept cells were found against release 1.2's top; a swap of the
+  top that moved the arrival windows at the partitions' pins further
+  could move the slowest copy's paths. Flat timing of both release 1.3
+  levels, which run 98 checks, read +6.0 ps.
+- Record 017's closing line came in with 5f68bd4, whose message names
+  only its change to CI.
