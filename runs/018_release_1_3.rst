@@ -423,7 +423,8 @@ the top's swap, layout and frozen checks, the GDS comparison, the
 equivalence, the scan shift and the spare lists) took 16 minutes. A first
 CI run on 5f68bd4 failed those that followed the partition's layout
 checks, whose make calls did not name the CI's layout runs; 27b606e names
-them.
+them. ``.ci/run`` on a clean clone of 5316160, with d760b50's chain,
+passed its 32 steps in 49 minutes with nothing beside it (run 101).
 
 Weaknesses seen
 ---------------

@@ -110,6 +110,7 @@ run  level        RTL, flow          stage         WNS (ps)   TNS (ns)    hold  
 98   both         a520a53, 5f68bd4   make signoff  +6.0       0.00        +9.2 FF   \-        0      \-           `018_release_1_3`_ [37]_
 99   both         a520a53, 5f68bd4   release       +6.0       0.00        +9.2 FF   \-        0      \-           `018_release_1_3`_ [38]_
 100  both         a520a53, 27b606e   CI            \-         \-          \-        \-        \-     \-           `018_release_1_3`_ [39]_
+101  both         a520a53, 5316160   CI            \-         \-          \-        \-        \-     \-           `018_release_1_3`_ [40]_
 ===  ===========  =================  ============  =========  ==========  ========  ========  =====  ===========  ==========================
 
 .. [1] synthesized cell area, SRAMs included
@@ -151,6 +152,7 @@ run  level        RTL, flow          stage         WNS (ps)   TNS (ns)    hold  
 .. [37] ``make signoff`` on a clean checkout: release 1.2 as in run 90, then release 1.3: both levels SIGNOFF PASS, own checks, scan shift, leakage table and hand-off; the top's setup and hold given (the partition: +6.0 ps and +11.8 ps FF); the steps after sign-off ran the swap again with the same DEFs
 .. [38] ``signoff run --release`` of both release 1.3 configurations on the tree of run 98, from the working tree with its build
 .. [39] ``.ci/run`` on a clean clone: 32 steps passed in 59 minutes, beside run 98
+.. [40] ``.ci/run`` on a clean clone with d760b50's chain: 32 steps passed in 49 minutes
 
 .. _001_channel_first_place: 001_channel_first_place.rst
 .. _002_lanes_choice: 002_lanes_choice.rst

@@ -58,7 +58,9 @@ at every corner and mode in sign-off at both levels, 6.0 ps of setup and
 15.1 ps of hold on the ADC inputs (6.7 and 17.0 ps flat), clock insertion
 582.3 ps against 636 ps, skew 41.4 ps and no clock pin over 42 ps, as in
 release 1.2. CI (`.ci/run`) passed its 32 steps on a clean clone of
-27b606e in 59 minutes on fifteen cores, beside `make signoff` (run 100).
+27b606e in 59 minutes on fifteen cores, beside `make signoff` (run 100),
+and on a clean clone of 5316160, with d760b50's chain, in 49 minutes
+alone (run 101).
 The RTL is that of 8dc536b with the park (a520a53). Releases are named by
 commit; the repository holds no release tags.
 
@@ -226,8 +228,8 @@ again, are those of run 90 in runs/reports. Timing is at SS with the grade (5% O
 
 These are the limits of what was shown:
 
-- Release 1.3's chain as committed at d760b50 has not yet run whole from a
-  clean checkout. In run 98 (5f68bd4) the steps after sign-off ran the
+- Release 1.3's chain as committed at d760b50 has not yet run `make
+  signoff` whole from a clean checkout; CI ran it at 5316160 (run 101). In run 98 (5f68bd4) the steps after sign-off ran the
   swap, the views and the GDS of both levels again, since a make call of
   the own checks named release 1.3's runs where the swap reads release
   1.2's, and the views' SPEF copies kept a time older than their sources.
