@@ -322,20 +322,25 @@ The test command, which CI runs from a clean checkout:
 It runs the model check; the benches, mutants and coverage of both levels
 and the four-state checks; then `make base`, which rebuilds release 1.1 at
 both levels from its commit, with its floorplan, grade and bump checks;
-then the partition's patch: the scope of the change against the
-comparison of netlists (and its bad input), the patched database, its GDS
-and hand-off views, the sign-off's layout, timing, frozen, equiv and rtl
-checks, the equivalence of the patched netlist with the RTL, a scan shift
-through every chain and the spare list; then the top, which is release
-1.1's, to its GDS on the patched partition, with the sign-off's layout,
-timing and frozen checks (open on the pending row), the equivalence of its
-synthesized and routed netlists and a scan shift; then release 1.3: the
-twin check and the fault cases of the twin and GDS checks, the swap of
-the partition with its kept cells, its layout, frozen and equiv checks and
-views, the swap of the top with its layout and frozen checks, the GDS
-layer comparison of both levels, the equivalence of both swapped netlists
-with the RTL, their scan shift and their spare lists. The tree must be a
-git clone with the history back to release 1.1 (commit 0404fc7).
+sign-off's early run of the partition (`signoff run --early`: the
+constraints, their exceptions and the taps in every mode and corner) on
+release 1.1's placed partition (the constraints have not changed since
+release 1.1); then the partition's patch: the scope of the change against
+the comparison of netlists (and its bad input), the patched database, its
+GDS and hand-off views, the sign-off's layout, timing, frozen, equiv and
+rtl checks, the equivalence of the patched netlist with the RTL, a scan
+shift through every chain and the spare list; then the top's early run on
+release 1.1's placed top, with the patched partition's views; then the
+top, which is release 1.1's, to its GDS on the patched partition, with the
+sign-off's layout, timing and frozen checks (open on the pending row), the
+equivalence of its synthesized and routed netlists and a scan shift; then
+release 1.3: the twin check and the fault cases of the twin and GDS
+checks, the swap of the partition with its kept cells, its layout, frozen
+and equiv checks and views, the swap of the top with its layout and frozen
+checks, the GDS layer comparison of both levels, the equivalence of both
+swapped netlists with the RTL, their scan shift and their spare lists.
+The tree must be a git clone with the history back to release 1.1 (commit
+0404fc7).
 
 The whole sign-off is `make signoff`: it rebuilds release 1.2's levels to
 GDS, runs `signoff run signoff/csu_channel.toml --record` and then `signoff
