@@ -168,8 +168,8 @@ Second round
      - A core reset changed reg_ack asynchronously to reg_clk.
      - medium
      - rst_n passes two plain reg_clk flops and blocks only new
-       acknowledges; the core reset starts 64 cycles later, after the block
-       is in force.
+       acknowledges; the core reset is delayed on the fall and reaches the
+       channels after the block is in force.
      - ``shendi_csu_tb`` ack_reset and reset_steps; regmap (back-to-back
        transfers, acknowledges at least six reg_clk cycles apart)
 
@@ -285,7 +285,8 @@ reset to 1), at ``first_out`` two cycles after the reset.
        ``fit_valid`` pulse with no sweep.
      - none
      - No change. The interface holds a partition's reset for at least 8
-       cycles and the core reset for at least 36.
+       cycles, and the core reset's minimum length gives the channels
+       longer.
      - proved by the equivalence checker on ``nco_mixer`` for all cycles
        after the reset (130 s); with one-cycle resets allowed it differs
        at ``first_out`` four cycles after one

@@ -134,9 +134,9 @@ any clock or none.
 ========== ========== ================================== =========================
 Reset      Pin        Behaviour                          Minimum length
 ========== ========== ================================== =========================
-rst_n      S, M5      core reset asserts 64 clk cycles   100 clk cycles (71 ns)
-                      after the fall, releases two
-                      cycles after the rise
+rst_n      S, M5      synchronized into clk, and         100 clk cycles (71 ns)
+                      delayed on the fall before it
+                      reaches the channels
 reg_rst_n  W, M4      asserts at once, releases after    3 reg_clk cycles (30 ns)
                       two reg_clk edges
 ========== ========== ================================== =========================
@@ -146,10 +146,11 @@ through clocked flops, and ``reg_clk`` must run for ``reg_rst_n`` to
 release. The two resets are independent, so they can be released in either
 order. At power-up we hold both low together, each for at least its minimum,
 as the top's testbench does. ``rst_n`` blocks new acknowledges on the
-register port within three ``reg_clk`` cycles, before the core reset starts,
-and a transfer caught by it is executed again after the reset. The full
-behaviour is in the interface specification, section Resets. ``test_mode``
-bypasses both reset synchronizers and must be 0 in functional operation.
+register port within three ``reg_clk`` cycles, before the core reset
+reaches the channels, and a transfer caught by it is executed again after
+the reset. The full behaviour, with its cycle counts, is in the interface
+specification, section Resets. ``test_mode`` bypasses both reset
+synchronizers and must be 0 in functional operation.
 
 Ports
 -----

@@ -88,12 +88,15 @@ address  name                dir   reset        bits
 0x0002   LASER_ENABLE        RW    0x3F         [5:0] channels that join the solver
 0x0003   SOLVER_GAIN_OFFSET  RW    0            [15:0] signed
 0x0004   SOLVER_GAIN_RATE    RW    0            [15:0] signed
-0x0005   SWEEP_STATUS        RO    0            [0] running, [1] in retrace, [31:16] sweeps started
+0x0005   SWEEP_STATUS        RO    0            [0] running (a sweep or its retrace is in
+                                                progress), [1] in retrace, [31:16] sweeps
+                                                started
 =======  ==================  ====  ===========  ================================
 
 Setting SWEEP_CONTROL.enable starts the first sweep 2 to 4 cycles after the
 write completes in the core. Sweeps then follow back to back. Clearing it lets
-the current sweep and its retrace finish, and no sweep starts after that.
+the current sweep and its retrace finish, and no sweep starts after that. If
+it is set again before that retrace ends, the sweeps go on back to back.
 LASER_ENABLE and the gains are read by the solver when the fits arrive, so a
 write takes effect at the next sweep's solve.
 
@@ -160,7 +163,8 @@ address  name             dir   reset   bits
 0x00F    FIT_RATE         RO    0       last fit_rate, sign-extended
 0x010    DELTA_OFFSET     RO    0       last delta_offset, sign-extended
 0x011    DELTA_RATE       RO    0       last delta_rate, sign-extended
-0x012    UPDATE_CYCLES    RO    0       [15:0] last update's length, see the plan
+0x012    UPDATE_CYCLES    RO    0       [15:0] last update's length, see the plan;
+                                        an abandoned update leaves it unchanged
 0x013    DELTA_LATENCY    RO    0       [7:0] cycles from the last valid point into the fit to delta_valid registered
 0x800    RECORD window    RO    \-      0x800 + i, i = 0 .. 1023: {e[2i+1], e[2i]} of the last complete half
 0x1000   WAVE_A window    RW    \-      0x1000 + j, j = 0 .. 1023: {code 2j+1, code 2j} of buffer A
@@ -168,8 +172,9 @@ address  name             dir   reset   bits
 =======  ===============  ====  ======  ===========================================
 
 STATUS bits: [0] active buffer (0 A, 1 B), [1] A complete, [2] A pending, [3] B
-complete, [4] B pending, [5] update running, [6] init running, [7] last
-complete record half, [8] commit refused, [9] wave write refused, [31:16]
+complete, [4] B pending, [5] update running, [6] init running (from the
+command, also while it waits for an update to end), [7] last complete record
+half, [8] commit refused, [9] wave write refused, [31:16]
 record sequence number (counts each new last complete half, wrapping).
 
 RW registers read back what was written, in their listed bits, with the other
@@ -183,12 +188,15 @@ strobe in every retrace slot (see Sample and sweep timing). In release 1.1
 the bit read 0 and did nothing.
 
 A wave window write is staged in pairs, since an SRAM word holds four codes
-and is always written whole. A write to an even address j only loads the
+and is always written whole. A write to an even address j loads the
 channel's staging register. A write to the odd address j + 1 then writes the
 whole SRAM word, the staged value as codes 2j and 2j+1 and the write data as
-codes 2j+2 and 2j+3. Software writes each even address before its odd one. A
-write into a buffer clears its complete and pending flags. COMMIT then sets
-both for the inactive buffer, so that it plays from the next sweep.
+codes 2j+2 and 2j+3. Software writes each even address before its odd one.
+An even write is refused wherever the odd one would be (see Conflicts), and
+a refused write sets the refused flag and leaves the staging register and
+the SRAM as they are. An accepted write into a buffer, even or odd, clears
+its complete and pending flags. COMMIT then sets both for the inactive
+buffer, so that it plays from the next sweep.
 
 Reads of the record and wave windows return the SRAM word's half that holds
 the two points or codes.
@@ -221,17 +229,22 @@ init while an init is running                          ignored
 delta_valid while an init is running, or with the      no update in that retrace
 inactive buffer pending, the active buffer not
 complete, or loop_enable clear
-sweep_start with an update still running               the update is abandoned and its target
-                                                       stays incomplete, since the player needs
-                                                       the active buffer; the buffers do not swap
+sweep_start with an update still running               the update is abandoned, since the player
+                                                       needs the active buffer; a target that it
+                                                       has begun to write stays incomplete, and
+                                                       one that it has not yet written keeps its
+                                                       flags; the buffers do not swap
 sweep_start with an init still running                 the init goes on; the buffers do not swap,
                                                        and the ramp swaps in at the next
                                                        sweep_start after it completes
 CONTROL, gains, coefficients or RAMP_* written         front-end registers act from the next
 during a sweep or an update                            sweep_start; LOOP_GAIN, SMOOTH_* and the
                                                        deltas at the next update start; RAMP_* at
-                                                       the next init; IDLE_CODE and record_hold at
-                                                       once; loop_enable is sampled at delta_valid
+                                                       the next init; record_hold at once;
+                                                       IDLE_CODE at once, and with no complete
+                                                       buffer active dac_code shows it in the
+                                                       cycle after cfg_ack; loop_enable is
+                                                       sampled at delta_valid
 retrace_park set or cleared in a retrace, or           acts from the next retrace slot whose
 IDLE_CODE written in a parked retrace                  strobe is at least one cycle after
                                                        cfg_ack; until then the port holds the
@@ -243,8 +256,19 @@ sweep_start in a parked retrace                        the park ends; retrace sl
                                                        (release 1.2)
 record_hold set or cleared in mid-sweep                acts at the sweep's last point
 two COMMAND bits in one write                          init first, then commit (which is refused,
-                                                       since init is running)
+                                                       since init is running); bit 2 acts first,
+                                                       so a refusal by the same write stays set
 =====================================================  ========================================
+
+A write or command acts in the cycle of its ``cfg_ack``. The channel takes
+``sweep_start`` and ``delta_valid`` one cycle after its port, so a write or
+command acknowledged by then comes before them. For example, a CONTROL write
+that sets loop_enable and is acknowledged in the cycle after ``delta_valid``
+still starts that retrace's update, and a COMMIT acknowledged in the cycle after
+``sweep_start`` swaps the buffers at it. The channel executes no access in
+the cycle after ``sweep_start``, so a COMMIT requested in the cycle before
+``sweep_start`` is acknowledged three cycles after it and swaps at the next
+one.
 
 Resets
 ------
@@ -254,32 +278,42 @@ length. The reset values are those in the register tables. No port accepts a
 transfer while the logic behind it is in reset.
 
 ``rst_n`` (core):
- It is synchronized into ``clk`` by two plain flops, and the core reset asserts
- 64 cycles after ``rst_n`` falls and releases two cycles after it rises. In the
- register port, ``rst_n`` also passes two plain ``reg_clk`` flops, and while
- that copy is low no new ``reg_ack`` rises (an acknowledge that is already high
- stays high until the master lowers ``reg_req``, so ``reg_ack`` changes only
- at a ``reg_clk`` edge). The block is in force within three ``reg_clk`` cycles
- (30 ns), before the core reset starts (45 ns). A request that is waiting or in
- flight is executed again once the core is out of reset, and then
- acknowledged, so a write can happen twice. The read data held for the port is
- not cleared by ``rst_n``. In the core reset every channel is reset in the same
- cycle, the timer stops (SWEEP_CONTROL clears), the channels' registers and
- flags take their reset values, the DAC ports show IDLE_CODE (0) with no load,
- the SRAM contents stay as they are but no buffer is complete, and the sweep
- outputs are low. The minimum length is 100 ``clk`` cycles (71 ns), which gives
- the core reset at least 36 cycles.
+ It is synchronized into ``clk`` by two plain flops and delayed on its fall,
+ and three distribution flops then carry the core reset to every channel, the
+ timer and the solver. They enter reset 67 cycles after ``rst_n`` falls and
+ leave it 5 cycles after it rises, all in the same cycle. In the core reset
+ the timer stops (SWEEP_CONTROL clears), the channels' registers and flags
+ take their reset values, the DAC ports show IDLE_CODE (0) with no load, the
+ SRAM contents stay as they are but no buffer is complete, and the sweep
+ outputs are low. At the ports, with ``rst_n`` falling between two ``clk``
+ edges, ``sweep_active`` is low after the 68th edge and the DAC codes are 0
+ after the 69th. Until then the DAC ports go on loading codes, so a
+ ``dacK_load`` strobe can still follow the 68th edge. The minimum length is
+ 100 ``clk`` cycles (71 ns), which gives the channels 38 cycles of reset.
+
+ In the register port, ``rst_n`` also passes two plain ``reg_clk`` flops, and
+ while that copy is low no new ``reg_ack`` rises (an acknowledge that is
+ already high stays high until the master lowers ``reg_req``, so ``reg_ack``
+ changes only at a ``reg_clk`` edge). The block is in force within three
+ ``reg_clk`` cycles (30 ns), before the channels enter reset (67 ``clk``
+ cycles, about 47 ns). A request that is waiting or in flight is executed
+ again once the core is out of reset, and then acknowledged, so a write can
+ happen twice. The read data held for the port is not cleared by ``rst_n``.
 
 ``reg_rst_n`` (register port):
  It asserts at once and releases after two ``reg_clk`` edges. It returns the
  register port to idle: ``reg_ack`` is low and ``reg_req`` is ignored while it
- lasts. The core side sees the request drop, finishes an access in flight (its
+ lasts. It also clears the read data on ``reg_rdata`` to 0, which ``rst_n``
+ does not. The core side sees the request drop, finishes an access in flight (its
  write takes effect) and drops its completion. After the reset the port starts
  a new transfer only once the completion of the old one is seen low. The core
  is not affected. The minimum length is 3 ``reg_clk`` cycles.
 
 A partition's ``rst_n`` is synchronous and must be low for at least 8 cycles.
-While it is low, ``cfg_ack`` and ``fit_valid`` stay low, samples are ignored
-and ``dac_load`` is low.
+From the third cycle that it is low, ``cfg_ack`` and ``fit_valid`` stay low,
+samples are ignored and ``dac_load`` is low. The output registers reset on the
+partition's registered copy of ``rst_n``, so all three can still be high in
+the first two cycles. For example, a write requested in cycle t with
+``rst_n`` low from t+2 or t+3 is acknowledged in cycle t+3.
 
 An access in the first cycle after a reset ends is served normally.

@@ -29,10 +29,12 @@ through the retrace until the next ``sweep_start``. The sample pair at the
 the sweep, and the retrace slots go on from 2,048.
 
 Point n of the record is the phase of the samples of slot n. The front end
-reaches across slots (the compensation filter looks seven slots ahead), so the
-first and the last E points take in retrace samples. They are recorded, but
-the fit leaves them out and the smoother uses the slope of the nearest point
-whose taps are all valid.
+reaches across slots (the compensation filter looks seven slots back and
+seven ahead). At ``sweep_start`` it starts every state from zero, as if the
+samples before the sweep were zero (see Channel data path), so the first
+points take in those zeros and only the last points take in retrace samples.
+The first and the last E points are recorded, but the fit leaves them out and
+the smoother uses the slope of the nearest point whose taps are all valid.
 
 Edge guard E
 ~~~~~~~~~~~~
@@ -291,9 +293,9 @@ S1 needs 40 bits and S2 51. Since every record word lies in -32,768 ..
 \|fit_rate\| at most 3,099,145. Both fit 24 bits with room to spare and are
 never limited. The testbenches' model checks every fit against 3,182,981. The fit closes within 7 cycles of the last valid
 point and pulses ``fit_valid`` for one cycle with both values. It then holds
-them until the next sweep's fit. In the RTL, ``fit_valid`` is high at the
-partition port exactly 7 cycles after point 2,035 enters the fit, in sweep
-cycle 16,390.
+them until the next sweep's fit. Reset clears both. In the RTL,
+``fit_valid`` is high at the partition port exactly 7 cycles after point
+2,035 enters the fit, in sweep cycle 16,390.
 
 Cross-channel solver
 ~~~~~~~~~~~~~~~~~~~~
@@ -346,9 +348,12 @@ active buffer is complete, the inactive buffer is not pending and no init is
 running. Otherwise that retrace has no update, so a waveform that init or a
 commit made pending is never overwritten before it plays. LOOP_GAIN, the
 smoothing coefficients and the deltas are copied at the start of an update.
-An update that is still running at the next ``sweep_start`` is abandoned and
-leaves its target incomplete, because the player then needs the active
-buffer. This happens only when ``delta_valid`` comes late.
+An update that is still running at the next ``sweep_start`` is abandoned,
+because the player then needs the active buffer. A target that it has begun
+to write stays incomplete, and one that it has not yet written keeps its
+flags, since the complete flag is cleared by the update's first word (see
+Waveform buffers and player). This happens only when ``delta_valid`` comes
+late.
 
 The init command makes the lanes write a ramp into the inactive buffer, L
 codes a cycle::
@@ -538,13 +543,14 @@ tree stage's own figures are checked flat against the routed partition
 (``make check-clock-insertion-tree``), in the same form as the sign-off
 figure (``make check-clock-insertion``).
 
-Resets are given in the interface specification. In short, ``rst_n`` is
-synchronized into ``clk`` by plain flops and asserts the core reset 64 cycles
-after it falls, so that the register port's block on new acknowledges, which
-synchronizes ``rst_n`` through two ``reg_clk`` flops, is in force first. The
-core reset goes as a synchronous reset with equal register depth to every
-channel, so all six leave reset in the same cycle. It forces every clock gate
-open, so gated flops see it. No flop has an asynchronous reset except in the
+Resets are given in the interface specification (Resets). In short, ``rst_n``
+is synchronized into ``clk`` by plain flops and delayed on its fall, so that
+the register port's block on new acknowledges, which synchronizes ``rst_n``
+through two ``reg_clk`` flops, is in force before the core reset reaches the
+channels. The core reset goes as a synchronous reset with equal register
+depth (three distribution flops) to every channel, the timer and the solver,
+so all six channels enter and leave reset in the same cycle. It forces every
+clock gate open, so gated flops see it. No flop has an asynchronous reset except in the
 ``reg_rst_n`` synchronizer, which ``test_mode`` bypasses.
 
 Full scan uses mux-D flops (SDFH, which has only QN, so chains invert), swapped
