@@ -54,11 +54,12 @@ step base_build           make base
 step base_checks          make -C build/release_1.1/tree check-floorplan-channel check-grade check-floorplan-top check-bumps
 
 # Early sign-off of each level's constraints and taps, on release 1.1's
-# placed DEFs: the constraints are unchanged since release 1.1. The top's
-# run reads the partition's routed views, so it comes after the partition's
-# layout.
+# placed DEFs: the constraints are unchanged since release 1.1. The SDCs
+# source the grade set-up, which is made first. The top's run reads the
+# partition's routed views, so it comes after the partition's layout.
 BASE_BUILD=build/release_1.1/tree/build
-step channel_early        signoff_step channel_early signoff/csu_channel.toml --early $BASE_BUILD/csu_channel/7_place.def
+early_step() { make grade && signoff_step "$@"; }
+step channel_early        early_step channel_early signoff/csu_channel.toml --early $BASE_BUILD/csu_channel/7_place.def
 
 # partition: release 1.1's with the patch, its GDS and views
 step channel_patch_scope  make patch-scope patch-scope-fault
@@ -70,7 +71,7 @@ step channel_spares       make build/ci/handoff_1.2/csu_channel/csu_channel_spar
                               HANDOFF_RELEASE=1.2 HANDOFF=build/ci/handoff_1.2
 
 # top: release 1.1's, on the patched partition's views
-step top_early            signoff_step top_early signoff/shendi_csu.toml --early $BASE_BUILD/shendi_csu/8_place.def
+step top_early            early_step top_early signoff/shendi_csu.toml --early $BASE_BUILD/shendi_csu/8_place.def
 step top_route            make gds-top
 step top_layout           signoff_step top_layout signoff/shendi_csu.toml --only $LAYOUT_CHECKS,frozen
 step top_equivalence      make equiv-top equiv-final-top
