@@ -386,7 +386,7 @@ signoff:
 	@$(MAKE) --no-print-directory gds-top || { echo "make signoff: the top's layout failed"; exit 1; }
 	$(call signoff_level,shendi_csu)
 	@$(MAKE) --no-print-directory -k checks 2>&1 | tee $(BUILD)/signoff/checks.log; status=$${PIPESTATUS[0]}; \
-	grep -h ': \(pass\|FAIL\)' $(SIGNOFF_CHECKS) >> $(SIGNOFF_SUMMARY); \
+	grep -h ': \(pass\|FAIL\|OPEN\)' $(SIGNOFF_CHECKS) >> $(SIGNOFF_SUMMARY); \
 	if [ $$status -ne 0 ]; then echo "make signoff: an own check failed (build/checks)"; exit 1; fi
 	@$(MAKE) --no-print-directory scan-channel scan-top 2>&1 | tee $(BUILD)/signoff/scan.log; status=$${PIPESTATUS[0]}; \
 	grep -h '^SCAN \(PASS\|FAIL\)' $(BUILD)/signoff/scan.log | sed 's/^/scan shift: /' >> $(SIGNOFF_SUMMARY); \
@@ -398,7 +398,7 @@ signoff:
 	$(call signoff_level,shendi_csu_lowleak)
 	@$(MAKE) --no-print-directory lowleak-top-views || { echo "make signoff: the top's release 1.3 views failed"; exit 1; }
 	@$(MAKE) --no-print-directory checks-lowleak 2>&1 | tee $(BUILD)/signoff/checks_lowleak.log; status=$${PIPESTATUS[0]}; \
-	grep -h ': \(pass\|FAIL\)' $(LOWLEAK_CHECK_FILES) | sed 's/^/release 1.3 /' >> $(SIGNOFF_SUMMARY); \
+	grep -h ': \(pass\|FAIL\|OPEN\)' $(LOWLEAK_CHECK_FILES) | sed 's/^/release 1.3 /' >> $(SIGNOFF_SUMMARY); \
 	if [ $$status -ne 0 ]; then echo "make signoff: an own check of release 1.3 failed ($(LOWLEAK_CHECKS))"; exit 1; fi
 	@$(MAKE) --no-print-directory timer-correlation 2>&1 | tee $(BUILD)/signoff/timers.log; status=$${PIPESTATUS[0]}; \
 	if [ $$status -ne 0 ]; then echo "make signoff: the timer correlation of release 1.3 failed"; exit 1; fi
@@ -411,7 +411,7 @@ signoff:
 	@$(MAKE) --no-print-directory handoff 2>&1 | tee $(BUILD)/signoff/handoff.log; status=$${PIPESTATUS[0]}; \
 	tail -1 $(BUILD)/signoff/handoff.log >> $(SIGNOFF_SUMMARY); \
 	if [ $$status -ne 0 ]; then echo "make signoff: the hand-off views failed"; exit 1; fi
-	@echo "finished $$(date -u '+%Y-%m-%d %H:%M UTC'): sign-off of both releases' levels as above, own checks and scan shift passed, release 1.3's views written" | tee -a $(SIGNOFF_SUMMARY)
+	@echo "finished $$(date -u '+%Y-%m-%d %H:%M UTC'): sign-off of both releases' levels as above, own checks passed or open in signoff/pending as above, scan shift passed, release 1.3's views written" | tee -a $(SIGNOFF_SUMMARY)
 
 .PHONY: signoff
 

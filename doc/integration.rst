@@ -360,17 +360,52 @@ Clock routing by layer
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``make check-clock-layers`` reports the clock wiring of each level's final
-database by layer, for trunk and leaf nets, and fails on trunk wire outside
-M5-M6 in the partition and M6-M7 at the top. The clock network is traced
-from ``clk`` and ``reg_clk`` through buffers, inverters and clock gates. A
-net is leaf when it drives the clock pin of a register, an SRAM or a clock
-gate, and trunk when it drives only buffers, inverters and partition clock
-pins. A trunk net may run up to 1.5 um a pin off its layers, which covers
-the via stack down to a cell's M1 pin and the landing beside it (a pin
-stub). The report of the release run is in runs/reports/clock_layers.txt:
-28 trunk and 1,039 leaf nets in the partition and 224 and 344 at the top,
-every trunk net within its layers. The same report fails a copy of the
-partition whose longest trunk net runs 20 um on M4 (``make
+database by layer, for trunk and leaf nets, and fails on any trunk wire
+outside M5-M6 in the partition and M6-M7 at the top. The clock network is
+traced from ``clk`` and ``reg_clk`` through buffers, inverters and clock
+gates. A net is leaf when it drives the clock pin of a register, an SRAM or
+a clock gate, and trunk when it drives only buffers, inverters and
+partition clock pins.
+
+The requirements' clock-routing condition is not met at either level.
+Release 1.3's final databases have trunk wire off the trunk layers, as
+below (um, from ``make signoff`` at 5937cf7, run 102; the report is in
+runs/reports/clock_layers.txt), and signoff/pending lists the miss under
+``clock_layers``:
+
+============  ============  =====  =====  =====  =====  =====
+level         trunk layers  M2     M3     M4     M5     all
+============  ============  =====  =====  =====  =====  =====
+csu_channel   M5-M6         7.1    1.6    6.4    \-     15.1
+shendi_csu    M6-M7         7.6    9.4    21.9   21.2   60.1
+============  ============  =====  =====  =====  =====  =====
+
+Every trunk net ends on the M1 input pins of clock buffers. The router
+lands each via stack from the trunk down to such a pin with short pieces of
+wire on every layer that it passes, and offsets some stacks by a short run
+beside the pin. At the top, 19.5 um of the 21.2 um on M5 are such pieces.
+In the partition the eight nets from the SRAMs' clock gates to their clock
+buffers also count as trunk, since each drives one buffer, but the flow
+holds only nets marked as clock nets to M5-M6, and these are not marked,
+so they run on M2 and M3.
+
+============  ====================  =====================  =====================
+level         pieces up to 0.05 um  runs near a pin        runs away from pins
+============  ====================  =====================  =====================
+csu_channel   490, 4.7 um           38, 5.5 um             7, 5.0 um
+shendi_csu    4,882, 56.4 um        47, 3.8 um             none
+============  ====================  =====================  =====================
+
+A run is near a pin when its middle lies within 0.25 um of a pin of its
+net. The longest run near a pin is 0.33 um, on M4 of the partition, and the
+runs away from pins are those of the SRAM clock nets. A new layout could
+hold the SRAM clock nets to M5-M6 and route the stacks without offsets.
+Every stack down to an M1 pin passes M2 to M4 (and M5 at the top), though,
+and the router adds the pieces there, so we do not expect a new route to
+remove them. No such layout was tried. ``make check-clock-layers`` fails
+on any trunk wire off the trunk layers, and lets a level end open only
+while its report gives no more than signoff/pending lists. It fails a copy
+of the partition whose longest trunk net runs 20 um on M4 (``make
 check-clock-layers-fault``).
 
 Figures that are estimates

@@ -537,8 +537,12 @@ around it. The pin buffer, relay, spine and column buffers are SLVT BUFx16f
 and BUFx24, the leaves LVT; a balance pass then gives an early cell its LVT or
 RVT twin. The tree is recorded in runs/ (run 27).
 
-Trunk nets keep to M5 and M6 in a partition and M6 and M7 at the top; only
-nets that drive registers go lower (``make check-clock-layers``). The
+The router holds the tree's trunk nets to M5 and M6 in a partition and to
+M6 and M7 at the top. Their via stacks down to the clock buffers' pins
+still leave short pieces and runs of wire on the lower layers, and the
+partition's nets from the SRAM clock gates to their buffers are not held,
+so the requirements' condition that only leaf routes go lower is not met
+(``make check-clock-layers``; integration notes, Clock routing by layer). The
 tree stage's own figures are checked flat against the routed partition
 (``make check-clock-insertion-tree``), in the same form as the sign-off
 figure (``make check-clock-insertion``).

@@ -109,9 +109,29 @@ check-clock-layers: $(GRADE)
 	@status=0; for level in csu_channel shendi_csu; do \
 	    $(MAKE) --no-print-directory clock-layers-$$level || status=1; done; exit $$status
 
+# Neither level meets the clock-routing condition, and signoff/pending
+# lists the miss under clock_layers with each level's trunk wire off its
+# layers. A level then ends OPEN if its report shows nothing but that wire,
+# and no more of it than the row gives. A row that names a level which
+# passes must go.
+define pending_clock_layers
+	row=$$(grep '^clock_layers[[:space:]]' signoff/pending); \
+	listed=$$(echo "$$row" | grep -o "$(1) [0-9.]* um" | head -1 | cut -d' ' -f2); \
+	if [ -z "$$listed" ]; then exit $$status; fi; \
+	if [ $$status -eq 0 ]; then echo "clock_layers: FAIL  $(1) passes, and signoff/pending still lists it"; exit 1; fi; \
+	measured=$$(sed -n 's/^clock_layers: FAIL  \([0-9.]*\) um of trunk wire off .* on [0-9]* nets, 0 unrouted, 0 odd sinks$$/\1/p' $(2)); \
+	if [ -n "$$measured" ] && awk "BEGIN { exit !($$measured <= $$listed) }"; then \
+	    echo "clock_layers: OPEN  $(1) has $$measured um of trunk wire off its layers; signoff/pending lists $$listed um" | tee -a $(2); exit 0; fi; \
+	echo "clock_layers: FAIL  $(1) misses beyond what signoff/pending lists ($$listed um)" | tee -a $(2); exit 1
+endef
+
 clock-layers-%: $(GRADE)
-	$(call layout_check,clock_layers_$*,flow/checks/clock_layers.tcl,\
-	    CHECK_DB=$(if $(filter csu_channel,$*),$(CHECK_CHANNEL),$(CHECK_TOP))/final.odb)
+	@mkdir -p $(CHECKS)
+	@rm -f $(CHECKS)/clock_layers_$*.txt
+	@CHECK_DB=$(if $(filter csu_channel,$*),$(CHECK_CHANNEL),$(CHECK_TOP))/final.odb CHECK_REPORT=$(CHECKS)/clock_layers_$*.txt \
+	    $(LAYOUT) flow/checks/clock_layers.tcl > $(CHECKS)/clock_layers_$*.log 2>&1; status=$$?; \
+	cat $(CHECKS)/clock_layers_$*.txt 2>/dev/null || tail -3 $(CHECKS)/clock_layers_$*.log; \
+	$(call pending_clock_layers,$*,$(CHECKS)/clock_layers_$*.txt)
 
 # The grade's 45 ps at every pin of the clock network, each level at each
 # corner on sign-off's parasitics. Sign-off judges the registers' clock
@@ -142,17 +162,24 @@ clock-transition-%: $(GRADE)
 	    CHECK_CHANNEL_VIEWS=$(CHANNEL_VIEWS))
 
 # A bad input from tests/cases, which the check must fail: a copy of the
-# routed partition whose longest trunk net runs 20 um on M4.
+# routed partition whose longest trunk net runs 20 um on M4. The report
+# must name that net with the 20 um, and the pending row must not cover it.
+CLOCK_FAULT := $(CHECKS)/clock_layers_fault
+
 check-clock-layers-fault: $(GRADE)
-	@mkdir -p $(CHECKS)
-	CASE_DB=$(CHECK_CHANNEL)/final.odb CASE_OUT=$(CHECKS)/clock_trunk_on_m4.odb \
-	    $(LAYOUT) tests/cases/clock_trunk_on_m4.tcl > $(CHECKS)/clock_trunk_on_m4.log 2>&1
-	@if CHECK_DB=$(CHECKS)/clock_trunk_on_m4.odb CHECK_REPORT=$(CHECKS)/clock_layers_fault.txt \
-	        $(LAYOUT) flow/checks/clock_layers.tcl > $(CHECKS)/clock_layers_fault.log 2>&1; then \
-	    echo "check-clock-layers-fault: FAIL  the trunk on M4 passed"; exit 1; fi
-	@cat $(CHECKS)/clock_layers_fault.txt
-	@grep -q 'clock_layers: FAIL' $(CHECKS)/clock_layers_fault.txt
-	@echo "check-clock-layers-fault: pass  the trunk on M4 fails the report"
+	@mkdir -p $(CLOCK_FAULT)/csu_channel
+	CASE_DB=$(CHECK_CHANNEL)/final.odb CASE_OUT=$(CLOCK_FAULT)/csu_channel/final.odb \
+	    $(LAYOUT) tests/cases/clock_trunk_on_m4.tcl > $(CLOCK_FAULT)/case.log 2>&1
+	@net=$$(sed -n 's/^clock_trunk_on_m4: \([^ ]*\) now runs 20 um on M4$$/\1/p' $(CLOCK_FAULT)/case.log); \
+	if [ -z "$$net" ]; then echo "check-clock-layers-fault: FAIL  the bad input was not made ($(CLOCK_FAULT)/case.log)"; exit 1; fi; \
+	if $(MAKE) --no-print-directory clock-layers-csu_channel CHECKS=$(CLOCK_FAULT) CHECK_CHANNEL=$(CLOCK_FAULT)/csu_channel \
+	        > $(CLOCK_FAULT)/check.log 2>&1; then \
+	    cat $(CLOCK_FAULT)/check.log; echo "check-clock-layers-fault: FAIL  the trunk on M4 passed"; exit 1; fi; \
+	cat $(CLOCK_FAULT)/clock_layers_csu_channel.txt; \
+	off=$$(sed -n "s/^  trunk net $$net: \([0-9.]*\) um off .*/\1/p" $(CLOCK_FAULT)/clock_layers_csu_channel.txt); \
+	if [ -z "$$off" ] || ! awk "BEGIN { exit !($$off >= 20) }"; then \
+	    echo "check-clock-layers-fault: FAIL  the report does not give $$net 20 um off its layers"; exit 1; fi; \
+	echo "check-clock-layers-fault: pass  $$net with $$off um on M4 fails the report"
 
 .PHONY: check-clock-layers-fault
 

@@ -30,9 +30,12 @@ the 33 nets that it changed in blue (`make picture-patch`, which also draws
 the whole partition in doc/images/csu_channel_patch.png).*
 
 **Status.** Release 1.3 is commit 5f68bd4; the later commits change only
-documents, recorded reports, CI and the make chain's rebuild rules
+documents, recorded reports, CI, the make chain's rebuild rules
 (d760b50, which stops the chain from running the swap again after
-sign-off, as it did in run 98 with the same result). It turns release
+sign-off, as it did in run 98 with the same result) and the clock-routing
+check, which now fails on any trunk wire off the trunk layers. Both
+levels sign off, but the requirements' clock-routing condition is not met
+at either level, so the design is not done (Open items). It turns release
 1.2's setup slack into leakage: on release 1.2's routed databases of both
 levels, 10,186 cells of the partition and 11,440 of the strip take the twin
 of a higher threshold, which differs from them in the implant layers alone,
@@ -198,7 +201,7 @@ again, are those of run 90 in runs/reports. Timing is at SS with the grade (5% O
 | clock insertion | 646 ps from the southwest corner (636 aimed at) | 582.3 ps | `make check-clock-insertion` |
 | clock skew | 120 ps over all registers | 41.4 ps | `make check-clock-insertion` |
 | clock transition | 45 ps (42 aimed at) | at every clock pin: 41.5 ps (partition) and 36.6 ps (top) at SS, at most 37.3 ps at TT and FF; 18.4 and 20.8 ps at the registers' clock pins at TT (sign-off's clock slew) | `make check-clock-transition`, sign-off |
-| clock trunk layers | M5-M6 (partition), M6-M7 (top) | no trunk wire elsewhere | `make check-clock-layers` |
+| clock trunk layers | M5-M6 (partition), M6-M7 (top), only leaf routes lower | not met: 15.1 um of trunk wire off M5-M6 in the partition (M2 7.1, M3 1.6, M4 6.4) and 60.1 um off M6-M7 at the top (M2 7.6, M3 9.4, M4 21.9, M5 21.2), on release 1.3's final databases (run 102); listed in signoff/pending | `make check-clock-layers` |
 | update length | at most 1,128 cycles | 1,060 (partition), 1,059 (top) | bench workload |
 | cross-channel latency | at most 20 cycles | 19 | top bench workload |
 | partition utilization | 63% | 62.6% | `make check-utilization` |
@@ -217,6 +220,20 @@ again, are those of run 90 in runs/reports. Timing is at SS with the grade (5% O
 
 ## Open items
 
+- The requirements' clock-routing condition is not met, so the job that
+  the requirements set is not done although both levels sign off. On
+  release 1.3's final databases (run 102) the partition has 15.1 um of
+  trunk wire off M5-M6 (M2 7.1, M3 1.6, M4 6.4 um) and the top 60.1 um off
+  M6-M7 (M2 7.6, M3 9.4, M4 21.9, M5 21.2 um). Most of it is short pieces
+  of up to 0.05 um where the via stacks from the trunk land on the lower
+  layers on their way to the clock buffers' M1 pins (4.7 um and 56.4 um);
+  the rest is runs of up to 0.33 um beside those pins (5.5 and 3.8 um)
+  and, in the partition, the eight nets from the SRAMs' clock gates to
+  their clock buffers, which the flow does not hold to the trunk layers
+  (5.0 um on M2 and M3). `make check-clock-layers` fails on any such wire;
+  signoff/pending lists the miss under `clock_layers` with these figures,
+  and the check lets a level end open only within them
+  (doc/integration.rst, Clock routing by layer).
 - The top's `[frozen]` check, in signoff/pending with a reason starting
   `tool:`. Sign-off stops with "frozen.start is the final layout itself"
   when the start DEF equals the final one byte for byte, which is exactly
@@ -287,7 +304,7 @@ These are the limits of what was shown:
 |---|---|
 | GDS, netlists and constraints of both levels | `make handoff` writes them to build/handoff (built, not committed); constraints/ |
 | the grade set-up script | flow/grade/build_grade.tcl (`make grade`), copied into build/handoff |
-| clock-routing report by layer from the final databases | `make check-clock-layers` (`make checks-lowleak` on release 1.3); its output on release 1.3's databases from run 98 in runs/reports/clock_layers.txt |
+| clock-routing report by layer from the final databases | `make check-clock-layers` (`make checks-lowleak` on release 1.3); its output on release 1.3's databases from run 102 in runs/reports/clock_layers.txt, which shows trunk wire off the required layers at both levels |
 | test inputs written by the project | tests/cases/ (bad inputs for the clock-routing report, the layout netlist's equivalence, the spare list, the twin check and the GDS layer comparison) |
 | test inputs taken from elsewhere | none; tests/fixtures/ does not exist |
 | RTL and its testbench, constraints by mode, scripts of every step, signoff/, doc/, runs/ | rtl/, tb/, constraints/, flow/, tools/, signoff/, doc/, runs/ |
