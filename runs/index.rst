@@ -111,6 +111,9 @@ run  level        RTL, flow          stage         WNS (ps)   TNS (ns)    hold  
 99   both         a520a53, 5f68bd4   release       +6.0       0.00        +9.2 FF   \-        0      \-           `018_release_1_3`_ [38]_
 100  both         a520a53, 27b606e   CI            \-         \-          \-        \-        \-     \-           `018_release_1_3`_ [39]_
 101  both         a520a53, 5316160   CI            \-         \-          \-        \-        \-     \-           `018_release_1_3`_ [40]_
+102  both         a520a53, 5937cf7   make signoff  +6.0       0.00        +9.2 FF   \-        0      \-           `019_early_checks_and_clock_layers`_ [41]_
+103  both         a520a53, 60049c1   CI            \-         \-          \-        \-        \-     \-           `019_early_checks_and_clock_layers`_ [42]_
+104  both         a520a53, d08e254   CI            \-         \-          \-        \-        \-     \-           `019_early_checks_and_clock_layers`_ [43]_
 ===  ===========  =================  ============  =========  ==========  ========  ========  =====  ===========  ==========================
 
 .. [1] synthesized cell area, SRAMs included
@@ -153,6 +156,9 @@ run  level        RTL, flow          stage         WNS (ps)   TNS (ns)    hold  
 .. [38] ``signoff run --release`` of both release 1.3 configurations on the tree of run 98, from the working tree with its build
 .. [39] ``.ci/run`` on a clean clone: 32 steps passed in 59 minutes, beside run 98
 .. [40] ``.ci/run`` on a clean clone with d760b50's chain: 32 steps passed in 49 minutes
+.. [41] ``make signoff`` on a clean clone on a new machine: every verdict and figure of run 98, with d760b50's chain whole; its final databases give the clock-routing report without the allowance (15.1 and 60.1 um of trunk wire off the trunk layers)
+.. [42] ``.ci/run`` on a clean clone: the partition's early sign-off failed, since the grade set-up that the SDC sources was not built yet; stopped at the partition's layout step
+.. [43] ``.ci/run`` on a clean clone: 34 steps passed in 62 minutes beside run 102, both early sign-off runs among them
 
 .. _001_channel_first_place: 001_channel_first_place.rst
 .. _002_lanes_choice: 002_lanes_choice.rst
@@ -172,3 +178,4 @@ run  level        RTL, flow          stage         WNS (ps)   TNS (ns)    hold  
 .. _016_release_1_2: 016_release_1_2.rst
 .. _017_release_1_3_swap_trial: 017_release_1_3_swap_trial.rst
 .. _018_release_1_3: 018_release_1_3.rst
+.. _019_early_checks_and_clock_layers: 019_early_checks_and_clock_layers.rst

@@ -50,7 +50,8 @@ release 1.3's hand-off views (run 98, runs/make_signoff.txt). `signoff run
 checks, run 99; runs/reports), the top's once the partition's release run
 had judged the partition GDS that run 98 had written again; a first
 release run of the top, made before, failed on levels and record
-(runs/018_release_1_3.rst).
+(runs/018_release_1_3.rst). Both release runs came before signoff/pending
+listed the clock-routing miss (Open items).
 The leakage at SS of the cells that may be swapped fell by 47.0% in the
 partition and 43.9% in the strip (46.7% over the chip), against the 40%
 aimed at; the chip leaks 9.59 mW in place of 12.39 mW, and SLVT cells are
@@ -60,10 +61,11 @@ at every corner and mode in sign-off at both levels, 6.0 ps of setup and
 9.1 ps of hold in flat timing across both levels, 8.3 ps of setup and
 15.1 ps of hold on the ADC inputs (6.7 and 17.0 ps flat), clock insertion
 582.3 ps against 636 ps, skew 41.4 ps and no clock pin over 42 ps, as in
-release 1.2. CI (`.ci/run`) passed its 32 steps on a clean clone of
-27b606e in 59 minutes on fifteen cores, beside `make signoff` (run 100),
-and on a clean clone of 5316160, with d760b50's chain, in 49 minutes
-alone (run 101).
+release 1.2. `make signoff` gave the same verdicts and figures on a
+clean clone of 5937cf7 on a new machine (run 102). CI (`.ci/run`) passed
+its 34 steps, the early sign-off of both levels among them, on a clean
+clone of d08e254 in 62 minutes on fifteen cores, beside `make signoff`
+(run 104).
 The RTL is that of 8dc536b with the park (a520a53). Releases are named by
 commit; the repository holds no release tags.
 
@@ -186,12 +188,14 @@ layout, not the RTL.
 ## Targets and measured results
 
 Figures are release 1.3's, from `make signoff` on a clean checkout of
-5f68bd4 (run 98): after release 1.2's two sign-off runs and checks,
-`signoff run signoff/csu_channel_lowleak.toml --record`, then `signoff run
-signoff/shendi_csu_lowleak.toml --record`, then `make checks-lowleak`, the
-scan shift and `make handoff`; release 1.2's figures, which run 98 gave
-again, are those of run 90 in runs/reports. Timing is at SS with the grade (5% OCV, 7% aging late,
-21 ps uncertainty), hold at FF too.
+5f68bd4 (run 98), which gave them after release 1.2's two sign-off runs
+and checks, from `signoff run signoff/csu_channel_lowleak.toml --record`,
+`signoff run signoff/shendi_csu_lowleak.toml --record`, `make
+checks-lowleak`, the scan shift and `make handoff`. Run 102 (5937cf7) gave
+them again. The clock trunk layers' figures come from this tree's report
+on run 102's final databases. Release 1.2's figures, which run 98 gave
+again, are those of run 90 in runs/reports. Timing is at SS with the
+grade (5% OCV, 7% aging late, 21 ps uncertainty), hold at FF too.
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -245,15 +249,6 @@ again, are those of run 90 in runs/reports. Timing is at SS with the grade (5% O
 
 These are the limits of what was shown:
 
-- Release 1.3's chain as committed at d760b50 has not yet run `make
-  signoff` whole from a clean checkout; CI ran it at 5316160 (run 101). In run 98 (5f68bd4) the steps after sign-off ran the
-  swap, the views and the GDS of both levels again, since a make call of
-  the own checks named release 1.3's runs where the swap reads release
-  1.2's, and the views' SPEF copies kept a time older than their sources.
-  The DEFs that it wrote again equal those that sign-off judged (the top's
-  up to the order of its region groups' members), and the GDS comparison,
-  the scan shift and the hand-off ran on them. d760b50 gives the swap's
-  inputs names of their own and copies the SPEFs with a new time.
 - The layout tool's timer adds delay where two inputs of a gate switch
   together, which sign-off's does not. Flat timing, which runs in the
   layout tool, reads some paths of partition copies 4 and 5 up to 14.6 ps
@@ -369,8 +364,9 @@ signoff/csu_channel_lowleak.toml --record`, writes the partition's release
 signoff/shendi_csu_lowleak.toml --record`, writes the top's views, and runs
 `make checks-lowleak`, `make timer-correlation`, the scan shift of both
 swapped netlists, `make lowleak-leakage` and `make handoff` on release
-1.3. It stops at the first failure with a plain message; a level that ends
-OPEN, with what failed in signoff/pending, is written down and the run goes
+1.3. It stops at the first failure with a plain message. A level that ends
+OPEN, with what failed in signoff/pending, and an own check whose miss
+signoff/pending lists (`clock_layers`), are written down and the run goes
 on. It writes what it saw, with the commit, to build/signoff/summary.txt
 (102 minutes in run 98 beside CI, 58 of them for release 1.3). The release
 runs follow it on the same tree: `signoff run
