@@ -108,8 +108,27 @@ gives. Seen on bad inputs:
   as a pass: "clock_layers: FAIL csu_channel passes, and signoff/pending
   still lists it".
 
+The whole chain with the new check (run 105)
+--------------------------------------------
+
+``make signoff`` on a clean clone of 15d9f83 took 87 minutes alone. Its
+summary (runs/make_signoff.txt) equals run 102's line for line but for
+the clock-routing lines, which now read, at both releases::
+
+    clock_layers: FAIL  15.1 um of trunk wire off M5-M6 on 28 nets, 0 unrouted, 0 odd sinks
+    clock_layers: OPEN  csu_channel has 15.1 um of trunk wire off its layers; signoff/pending lists 15.1 um
+    clock_layers: FAIL  60.1 um of trunk wire off M6-M7 on 224 nets, 0 unrouted, 0 odd sinks
+    clock_layers: OPEN  shendi_csu has 60.1 um of trunk wire off its layers; signoff/pending lists 60.1 um
+
+Sign-off's verdicts did not change with the new row of signoff/pending:
+release 1.3 SIGNOFF PASS at both levels (28 and 29 checks), release 1.2's
+top OPEN on its frozen row.
+
 Not checked
 -----------
+
+- ``signoff run --release`` was not run again, so whether the release
+  bars read the project's own row ``clock_layers`` is not known.
 
 - No layout that removes the runs or holds the SRAM clock nets was made,
   so how much of the 15.1 and 60.1 um a new route could remove is not

@@ -114,6 +114,7 @@ run  level        RTL, flow          stage         WNS (ps)   TNS (ns)    hold  
 102  both         a520a53, 5937cf7   make signoff  +6.0       0.00        +9.2 FF   \-        0      \-           `019_early_checks_and_clock_layers`_ [41]_
 103  both         a520a53, 60049c1   CI            \-         \-          \-        \-        \-     \-           `019_early_checks_and_clock_layers`_ [42]_
 104  both         a520a53, d08e254   CI            \-         \-          \-        \-        \-     \-           `019_early_checks_and_clock_layers`_ [43]_
+105  both         a520a53, 15d9f83   make signoff  +6.0       0.00        +9.2 FF   \-        0      \-           `019_early_checks_and_clock_layers`_ [44]_
 ===  ===========  =================  ============  =========  ==========  ========  ========  =====  ===========  ==========================
 
 .. [1] synthesized cell area, SRAMs included
@@ -159,6 +160,7 @@ run  level        RTL, flow          stage         WNS (ps)   TNS (ns)    hold  
 .. [41] ``make signoff`` on a clean clone on a new machine: every verdict and figure of run 98, with d760b50's chain whole; its final databases give the clock-routing report without the allowance (15.1 and 60.1 um of trunk wire off the trunk layers)
 .. [42] ``.ci/run`` on a clean clone: the partition's early sign-off failed, since the grade set-up that the SDC sources was not built yet; stopped at the partition's layout step
 .. [43] ``.ci/run`` on a clean clone: 34 steps passed in 62 minutes beside run 102, both early sign-off runs among them
+.. [44] ``make signoff`` on a clean clone with the clock-routing check held to the requirement: every verdict and figure of run 102, and both levels' clock-routing check FAIL and OPEN on the row of signoff/pending, in 87 minutes
 
 .. _001_channel_first_place: 001_channel_first_place.rst
 .. _002_lanes_choice: 002_lanes_choice.rst

@@ -45,7 +45,7 @@ partition, signed off release 1.2 as before (partition SIGNOFF PASS, top
 SIGNOFF OPEN on its frozen row), swapped both levels, and gave SIGNOFF PASS
 for both release 1.3 configurations, `[frozen]` included; it passed every
 own check on release 1.3's databases, shifted every scan chain and wrote
-release 1.3's hand-off views (run 98, runs/make_signoff.txt). `signoff run
+release 1.3's hand-off views (run 98). `signoff run
 --release` then passed for both release 1.3 configurations (30 and 31
 checks, run 99; runs/reports), the top's once the partition's release run
 had judged the partition GDS that run 98 had written again; a first
@@ -62,7 +62,8 @@ at every corner and mode in sign-off at both levels, 6.0 ps of setup and
 15.1 ps of hold on the ADC inputs (6.7 and 17.0 ps flat), clock insertion
 582.3 ps against 636 ps, skew 41.4 ps and no clock pin over 42 ps, as in
 release 1.2. `make signoff` gave the same verdicts and figures on a
-clean clone of 5937cf7 on a new machine (run 102). CI (`.ci/run`) passed
+clean clone of 5937cf7 on a new machine (run 102), and on one of 15d9f83,
+with the clock-routing check of now (run 105, runs/make_signoff.txt). CI (`.ci/run`) passed
 its 34 steps, the early sign-off of both levels among them, on a clean
 clone of d08e254 in 62 minutes on fifteen cores, beside `make signoff`
 (run 104).
@@ -191,8 +192,8 @@ Figures are release 1.3's, from `make signoff` on a clean checkout of
 5f68bd4 (run 98), which gave them after release 1.2's two sign-off runs
 and checks, from `signoff run signoff/csu_channel_lowleak.toml --record`,
 `signoff run signoff/shendi_csu_lowleak.toml --record`, `make
-checks-lowleak`, the scan shift and `make handoff`. Run 102 (5937cf7) gave
-them again. The clock trunk layers' figures come from this tree's report
+checks-lowleak`, the scan shift and `make handoff`. Runs 102 (5937cf7)
+and 105 (15d9f83) gave them again. The clock trunk layers' figures come from this tree's report
 on run 102's final databases. Release 1.2's figures, which run 98 gave
 again, are those of run 90 in runs/reports. Timing is at SS with the
 grade (5% OCV, 7% aging late, 21 ps uncertainty), hold at FF too.
@@ -225,19 +226,16 @@ grade (5% OCV, 7% aging late, 21 ps uncertainty), hold at FF too.
 ## Open items
 
 - The requirements' clock-routing condition is not met, so the job that
-  the requirements set is not done although both levels sign off. On
-  release 1.3's final databases (run 102) the partition has 15.1 um of
-  trunk wire off M5-M6 (M2 7.1, M3 1.6, M4 6.4 um) and the top 60.1 um off
-  M6-M7 (M2 7.6, M3 9.4, M4 21.9, M5 21.2 um). Most of it is short pieces
-  of up to 0.05 um where the via stacks from the trunk land on the lower
-  layers on their way to the clock buffers' M1 pins (4.7 um and 56.4 um);
-  the rest is runs of up to 0.33 um beside those pins (5.5 and 3.8 um)
-  and, in the partition, the eight nets from the SRAMs' clock gates to
-  their clock buffers, which the flow does not hold to the trunk layers
-  (5.0 um on M2 and M3). `make check-clock-layers` fails on any such wire;
-  signoff/pending lists the miss under `clock_layers` with these figures,
-  and the check lets a level end open only within them
-  (doc/integration.rst, Clock routing by layer).
+  the requirements set is not done although both levels sign off. Both
+  levels have trunk wire off the trunk layers (the target table above
+  gives it by layer). Most of it is short pieces where the via stacks from
+  the trunk land on the lower layers on their way to the clock buffers'
+  M1 pins; the rest is short runs beside those pins and, in the partition,
+  the nets from the SRAMs' clock gates to their clock buffers, which the
+  flow does not hold to the trunk layers (doc/integration.rst, Clock
+  routing by layer). `make check-clock-layers` fails on any such wire.
+  signoff/pending lists the miss under `clock_layers` with each level's
+  figure, and the check lets a level end open only within it.
 - The top's `[frozen]` check, in signoff/pending with a reason starting
   `tool:`. Sign-off stops with "frozen.start is the final layout itself"
   when the start DEF equals the final one byte for byte, which is exactly
@@ -368,7 +366,7 @@ swapped netlists, `make lowleak-leakage` and `make handoff` on release
 OPEN, with what failed in signoff/pending, and an own check whose miss
 signoff/pending lists (`clock_layers`), are written down and the run goes
 on. It writes what it saw, with the commit, to build/signoff/summary.txt
-(102 minutes in run 98 beside CI, 58 of them for release 1.3). The release
+(87 minutes in run 105 alone). The release
 runs follow it on the same tree: `signoff run
 signoff/csu_channel_lowleak.toml --release`, then the same for
 signoff/shendi_csu_lowleak.toml; release 1.2's configurations stay as
