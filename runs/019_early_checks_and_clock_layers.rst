@@ -124,6 +124,12 @@ Sign-off's verdicts did not change with the new row of signoff/pending:
 release 1.3 SIGNOFF PASS at both levels (28 and 29 checks), release 1.2's
 top OPEN on its frozen row.
 
+Run 106 (``.ci/run`` on a clean clone of 005620c, the tree of run 105 with
+documents) passed its 34 steps in 64 minutes alone, against 49 minutes
+for run 101's 32 steps. The two early runs took 73 and 61 s of it;
+most of the rest is slower steps of the same kind (the top's layout check
+346 s against 318 s in run 104).
+
 Not checked
 -----------
 

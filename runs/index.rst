@@ -115,6 +115,7 @@ run  level        RTL, flow          stage         WNS (ps)   TNS (ns)    hold  
 103  both         a520a53, 60049c1   CI            \-         \-          \-        \-        \-     \-           `019_early_checks_and_clock_layers`_ [42]_
 104  both         a520a53, d08e254   CI            \-         \-          \-        \-        \-     \-           `019_early_checks_and_clock_layers`_ [43]_
 105  both         a520a53, 15d9f83   make signoff  +6.0       0.00        +9.2 FF   \-        0      \-           `019_early_checks_and_clock_layers`_ [44]_
+106  both         a520a53, 005620c   CI            \-         \-          \-        \-        \-     \-           `019_early_checks_and_clock_layers`_ [45]_
 ===  ===========  =================  ============  =========  ==========  ========  ========  =====  ===========  ==========================
 
 .. [1] synthesized cell area, SRAMs included
@@ -161,6 +162,7 @@ run  level        RTL, flow          stage         WNS (ps)   TNS (ns)    hold  
 .. [42] ``.ci/run`` on a clean clone: the partition's early sign-off failed, since the grade set-up that the SDC sources was not built yet; stopped at the partition's layout step
 .. [43] ``.ci/run`` on a clean clone: 34 steps passed in 62 minutes beside run 102, both early sign-off runs among them
 .. [44] ``make signoff`` on a clean clone with the clock-routing check held to the requirement: every verdict and figure of run 102, and both levels' clock-routing check FAIL and OPEN on the row of signoff/pending, in 87 minutes
+.. [45] ``.ci/run`` on a clean clone of the tree with the clock-routing check held to the requirement: 34 steps passed in 64 minutes alone
 
 .. _001_channel_first_place: 001_channel_first_place.rst
 .. _002_lanes_choice: 002_lanes_choice.rst

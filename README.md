@@ -65,8 +65,8 @@ release 1.2. `make signoff` gave the same verdicts and figures on a
 clean clone of 5937cf7 on a new machine (run 102), and on one of 15d9f83,
 with the clock-routing check of now (run 105, runs/make_signoff.txt). CI (`.ci/run`) passed
 its 34 steps, the early sign-off of both levels among them, on a clean
-clone of d08e254 in 62 minutes on fifteen cores, beside `make signoff`
-(run 104).
+clone of 005620c in 64 minutes on fifteen cores (run 106), against the 30
+minutes aimed at.
 The RTL is that of 8dc536b with the park (a520a53). Releases are named by
 commit; the repository holds no release tags.
 
